@@ -138,7 +138,7 @@ Subsystem ports
 port                        dir   width  function
 =========================== ===== ====== ======================================================
 ``clk``                     in    1      core clock, 1.0 GHz
-``rst_n``                   in    1      core reset, asynchronous assertion, synchronized inside
+``rst_n``                   in    1      core reset, synchronized inside
 ``ring_clk``                in    1      register ring clock, 250 MHz, asynchronous to ``clk``
 ``ring_rst_n``              in    1      ring reset, synchronized inside
 ``scan_en``                 in    1      scan shift enable
@@ -170,12 +170,16 @@ port                        dir   width  function
 ``ring_out_data``           out   48     ring word
 =========================== ===== ====== ======================================================
 
+Both resets are sampled by the clock of their domain, so that clock must run
+while the reset is asserted, and each reset must be held for at least 8
+``ring_clk`` cycles.
+
 RB ``N`` is served by slice ``u_slice_nw``, ``u_slice_sw``, ``u_slice_ne`` and
 ``u_slice_se`` for ``N`` = 0, 1, 2 and 3.
 
 Bits 31:24 of each write-data sample are never routed to the slices, and the
-top drives bits 31:24 of each read-data sample low. This saves 512 long wires
-to every pair of slices.
+top drives bits 31:24 of each read-data sample low. This saves 128 long wires
+for each RB, 512 in all.
 
 
 RB tile interface
@@ -260,8 +264,10 @@ credit, and each beat uses one credit. The L2 returns credits on
 ``l2_req_credit``, one a cycle. A read request is one beat with
 ``l2_req_write`` low, the tile's address and ``l2_req_beats`` set to the tile's
 length in beats minus one. A write beat carries its own address, so the beats of
-different tiles can interleave. The L2 serves requests to one address in order
-and returns read data in request order, as a stream of beats with no header.
+different tiles can interleave. The L2 must serve a read of a tile after every
+earlier write beat within that tile's 1 KiB, and it returns read data in request
+order, as a stream of beats with no header. It may hold at most 255 request
+credits' worth of requests outstanding.
 
 Responses. The subsystem grants response credits on ``l2_rsp_credit``, one a
 cycle, and never holds more than four beats' worth outstanding. The L2 sends a
@@ -419,9 +425,11 @@ slice.
 Latency and rate
 ----------------
 
-Decode latency is counted from the cycle in which the first beat of a tile is
-transferred at the L2 response port to the cycle in which the first beat of that
-tile is valid at the RB read-data port. It is at most 12 cycles for every
+Decode latency is counted from the cycle in which the first index beat of a tile
+is transferred at the L2 response port to the cycle in which the first beat of
+that tile is valid at the RB read-data port. The first index beat is beat 1 of a
+compressed tile with eight entries (its indices start at bit 544) and beat 0 of
+every other compressed or raw tile. It is at most 12 cycles for every
 compressed or raw tile whose slice's decoder is idle and whose RB read-data
 channel is ready, also when another slice's raw tile arrived just before it.
 

@@ -1,0 +1,155 @@
+Phobos-DCC design review
+========================
+
+The plan was reviewed before design work, with only the requirements and the
+plan to go on. Each finding below is a fault shown with a concrete case, and
+each was fixed in the plan. R1 to R9 come from that review, and S1 to S3 from a
+second reading of the fixed plan. The last two
+columns name the testbench run (by its plusargs) or the flow run that covers
+each case, and its outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 25 23 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - outcome
+   * - R1
+     - Beat 0 is all value a and beat 1 holds a and b. Beat 1 is compared with
+       the entries while the loop is still inserting a, so a is inserted twice
+       and the tile takes 33 cycles. Five depth bands that each span two beats
+       make ten entries, and a compressible tile goes raw.
+     - high
+     - The stage before the loop also compares beat n + 1 with beat n, and a
+       multiplexer resolves beat n + 1's samples to the entry that beat n's
+       sample receives.
+     - ``+test=cases``: a value or plane across consecutive beats, held beats
+       followed by repeats, five bands. Expects one entry each, 32 cycles where
+       no beat brings two new keys and the model's encoding.
+     - planned
+   * - R2
+     - With ``rb_rdata_ready`` registered at the pin, the output register still
+       shows beat 0 in the cycle after the RB took it. The RB takes it twice,
+       or the slice can only send every other cycle.
+     - high
+     - Incoming readys drive the enables of the output and skid registers
+       directly, and the slice's budget covers that path.
+     - ``+test=backpressure``: random readies, and 32 beats in 32 cycles with
+       the read ready held high. The slice SDC times the ready pin-to-enable
+       paths.
+     - planned
+   * - R3
+     - NW's read of a compressed tile T waits for decode room. SE's raw write
+       of T is granted meanwhile, so NW's read reaches the L2 after it and
+       decodes raw data as a header and palette.
+     - high
+     - A tile with a read waiting for credits, or with a write burst in
+       progress, accepts no write or clear of another slice until the read is
+       issued or the burst's last beat granted.
+     - ``+test=order`` (NW starved of credits, T then written from SE and
+       from NW). Both protocol models include the waiting read.
+     - planned
+   * - R4
+     - NW reads compressed T1, answered by the L2 much later, and then clear
+       T2, answered at once. An idle decoder expands T2's value as T1. Twenty
+       clear reads in a row also overrun the 16 palette slots.
+     - high
+     - Every read, a clear one included, holds a palette slot from its request
+       to its last RB beat. Responses carry the slot and the decoder expands in
+       slot order.
+     - ``+test=clear`` (compressed then clear reads, more than 16 clear reads
+       queued). The message model includes clear answers.
+     - planned
+   * - R5
+     - ``rst_n`` falls while the L2 holds four response credits and owes 32
+       beats. The L2 keeps sending into logic in reset, and after the reset the
+       returned credits overflow the restarted counters and stale beats reach
+       empty slices.
+     - high
+     - Link reset handshake on ``l2_req_link_up``. While it is low the top
+       ignores responses and the L2 discards its outstanding work, and both
+       sides count credits from zero after it rises.
+     - ``+test=core_reset``: reset in mid-traffic with reads outstanding, a
+       burst half sent and a ring access in flight, and a request in the first
+       cycle after the reset. The bench's L2 flags any stale beat.
+     - planned
+   * - R6
+     - SW's raw tile fills the shared four-beat FIFO while SW takes one beat per
+       two to four cycles through its single-port staging. NE's compressed tile
+       waits behind it and takes 14 to 20 cycles to decode.
+     - high
+     - Entries carry their slice and the oldest entry of an open slice goes
+       first. Raw beats pass a 512-bit register straight to the RB, and an idle
+       decoder takes the index bits straight from the beat.
+     - ``+test=latency``: raw reads on one slice, compressed on the others,
+       asserting 12 cycles on every tile that qualifies. The specification
+       counts the path stage by stage.
+     - planned
+   * - R7
+     - With whole-burst round robin, a raw write holds the link for about 32
+       cycles. Two raw and two compressible slices give a 70-cycle round, so
+       the compressible slices take 70 cycles a tile.
+     - medium
+     - Beat-by-beat round robin, each write beat carrying its own address.
+     - ``+test=raw``: incompressible tiles on two slices and compressible on
+       two, measuring the compressible slices' cycles per tile (at most 40).
+     - planned
+   * - R8
+     - Four RB interfaces need about 2,640 pins at the west end of a 50-um
+       spine, which has 1,822 M4 and M6 tracks. The cut through the west half
+       carries about 2,400 wires against about 2,270 usable tracks.
+     - high
+     - 32-bit command channel, bits 31:24 not routed to the slices (1,688
+       routed RB pins), RB pins also in the west slices' M6 bands, and a spine
+       height derived from both counts at 75% track use (70 um).
+     - The specification's spine derivation. Pin placement and global route of
+       the top in the first full pass, with no overflow.
+     - planned
+   * - R9
+     - The slice's M6-free band is fed only through M5 from the north. With
+       8 mW in the band, a stock 0.12-um strap drops 31 mV (4.4% of 0.7 V),
+       far above any share the slice can have.
+     - high
+     - IR split of 1.0% in the slice and 1.5% at the top. The band's M5
+       straps are widened to 0.792 um up to the first M6 strap, 6.4 mV (0.91%)
+       in all, as the specification derives. Three times the stock width still
+       drops 10.4 mV in the strap alone.
+     - The slice's sign-off IR check and the specification's derivation.
+     - planned
+   * - S1
+     - A raw read waits for 32 free staging words. Later compressed reads of
+       the same slice need only 4 and are issued first, but the decoder can't
+       expand them before the raw tile, so their words are never freed and the
+       slice hangs.
+     - high
+     - Each slice's L2 reads are issued in the slice's order. While one waits
+       for room, no further request of that slice is granted.
+     - ``+test=backpressure``: 13 reads on one slice, three raw tiles and
+       then ten compressed, with slow read ready. The message model covers the
+       waiting read.
+     - planned
+   * - S2
+     - NW's burst of T1 is in progress when NW sends a read of T2, and SE's
+       burst of T2 is in progress when SE sends a read of T1. Each read waits
+       for the other slice's burst, and each burst waits behind its own
+       slice's read.
+     - high
+     - A slice sends no other request between the first and last beats of
+       its write burst, and in fact sends every request in RB command order.
+     - ``+test=order``: two slices each write a tile and read the other's
+       during the bursts. The pipeline model covers bursts and locks.
+     - planned
+   * - S3
+     - A core reset falls in the middle of a tile. The RB goes on with the
+       rest of the interrupted command's data beats, which the slice pairs with
+       the next command.
+     - medium
+     - ``rst_n`` also resets each RB's side of the interface, which drops
+       unfinished commands and their beats.
+     - ``+test=core_reset``: reset ten beats into a burst, then new commands
+       from the first cycle after, which must not be shifted.
+     - planned
