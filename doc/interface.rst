@@ -232,8 +232,8 @@ particular:
 
 * while a tile's write burst is in progress (from its first to its last beat),
   no read, write or clear of that tile from another RB is granted;
-* while a read of a tile waits for decode room in its slice, no write or clear
-  of that tile from another RB is granted;
+* while a read of a tile waits for decode room in its slice, no read, write or
+  clear of that tile from another RB is granted;
 * a read granted after a write of the same tile returns that write's data,
   whatever the arrival order of the L2's answers.
 
@@ -274,8 +274,10 @@ cycle, and never holds more than four beats' worth outstanding. The L2 sends a
 beat on ``l2_rsp_valid`` only with a credit in hand.
 
 Link reset handshake. ``l2_req_link_up`` is low while the core domain is in
-reset and while the metadata is being initialized after it. While it is low,
-the subsystem ignores ``l2_rsp_valid``, and the L2 must discard every request
+reset and while the metadata is being initialized after it, which holds it low
+for at least 256 cycles after every core reset. While it is low, the subsystem
+ignores ``l2_rsp_valid`` and ``l2_req_credit``, and the L2 must ignore
+``l2_rsp_credit`` and discard every request
 and response outstanding and set its own credit state to its reset value. After
 ``l2_req_link_up`` rises, both sides count credits from zero: the L2 returns its
 request credits on ``l2_req_credit`` and the subsystem grants its four response
