@@ -1,0 +1,51 @@
+# Testbench: Verilator runs and the four-state reset check
+
+BENCH_BUILD := $(BUILD)/bench
+BENCH_RTL := rtl/dcc_pkg.sv $(filter-out rtl/dcc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+BENCH_MACROS := $(sort $(wildcard macros/*.sv))
+BENCH_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+BENCH_FILES := tb/phobos_dcc_tb_pkg.sv tb/phobos_dcc_tb.sv
+BENCH_RUNS := test=workload test=planes test=raw test=clear test=order test=backpressure test=core_reset \
+              test=ring_reset test=ring test=cases test=latency,seed=1 test=random,seed=7
+BENCH_PERIOD_NS := 1.0
+BENCH_PROGRAM := $(BENCH_BUILD)/obj/Vphobos_dcc_tb
+
+$(BENCH_PROGRAM): $(BENCH_RTL) $(BENCH_MACROS) $(BENCH_FILES)
+	@mkdir -p $(BENCH_BUILD)
+	@echo "bench: building with Verilator into $(BENCH_BUILD)"
+	@verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
+	  --top-module phobos_dcc_tb --Mdir $(BENCH_BUILD)/obj \
+	  $(BENCH_CELLS) $(BENCH_MACROS) $(BENCH_RTL) $(BENCH_FILES) > $(BENCH_BUILD)/build.log 2>&1 \
+	  || { grep -m 10 '%Error' $(BENCH_BUILD)/build.log; echo "bench: build failed, see $(BENCH_BUILD)/build.log"; exit 1; }
+
+# Run every case; a run passes only when its last line is BENCH PASS
+bench: $(BENCH_PROGRAM)
+	@passed=0; failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  args=$$(echo $$run | tr ',' '\n' | sed 's/^/+/' | tr '\n' ' '); \
+	  log=$(BENCH_BUILD)/$$(echo $$run | tr '=,' '-_').log; \
+	  start=$$(date +%s.%N); \
+	  timeout 300 $(BENCH_PROGRAM) $$args +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; code=$$?; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  last=$$(sed '/^- /,$$d' $$log | grep -v '^FIGURE ' | grep -v '^ *$$' | tail -n 1); \
+	  if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q -E 'BENCH FAIL|%Error|%Fatal|Assertion failed' $$log; then \
+	    passed=$$((passed + 1)); printf 'PASS  %-28s %6.1f s  %s\n' "$$run" "$$seconds" "$$(grep '^FIGURE' $$log | tr '\n' ' ')"; \
+	  else \
+	    failed=$$((failed + 1)); printf 'FAIL  %-28s %6.1f s  %s\n' "$$run" "$$seconds" "$$(grep -m 1 -E 'ERROR|BENCH FAIL|%Error' $$log)"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Four-state run in Icarus: no control output is unknown after reset
+bench-iverilog: $(BENCH_RTL) $(BENCH_MACROS) tb/phobos_dcc_xcheck_tb.sv
+	@mkdir -p $(BENCH_BUILD)
+	@echo "bench-iverilog: building with Icarus"
+	@iverilog -g2012 -o $(BENCH_BUILD)/xcheck.vvp -s phobos_dcc_xcheck_tb \
+	  $(BENCH_CELLS) $(BENCH_MACROS) $(BENCH_RTL) tb/phobos_dcc_xcheck_tb.sv > $(BENCH_BUILD)/xcheck_build.log 2>&1 \
+	  || { head -20 $(BENCH_BUILD)/xcheck_build.log; echo "bench-iverilog: build failed"; exit 1; }
+	@timeout 600 vvp -n $(BENCH_BUILD)/xcheck.vvp > $(BENCH_BUILD)/xcheck.log 2>&1; \
+	  tail -n 5 $(BENCH_BUILD)/xcheck.log; \
+	  test "$$(grep -v -e '^ *$$' -e 'finish called' $(BENCH_BUILD)/xcheck.log | tail -n 1)" = "BENCH PASS"
+
+.PHONY: bench bench-iverilog

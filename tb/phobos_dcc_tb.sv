@@ -1,0 +1,2435 @@
+// Phobos-DCC top-level testbench
+
+`timescale 1ns/1ps
+
+module phobos_dcc_tb;
+
+  import phobos_dcc_tb_pkg::*;
+
+  // Expected answer to one RB read command
+  class read_c;
+    int          id;
+    logic [11:0] tile;
+    bit          either;
+    logic [3:0]  meta0;
+    logic [3:0]  meta1;
+    tile_c       image0;
+    tile_c       image1;
+  endclass
+
+  // Expected L2 write burst of one RB write command
+  class write_c;
+    logic [11:0] tile;
+    encoding_c   code;
+    tile_c       image;
+  endclass
+
+  // L2 read answer in flight
+  class answer_c;
+    int           id;
+    int           beats;
+    longint       due;
+    logic [511:0] data [16];
+  endclass
+
+  localparam int MAX_ERRORS = 25;
+  localparam int HOP_OF_RB [4] = '{1, 2, 4, 3};
+
+  // ---------------------------------------------------------------
+  // Clocks, resets, run control
+  // ---------------------------------------------------------------
+
+  real period_ns = 1.0;
+  real ring_period_ns = 4.0;
+  logic clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic ring_rst_n = 1'b0;
+  longint cyc = 0;
+  longint ring_cyc = 0;
+  int errors = 0;
+  int watchdog_cycles = 200000;
+  bit verbose = 1'b0;
+  logic [31:0] rng_state = 32'h1234_5678;
+  string test_name = "workload";
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // Start the ring clock at an odd phase to the core clock
+  initial begin
+    if (!$value$plusargs("ring_period_ns=%f", ring_period_ns))
+      ring_period_ns = 4.0;
+    #(1.37);
+    forever #(ring_period_ns / 2.0) ring_clk = ~ring_clk;
+  end
+
+  always @(posedge clk)
+    cyc <= cyc + 1;
+
+  always @(posedge ring_clk)
+    ring_cyc <= ring_cyc + 1;
+
+  // ---------------------------------------------------------------
+  // Design under test
+  // ---------------------------------------------------------------
+
+  logic         scan_en = 1'b0;
+  logic         scan_mode = 1'b0;
+  logic [3:0]   scan_in = 4'b0;
+  logic [3:0]   scan_out;
+
+  logic         cmd_valid [4];
+  logic         cmd_ready [4];
+  logic [31:0]  cmd_data [4];
+  logic         wdata_valid [4];
+  logic         wdata_ready [4];
+  logic [255:0] wdata_data [4];
+  logic         rdata_valid [4];
+  logic         rdata_ready [4];
+  logic [255:0] rdata_data [4];
+
+  logic         l2_req_valid;
+  logic         l2_req_write;
+  logic [39:0]  l2_req_addr;
+  logic [3:0]   l2_req_beats;
+  logic [511:0] l2_req_data;
+  logic         l2_req_credit = 1'b0;
+  logic         l2_req_link_up;
+  logic         l2_rsp_valid = 1'b0;
+  logic [511:0] l2_rsp_data = '0;
+  logic         l2_rsp_credit;
+
+  logic         ring_in_valid;
+  logic [47:0]  ring_in_data = '0;
+  logic         ring_out_valid;
+  logic [47:0]  ring_out_data;
+
+  phobos_dcc dut (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .ring_clk         (ring_clk),
+    .ring_rst_n       (ring_rst_n),
+    .scan_en          (scan_en),
+    .scan_mode        (scan_mode),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out),
+    .rb0_cmd_valid    (cmd_valid[0]),
+    .rb0_cmd_ready    (cmd_ready[0]),
+    .rb0_cmd_data     (cmd_data[0]),
+    .rb0_wdata_valid  (wdata_valid[0]),
+    .rb0_wdata_ready  (wdata_ready[0]),
+    .rb0_wdata_data   (wdata_data[0]),
+    .rb0_rdata_valid  (rdata_valid[0]),
+    .rb0_rdata_ready  (rdata_ready[0]),
+    .rb0_rdata_data   (rdata_data[0]),
+    .rb1_cmd_valid    (cmd_valid[1]),
+    .rb1_cmd_ready    (cmd_ready[1]),
+    .rb1_cmd_data     (cmd_data[1]),
+    .rb1_wdata_valid  (wdata_valid[1]),
+    .rb1_wdata_ready  (wdata_ready[1]),
+    .rb1_wdata_data   (wdata_data[1]),
+    .rb1_rdata_valid  (rdata_valid[1]),
+    .rb1_rdata_ready  (rdata_ready[1]),
+    .rb1_rdata_data   (rdata_data[1]),
+    .rb2_cmd_valid    (cmd_valid[2]),
+    .rb2_cmd_ready    (cmd_ready[2]),
+    .rb2_cmd_data     (cmd_data[2]),
+    .rb2_wdata_valid  (wdata_valid[2]),
+    .rb2_wdata_ready  (wdata_ready[2]),
+    .rb2_wdata_data   (wdata_data[2]),
+    .rb2_rdata_valid  (rdata_valid[2]),
+    .rb2_rdata_ready  (rdata_ready[2]),
+    .rb2_rdata_data   (rdata_data[2]),
+    .rb3_cmd_valid    (cmd_valid[3]),
+    .rb3_cmd_ready    (cmd_ready[3]),
+    .rb3_cmd_data     (cmd_data[3]),
+    .rb3_wdata_valid  (wdata_valid[3]),
+    .rb3_wdata_ready  (wdata_ready[3]),
+    .rb3_wdata_data   (wdata_data[3]),
+    .rb3_rdata_valid  (rdata_valid[3]),
+    .rb3_rdata_ready  (rdata_ready[3]),
+    .rb3_rdata_data   (rdata_data[3]),
+    .l2_req_valid     (l2_req_valid),
+    .l2_req_write     (l2_req_write),
+    .l2_req_addr      (l2_req_addr),
+    .l2_req_beats     (l2_req_beats),
+    .l2_req_data      (l2_req_data),
+    .l2_req_credit    (l2_req_credit),
+    .l2_req_link_up   (l2_req_link_up),
+    .l2_rsp_valid     (l2_rsp_valid),
+    .l2_rsp_data      (l2_rsp_data),
+    .l2_rsp_credit    (l2_rsp_credit),
+    .ring_in_valid    (ring_in_valid),
+    .ring_in_data     (ring_in_data),
+    .ring_out_valid   (ring_out_valid),
+    .ring_out_data    (ring_out_data)
+  );
+
+  // ---------------------------------------------------------------
+  // Reporting and random numbers
+  // ---------------------------------------------------------------
+
+  // ---------------------------------------------------------------
+  // Expected state of tiles and registers
+  // ---------------------------------------------------------------
+
+  logic [3:0]   tile_meta [4096];
+  tile_c        tile_image [int];
+  logic [23:0]  clear_value [64];
+  logic [29:0]  l2_base = '0;
+  logic         compress [4];
+  int           count_compressed [4];
+  int           count_raw [4];
+  int           count_read [4];
+
+  // Last burst seen at the L2 for each tile
+  tile_c        l2_last_image [int];
+  logic [3:0]   l2_last_meta [int];
+  int           l2_last_rb [int];
+
+  // ---------------------------------------------------------------
+  // RB agents
+  // ---------------------------------------------------------------
+
+  logic         cmd_valid_q [4];
+  logic [31:0]  cmd_data_q [4];
+  logic         wdata_valid_q [4];
+  logic [255:0] wdata_data_q [4];
+  logic         rdata_ready_q [4];
+
+  logic [31:0]  cmd_queue [4][$];
+  logic [255:0] data_queue [4][$];
+  read_c        read_queue [4][$];
+  write_c       write_queue [4][$];
+  int           l2_read_ids [4][$];
+  longint       first_beat_cyc [4][$];
+  int           beat_budget [4][$];
+
+  int           cmd_gap [4];
+  int           data_gap [4];
+  int           ready_pct [4];
+  bit           check_stream [4];
+  int           data_beats [4];
+  int           read_beat [4];
+  logic [1:0]   read_match [4];
+  bit           read_reported [4];
+  bit           read_seen [4];
+  longint       read_first_cyc [4];
+  longint       read_last_cyc [4];
+  int           read_gap_beat [4];
+  longint       last_done_cyc [4];
+  longint       ready_low_cyc [4];
+  bit           junk_fields = 1'b0;
+  int           next_read_id = 1;
+
+  // Read bookkeeping by id
+  logic [11:0]  id_tile [int];
+  logic [3:0]   id_meta0 [int];
+  logic [3:0]   id_meta1 [int];
+  bit           id_either [int];
+  longint       answer_cyc [int];
+  longint       answer_second_cyc [int];
+  bit           answer_idle [int];
+  bit           answer_whole [int];
+
+  // Decode latency
+  int           latency_max = -1;
+  int           latency_count = 0;
+  int           stream_count = 0;
+
+  initial begin
+    /* verilator unroll_disable */
+    for (int r = 0; r < 4; r++) begin
+      cmd_valid_q[r] = 1'b0;
+      cmd_data_q[r] = '0;
+      wdata_valid_q[r] = 1'b0;
+      wdata_data_q[r] = '0;
+      rdata_ready_q[r] = 1'b0;
+      cmd_gap[r] = 0;
+      data_gap[r] = 0;
+      ready_pct[r] = 100;
+      check_stream[r] = 1'b0;
+      data_beats[r] = 0;
+      read_beat[r] = 0;
+      read_match[r] = 2'b11;
+      read_reported[r] = 1'b0;
+      read_seen[r] = 1'b0;
+      read_first_cyc[r] = 0;
+      read_last_cyc[r] = 0;
+      read_gap_beat[r] = -1;
+      last_done_cyc[r] = 0;
+      ready_low_cyc[r] = 0;
+    end
+    bench.reset_model();
+  end
+
+  for (genvar r = 0; r < 4; r++) begin : g_rb
+
+    // Drop every valid and ready at once while the core reset is asserted
+    assign cmd_valid[r] = cmd_valid_q[r] & rst_n;
+    assign cmd_data[r] = cmd_data_q[r];
+    assign wdata_valid[r] = wdata_valid_q[r] & rst_n;
+    assign wdata_data[r] = wdata_data_q[r];
+    assign rdata_ready[r] = rdata_ready_q[r] & rst_n;
+
+    // Command channel
+    always @(posedge clk) begin
+      logic valid;
+      if (!rst_n) begin
+        cmd_valid_q[r] <= 1'b0;
+        bench.drop_rb_state(r);
+      end else begin
+        valid = cmd_valid_q[r];
+        if (valid && cmd_ready[r])
+          valid = 1'b0;
+        if (!valid && cmd_queue[r].size() > 0 && bench.rnd_below(100) >= cmd_gap[r]) begin
+          cmd_data_q[r] <= cmd_queue[r].pop_front();
+          valid = 1'b1;
+        end
+        cmd_valid_q[r] <= valid;
+      end
+    end
+
+    // Write data channel
+    always @(posedge clk) begin
+      logic valid;
+      if (!rst_n) begin
+        wdata_valid_q[r] <= 1'b0;
+      end else begin
+        valid = wdata_valid_q[r];
+        if (valid && wdata_ready[r]) begin
+          if (data_beats[r] % 32 == 0)
+            first_beat_cyc[r].push_back(cyc);
+          data_beats[r]++;
+          valid = 1'b0;
+        end
+        if (!valid && data_queue[r].size() > 0 && bench.rnd_below(100) >= data_gap[r]) begin
+          wdata_data_q[r] <= data_queue[r].pop_front();
+          valid = 1'b1;
+        end
+        wdata_valid_q[r] <= valid;
+      end
+    end
+
+    // Read data channel and its checks
+    logic         last_valid = 1'b0;
+    logic         last_ready = 1'b0;
+    logic [255:0] last_data = '0;
+
+    always @(posedge clk) begin
+      if (!rst_n) begin
+        rdata_ready_q[r] <= 1'b0;
+        last_valid <= 1'b0;
+      end else begin
+        if (!rdata_ready[r])
+          ready_low_cyc[r] = cyc;
+
+        // valid held and payload stable until the transfer
+        if (last_valid && !last_ready) begin
+          if (!rdata_valid[r])
+            bench.err($sformatf("RB%0d rdata_valid dropped before the transfer", r));
+          else if (rdata_data[r] != last_data)
+            bench.err($sformatf("RB%0d rdata_data changed before the transfer", r));
+        end
+        last_valid <= rdata_valid[r];
+        last_ready <= rdata_ready[r];
+        last_data <= rdata_data[r];
+
+        // decode latency at the first valid beat of a tile
+        if (rdata_valid[r] && read_queue[r].size() > 0 && read_beat[r] == 0 && !read_seen[r]) begin
+          int id;
+          read_seen[r] = 1'b1;
+          read_first_cyc[r] = cyc;
+          id = read_queue[r][0].id;
+          if (answer_cyc.exists(id) && answer_idle[id] && answer_whole[id] && ready_low_cyc[r] < answer_cyc[id]) begin
+            int latency;
+            latency = int'(cyc - answer_cyc[id]);
+            latency_count++;
+            if (latency > latency_max)
+              latency_max = latency;
+            if (verbose)
+              bench.note($sformatf("RB%0d tile %0d decode latency %0d", r, read_queue[r][0].tile, latency));
+            if (latency > 12)
+              bench.err($sformatf("RB%0d tile %0d (meta %b) decode latency %0d cycles, above 12; L2 beats 0 and 1 at cycles %0d and %0d, previous read done at %0d",
+                                  r, read_queue[r][0].tile, read_queue[r][0].meta0, latency, answer_cyc[id],
+                                  answer_second_cyc.exists(id) ? answer_second_cyc[id] : -1, last_done_cyc[r]));
+          end
+        end
+
+        if (rdata_valid[r] && rdata_ready[r]) begin
+          if (read_queue[r].size() == 0)
+            bench.err($sformatf("RB%0d read beat with no read outstanding", r));
+          else
+            bench.check_read_beat(r, rdata_data[r]);
+        end
+
+        rdata_ready_q[r] <= bench.rnd_below(100) < ready_pct[r];
+      end
+    end
+
+  end
+
+  // ---------------------------------------------------------------
+  // Reset rules at the ports
+  // ---------------------------------------------------------------
+
+  int core_reset_edges = 0;
+  int ring_reset_edges = 0;
+  bit reset_acted = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      core_reset_edges++;
+    else
+      core_reset_edges = 0;
+    if (core_reset_edges >= 6) begin
+      reset_acted = 1'b1;
+      /* verilator unroll_disable */
+      for (int r = 0; r < 4; r++)
+        if (cmd_ready[r] || wdata_ready[r] || rdata_valid[r])
+          bench.err($sformatf("RB%0d ready or rdata_valid high in core reset", r));
+      if (l2_req_valid || l2_req_link_up || l2_rsp_credit)
+        bench.err("L2 request, link up or response credit in core reset");
+    end
+  end
+
+  always @(posedge ring_clk) begin
+    if (!ring_rst_n)
+      ring_reset_edges++;
+    else
+      ring_reset_edges = 0;
+    if (ring_reset_edges >= 4 && ring_out_valid)
+      bench.err("ring_out_valid high in ring reset");
+  end
+
+  // ---------------------------------------------------------------
+  // L2 model
+  // ---------------------------------------------------------------
+
+  int           l2_credits = 8;
+  int           l2_credit_delay = 2;
+  int           l2_credit_jitter = 0;
+  int           l2_answer_delay = 16;
+  int           l2_answer_gap = 0;
+
+  logic [511:0] l2_memory [longint];
+  answer_c      answers [$];
+  longint       credit_due [$];
+  int           credits_to_grant = 0;
+  int           request_credits = 0;
+  int           response_credits = 0;
+  int           answer_sent = 0;
+  bit           inflight = 1'b0;
+  int           inflight_id = 0;
+  int           inflight_beat = 0;
+  bit           link_seen_up = 1'b0;
+  int           l2_write_beats = 0;
+  int           l2_read_requests = 0;
+  int           l2_reads_of [int];
+
+  // Write bursts in progress, by tile
+  logic [3:0]   burst_mask [int];
+  int           burst_next [int];
+
+  // Judge the link only once the core reset has acted
+  always @(posedge clk) begin
+    if (!l2_req_link_up || !reset_acted) begin
+      if (l2_req_valid && reset_acted)
+        bench.err("L2 request beat while the link is down");
+      if (l2_rsp_credit && reset_acted)
+        bench.err("L2 response credit while the link is down");
+      answers.delete();
+      credit_due.delete();
+      burst_mask.delete();
+      burst_next.delete();
+      credits_to_grant = l2_credits;
+      request_credits = 0;
+      response_credits = 0;
+      answer_sent = 0;
+      inflight = 1'b0;
+      link_seen_up = 1'b0;
+      l2_req_credit <= 1'b0;
+      l2_rsp_valid <= 1'b0;
+    end else begin
+      link_seen_up = 1'b1;
+
+      // request beat, then the credit that the design sampled at this edge
+      if (l2_req_valid) begin
+        longint due;
+        if (request_credits == 0)
+          bench.err("L2 request beat sent without a request credit");
+        else
+          request_credits--;
+        due = cyc + l2_credit_delay + bench.rnd_below(l2_credit_jitter + 1);
+        if (credit_due.size() > 0 && credit_due[$] > due)
+          due = credit_due[$];
+        credit_due.push_back(due);
+        bench.l2_request();
+      end
+      if (l2_req_credit)
+        request_credits++;
+
+      // return one request credit a cycle
+      if (credits_to_grant > 0) begin
+        l2_req_credit <= 1'b1;
+        credits_to_grant--;
+      end else if (credit_due.size() > 0 && credit_due[0] <= cyc) begin
+        void'(credit_due.pop_front());
+        l2_req_credit <= 1'b1;
+      end else begin
+        l2_req_credit <= 1'b0;
+      end
+
+      // response beat transferred at this edge
+      if (inflight && l2_rsp_valid) begin
+        response_credits--;
+        if (inflight_beat == 1 && inflight_id >= 0)
+          answer_second_cyc[inflight_id & 24'hFF_FFFF] = cyc;
+        if (inflight_beat == 0 && inflight_id >= 0) begin
+          int r;
+          int id;
+          r = inflight_id >> 24;
+          id = inflight_id & 24'hFF_FFFF;
+          answer_cyc[id] = cyc;
+          answer_idle[id] = read_queue[r].size() > 0 && read_queue[r][0].id == id && read_beat[r] == 0
+                            && last_done_cyc[r] + 4 < cyc;
+          answer_whole[id] = l2_answer_gap == 0;
+        end
+      end
+      inflight = 1'b0;
+
+      if (l2_rsp_credit) begin
+        response_credits++;
+        if (response_credits > 4)
+          bench.err($sformatf("%0d response credits outstanding, more than four", response_credits));
+      end
+
+      // next response beat, in request order
+      if (answers.size() > 0 && response_credits > 0 && answers[0].due <= cyc && bench.rnd_below(100) >= l2_answer_gap) begin
+        l2_rsp_valid <= 1'b1;
+        l2_rsp_data <= answers[0].data[answer_sent];
+        inflight = 1'b1;
+        inflight_id = answers[0].id;
+        inflight_beat = answer_sent;
+        answer_sent++;
+        if (answer_sent == answers[0].beats) begin
+          void'(answers.pop_front());
+          answer_sent = 0;
+        end
+      end else begin
+        l2_rsp_valid <= 1'b0;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // Ring master
+  // ---------------------------------------------------------------
+
+  logic         ring_in_valid_q = 1'b0;
+  logic [47:0]  ring_queue [$];
+  logic [47:0]  ring_answers [$];
+  logic [47:0]  ring_passed [$];
+  longint       ring_passed_cyc [$];
+  longint       ring_sent_cyc = 0;
+
+  assign ring_in_valid = ring_in_valid_q;
+
+  always @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      ring_in_valid_q <= 1'b0;
+      ring_queue.delete();
+    end else begin
+      if (ring_queue.size() > 0) begin
+        ring_in_data <= ring_queue.pop_front();
+        ring_in_valid_q <= 1'b1;
+        ring_sent_cyc = ring_cyc;
+      end else begin
+        ring_in_valid_q <= 1'b0;
+      end
+      if (ring_out_valid) begin
+        if (ring_out_data[47:46] == 2'b11) begin
+          ring_answers.push_back(ring_out_data);
+        end else begin
+          ring_passed.push_back(ring_out_data);
+          ring_passed_cyc.push_back(ring_cyc);
+        end
+      end
+    end
+  end
+
+  bit           in_flight_done = 1'b0;
+  logic [511:0] case_memory [16384];
+
+  // ---------------------------------------------------------------
+  // Scoreboard, stimulus and runs
+  // ---------------------------------------------------------------
+
+  // The loops below carry unroll_disable because Verilator otherwise unrolls the tile loops,
+  // which makes the generated C++ too large to compile in reasonable time.
+  class bench_c;
+
+    function automatic void note(string text);
+      $display("[%0d] %s", cyc, text);
+    endfunction
+
+    function automatic void err(string text);
+      errors++;
+      $display("[%0d] ERROR: %s", cyc, text);
+      if (errors >= MAX_ERRORS) begin
+        $display("BENCH FAIL: %0d errors, stopping", errors);
+        $finish;
+      end
+    endfunction
+
+    function automatic logic [31:0] rnd();
+      rng_state ^= rng_state << 13;
+      rng_state ^= rng_state >> 17;
+      rng_state ^= rng_state << 5;
+      return rng_state;
+    endfunction
+
+    function automatic int rnd_below(int limit);
+      if (limit <= 1)
+        return 0;
+      return int'(rnd() % limit);
+    endfunction
+
+    function automatic void reset_model();
+      /* verilator unroll_disable */
+      for (int t = 0; t < 4096; t++)
+        tile_meta[t] = 4'b0000;
+      tile_image.delete();
+      /* verilator unroll_disable */
+      for (int e = 0; e < 64; e++)
+        clear_value[e] = '0;
+      l2_base = '0;
+      /* verilator unroll_disable */
+      for (int r = 0; r < 4; r++) begin
+        compress[r] = 1'b1;
+        count_compressed[r] = 0;
+        count_raw[r] = 0;
+        count_read[r] = 0;
+      end
+    endfunction
+
+    function automatic tile_c tile_now(int tile);
+      logic [3:0] meta;
+      logic [11:0] number;
+      meta = tile_meta[tile];
+      number = 12'(tile);
+      if (!meta[3])
+        return flat_tile(clear_value[{number[11:9], meta[2:0]}]);
+      return tile_image[tile];
+    endfunction
+
+    // Take the tile's state from the last burst seen at the L2 (after a race of writes)
+    function automatic void follow_l2(int tile);
+      if (!l2_last_meta.exists(tile)) begin
+        err($sformatf("tile %0d has no L2 write to follow", tile));
+        return;
+      end
+      tile_meta[tile] = l2_last_meta[tile];
+      tile_image[tile] = l2_last_image[tile];
+    endfunction
+
+    // Spread each RB's tiles over every band, RB r owning tiles r mod 4
+    function automatic int tile_of(int r, int k);
+      return ((k * 37 + 5) % 1024) * 4 + r;
+    endfunction
+
+    function automatic logic [2:0] junk3();
+      return junk_fields ? 3'(rnd()) : 3'b000;
+    endfunction
+
+    // Queue a write command with its plane beats and data beats
+    function automatic void rb_write(int r, int tile, tile_c image, planes_t planes, int plane_count);
+      write_c expect_write;
+      logic [255:0] beat;
+      expect_write = new();
+      expect_write.tile = 12'(tile);
+      expect_write.image = image;
+      expect_write.code = encode_tile(image, planes, plane_count, compress[r]);
+      cmd_queue[r].push_back({12'b0, 3'(plane_count), junk3(), 12'(tile), 2'd1});
+      /* verilator unroll_disable */
+      for (int k = 0; k < plane_count; k++) begin
+        if (k < 4) begin
+          cmd_queue[r].push_back(planes[64 * k + 32 +: 32]);
+          cmd_queue[r].push_back(planes[64 * k +: 32]);
+        end else begin
+          cmd_queue[r].push_back(rnd());
+          cmd_queue[r].push_back(rnd());
+        end
+      end
+      /* verilator unroll_disable */
+      for (int b = 0; b < 32; b++) begin
+        /* verilator unroll_disable */
+        for (int l = 0; l < 8; l++)
+          beat[32 * l +: 32] = {8'(rnd()), image.depth[8 * b + l]};
+        data_queue[r].push_back(beat);
+      end
+      write_queue[r].push_back(expect_write);
+      beat_budget[r].push_back(expect_write.code.meta == 4'b1111 ? 0 : expect_write.code.cycles);
+      tile_meta[tile] = expect_write.code.meta;
+      tile_image[tile] = image;
+      if (expect_write.code.meta == 4'b1111)
+        count_raw[r]++;
+      else
+        count_compressed[r]++;
+    endfunction
+
+    function automatic void push_read(int r, read_c expect_read);
+      cmd_queue[r].push_back({12'b0, junk3(), junk3(), expect_read.tile, 2'd2});
+      read_queue[r].push_back(expect_read);
+      id_tile[expect_read.id] = expect_read.tile;
+      id_meta0[expect_read.id] = expect_read.meta0;
+      id_meta1[expect_read.id] = expect_read.meta1;
+      id_either[expect_read.id] = expect_read.either;
+      if (expect_read.meta0[3] || (expect_read.either && expect_read.meta1[3]))
+        l2_read_ids[r].push_back(expect_read.id);
+      count_read[r]++;
+    endfunction
+
+    // Queue a read that must return the tile's current state
+    function automatic void rb_read(int r, int tile);
+      read_c expect_read;
+      expect_read = new();
+      expect_read.id = next_read_id++;
+      expect_read.tile = 12'(tile);
+      expect_read.either = 1'b0;
+      expect_read.meta0 = tile_meta[tile];
+      expect_read.meta1 = tile_meta[tile];
+      expect_read.image0 = tile_now(tile);
+      expect_read.image1 = expect_read.image0;
+      push_read(r, expect_read);
+    endfunction
+
+    // Queue a read that may return either of two states (an unordered race)
+    function automatic void rb_read_either(int r, int tile, tile_c image0, logic [3:0] meta0, tile_c image1, logic [3:0] meta1);
+      read_c expect_read;
+      expect_read = new();
+      expect_read.id = next_read_id++;
+      expect_read.tile = 12'(tile);
+      expect_read.either = 1'b1;
+      expect_read.meta0 = meta0;
+      expect_read.meta1 = meta1;
+      expect_read.image0 = image0;
+      expect_read.image1 = image1;
+      push_read(r, expect_read);
+    endfunction
+
+    function automatic void rb_clear(int r, int tile, int slot);
+      cmd_queue[r].push_back({12'b0, junk3(), 3'(slot), 12'(tile), 2'd3});
+      tile_meta[tile] = {1'b0, 3'(slot)};
+    endfunction
+
+    // Queue an ignored command, with a planes field that must not pull plane beats
+    function automatic void rb_nop(int r);
+      cmd_queue[r].push_back({12'b0, 3'(rnd()), 3'(rnd()), 12'(rnd()), 2'd0});
+    endfunction
+
+    function automatic void drop_rb_state(int r);
+      cmd_queue[r].delete();
+      data_queue[r].delete();
+      read_queue[r].delete();
+      write_queue[r].delete();
+      l2_read_ids[r].delete();
+      beat_budget[r].delete();
+      data_beats[r] = 0;
+      read_beat[r] = 0;
+      read_match[r] = 2'b11;
+      read_reported[r] = 1'b0;
+      read_seen[r] = 1'b0;
+    endfunction
+
+    function automatic void remove_l2_id(int r, int id);
+      /* verilator unroll_disable */
+      for (int k = 0; k < l2_read_ids[r].size(); k++) begin
+        if (l2_read_ids[r][k] == id) begin
+          l2_read_ids[r].delete(k);
+          return;
+        end
+      end
+    endfunction
+
+    // Check one read-data beat against the head of the RB's expected reads
+    function automatic void check_read_beat(int r, logic [255:0] data);
+      read_c head;
+      int b;
+      logic [3:0] meta;
+      head = read_queue[r][0];
+      b = read_beat[r];
+      if (b == 0)
+        read_match[r] = head.either ? 2'b11 : 2'b01;
+      if (data != expected_beat(head.image0, b))
+        read_match[r][0] = 1'b0;
+      if (data != expected_beat(head.image1, b))
+        read_match[r][1] = 1'b0;
+      if (read_match[r] == 2'b00 && !read_reported[r]) begin
+        logic [255:0] want;
+        want = expected_beat(head.image0, b);
+        read_reported[r] = 1'b1;
+        /* verilator unroll_disable */
+        for (int l = 0; l < 8; l++) begin
+          if (data[32 * l +: 32] != want[32 * l +: 32]) begin
+            err($sformatf("RB%0d read of tile %0d (id %0d, meta %b) beat %0d lane %0d: expected %h, seen %h",
+                          r, head.tile, head.id, head.meta0, b, l,
+                          want[32 * l +: 32], data[32 * l +: 32]));
+            break;
+          end
+        end
+      end
+      if (b == 0)
+        read_gap_beat[r] = -1;
+      else if (cyc != read_last_cyc[r] + 1 && read_gap_beat[r] < 0)
+        read_gap_beat[r] = b;
+      read_last_cyc[r] = cyc;
+      read_beat[r] = b + 1;
+      if (b == 31) begin
+        meta = read_match[r][0] ? head.meta0 : head.meta1;
+        if (check_stream[r] && meta[3] && meta != 4'b1111 && ready_low_cyc[r] < read_first_cyc[r]) begin
+          stream_count++;
+          if (cyc - read_first_cyc[r] != 31)
+            err($sformatf("RB%0d read of tile %0d (meta %b) took %0d cycles for 32 beats with ready held high, first gap before beat %0d",
+                          r, head.tile, meta, cyc - read_first_cyc[r] + 1, read_gap_beat[r]));
+        end
+        void'(read_queue[r].pop_front());
+        remove_l2_id(r, head.id);
+        read_beat[r] = 0;
+        read_reported[r] = 1'b0;
+        read_seen[r] = 1'b0;
+        last_done_cyc[r] = cyc;
+      end
+    endfunction
+
+    // ---- L2 model
+
+    function automatic int attribute_read(int tile, int beats);
+      /* verilator unroll_disable */
+      for (int r = 0; r < 4; r++) begin
+        /* verilator unroll_disable */
+        for (int k = 0; k < l2_read_ids[r].size(); k++) begin
+          int id;
+          bit sure;
+          id = l2_read_ids[r][k];
+          sure = id_meta0[id][3] && (!id_either[id] || id_meta1[id][3]);
+          if (id_tile[id] == tile) begin
+            int want0;
+            int want1;
+            want0 = id_meta0[id] == 4'b1010 ? 2 : id_meta0[id] == 4'b1011 ? 3 : id_meta0[id] == 4'b1111 ? 16 : 0;
+            want1 = id_meta1[id] == 4'b1010 ? 2 : id_meta1[id] == 4'b1011 ? 3 : id_meta1[id] == 4'b1111 ? 16 : 0;
+            if (beats != want0 && !(id_either[id] && beats == want1))
+              err($sformatf("L2 read of tile %0d asks %0d beats, metadata %b says %0d", tile, beats, id_meta0[id], want0));
+            /* verilator unroll_disable */
+            for (int d = 0; d <= k; d++)
+              void'(l2_read_ids[r].pop_front());
+            return (r << 24) | id;
+          end
+          if (sure)
+            break;
+        end
+      end
+      err($sformatf("L2 read of tile %0d (%0d beats) matches no outstanding RB read", tile, beats));
+      return -1;
+    endfunction
+
+    function automatic void check_write_beat(int tile, int beat, logic [511:0] data);
+      logic [3:0] mask;
+      logic [3:0] heads;
+      if (beat == 0) begin
+        if (burst_mask.exists(tile))
+          err($sformatf("L2 write of tile %0d starts while its previous burst is in progress", tile));
+        mask = '0;
+        heads = '0;
+        /* verilator unroll_disable */
+        for (int r = 0; r < 4; r++) begin
+          if (write_queue[r].size() > 0 && write_queue[r][0].tile == tile) begin
+            heads[r] = 1'b1;
+            if (write_queue[r][0].code.beat[0] == data)
+              mask[r] = 1'b1;
+          end
+        end
+        if (heads == 0) begin
+          err($sformatf("L2 write of tile %0d matches no RB write waiting for the L2", tile));
+          return;
+        end
+        if (mask == 0) begin
+          report_write_mismatch(heads, tile, 0, data);
+          mask = heads;
+        end
+        burst_mask[tile] = mask;
+        burst_next[tile] = 1;
+      end else begin
+        if (!burst_mask.exists(tile)) begin
+          err($sformatf("stale L2 write beat %0d of tile %0d with no burst in progress", beat, tile));
+          return;
+        end
+        if (beat != burst_next[tile])
+          err($sformatf("L2 write of tile %0d: beat %0d where beat %0d was due", tile, beat, burst_next[tile]));
+        mask = burst_mask[tile];
+        /* verilator unroll_disable */
+        for (int r = 0; r < 4; r++)
+          if (mask[r] && (write_queue[r].size() == 0 || write_queue[r][0].code.beats <= beat
+                          || write_queue[r][0].code.beat[beat] != data))
+            mask[r] = 1'b0;
+        if (mask == 0) begin
+          report_write_mismatch(burst_mask[tile], tile, beat, data);
+          mask = burst_mask[tile];
+        end
+        burst_mask[tile] = mask;
+        burst_next[tile] = beat + 1;
+      end
+
+      // finish the burst on the last beat of a matching write
+      /* verilator unroll_disable */
+      for (int r = 0; r < 4; r++) begin
+        if (mask[r] && write_queue[r].size() > 0 && write_queue[r][0].code.beats == beat + 1) begin
+          l2_last_image[tile] = write_queue[r][0].image;
+          l2_last_meta[tile] = write_queue[r][0].code.meta;
+          l2_last_rb[tile] = r;
+          void'(write_queue[r].pop_front());
+          burst_mask.delete(tile);
+          burst_next.delete(tile);
+          break;
+        end
+      end
+    endfunction
+
+    function automatic void report_write_mismatch(logic [3:0] heads, int tile, int beat, logic [511:0] data);
+      /* verilator unroll_disable */
+      for (int r = 0; r < 4; r++) begin
+        if (heads[r] && write_queue[r].size() > 0) begin
+          logic [511:0] want;
+          want = write_queue[r][0].code.beat[beat];
+          /* verilator unroll_disable */
+          for (int w = 0; w < 16; w++) begin
+            if (want[32 * w +: 32] != data[32 * w +: 32]) begin
+              err($sformatf("L2 write of tile %0d from RB%0d beat %0d word %0d: expected %h, seen %h (meta %b, %0d entries, %0d beats)",
+                            tile, r, beat, w, want[32 * w +: 32], data[32 * w +: 32], write_queue[r][0].code.meta,
+                            write_queue[r][0].code.entries, write_queue[r][0].code.beats));
+              return;
+            end
+          end
+          if (write_queue[r][0].code.beats <= beat)
+            err($sformatf("L2 write of tile %0d from RB%0d: beat %0d past the %0d-beat encoding",
+                          tile, r, beat, write_queue[r][0].code.beats));
+          return;
+        end
+      end
+    endfunction
+
+    function automatic void l2_request();
+      logic [39:0] offset;
+      int tile;
+      int beat;
+      offset = l2_req_addr - {l2_base, 10'b0};
+      tile = int'(offset[21:10]);
+      beat = int'(offset[9:6]);
+      if (offset[39:22] != 0)
+        err($sformatf("L2 address %h lies outside the tile space at base %h", l2_req_addr, l2_base));
+      if (l2_req_write) begin
+        l2_write_beats++;
+        if (l2_req_beats != 0 || offset[5:0] != 0)
+          err($sformatf("L2 write beat at %h with beats field %0d", l2_req_addr, l2_req_beats));
+        l2_memory[longint'(l2_req_addr[39:6])] = l2_req_data;
+        if (rst_n)
+          check_write_beat(tile, beat, l2_req_data);
+      end else begin
+        answer_c answer;
+        int owner;
+        answer = new();
+        l2_read_requests++;
+      if (!l2_reads_of.exists(tile))
+        l2_reads_of[tile] = 0;
+      l2_reads_of[tile]++;
+        if (offset[9:0] != 0)
+          err($sformatf("L2 read at %h is not tile aligned", l2_req_addr));
+        if (burst_mask.exists(tile))
+          err($sformatf("L2 read of tile %0d during its write burst", tile));
+        answer.beats = int'(l2_req_beats) + 1;
+        answer.due = cyc + l2_answer_delay;
+        /* verilator unroll_disable */
+        for (int j = 0; j < 16; j++)
+          answer.data[j] = '0;
+        /* verilator unroll_disable */
+        for (int j = 0; j < answer.beats; j++) begin
+          longint key;
+          key = longint'(l2_req_addr[39:6]) + j;
+          if (l2_memory.exists(key))
+            answer.data[j] = l2_memory[key];
+          else if (rst_n)
+            err($sformatf("L2 read of tile %0d beat %0d, never written", tile, j));
+        end
+        owner = rst_n ? attribute_read(tile, answer.beats) : -1;
+        answer.id = owner;
+        answers.push_back(answer);
+      end
+    endfunction
+
+    function automatic logic [47:0] ring_word(logic [1:0] kind, int hop, int address, logic [31:0] value);
+      return {kind, 3'(hop), 2'b00, 9'(address), value};
+    endfunction
+
+    // ---- ring master
+
+    // Wait for the answer to an address; false when none came
+    task automatic ring_wait(int address, int limit, output logic [47:0] word, output bit answered);
+      longint start;
+      start = ring_cyc;
+      answered = 1'b0;
+      while (!answered && ring_cyc < start + limit) begin
+        @(posedge ring_clk);
+        /* verilator unroll_disable */
+        for (int k = 0; k < ring_answers.size(); k++) begin
+          if (ring_answers[k][40:32] == 9'(address)) begin
+            word = ring_answers[k];
+            ring_answers.delete(k);
+            answered = 1'b1;
+            break;
+          end
+        end
+      end
+      if (answered && word[45:43] != 3'b000)
+        err($sformatf("ring answer %h has a nonzero hop field", word));
+    endtask
+
+    task automatic ring_access(logic [1:0] kind, int hop, int address, logic [31:0] value,
+                               output logic [1:0] status, output logic [31:0] data, output bit answered);
+      logic [47:0] word;
+      ring_queue.push_back(ring_word(kind, hop, address, value));
+      ring_wait(address, 400, word, answered);
+      status = word[42:41];
+      data = word[31:0];
+      if (!answered)
+        status = 2'bxx;
+      else if (kind == 2'b10 && data != 0)
+        err($sformatf("ring write answer to hop %0d address %h carries data %h", hop, address, data));
+    endtask
+
+    task automatic ring_read(int hop, int address, logic [31:0] expected, logic [1:0] want = 2'b00);
+      logic [1:0] status;
+      logic [31:0] data;
+      bit answered;
+      ring_access(2'b01, hop, address, 0, status, data, answered);
+      if (!answered)
+        err($sformatf("ring read of hop %0d address %h not answered", hop, address));
+      else if (status != want)
+        err($sformatf("ring read of hop %0d address %h: status %b, expected %b", hop, address, status, want));
+      else if (want == 2'b00 && data != expected)
+        err($sformatf("ring read of hop %0d address %h: %h, expected %h", hop, address, data, expected));
+    endtask
+
+    task automatic ring_write(int hop, int address, logic [31:0] value, logic [1:0] want = 2'b00);
+      logic [1:0] status;
+      logic [31:0] data;
+      bit answered;
+      ring_access(2'b10, hop, address, value, status, data, answered);
+      if (!answered)
+        err($sformatf("ring write of hop %0d address %h not answered", hop, address));
+      else if (status != want)
+        err($sformatf("ring write of hop %0d address %h: status %b, expected %b", hop, address, status, want));
+    endtask
+
+    task automatic set_compress(int r, bit value);
+      ring_write(HOP_OF_RB[r], 9'h001, {31'b0, value});
+      compress[r] = value;
+    endtask
+
+    task automatic set_base(logic [29:0] value);
+      ring_write(0, 9'h001, {2'b11, value});
+      l2_base = value;
+    endtask
+
+    task automatic set_clear_value(int entry, logic [23:0] depth);
+      ring_write(0, 9'h040 + entry, {8'(rnd()), depth});
+      clear_value[entry] = depth;
+    endtask
+
+    task automatic check_counters();
+      /* verilator unroll_disable */
+      for (int r = 0; r < 4; r++) begin
+        ring_read(HOP_OF_RB[r], 9'h002, 32'(count_compressed[r]));
+        ring_read(HOP_OF_RB[r], 9'h003, 32'(count_raw[r]));
+        ring_read(HOP_OF_RB[r], 9'h004, 32'(count_read[r]));
+      end
+    endtask
+
+    // ---- tile generators
+
+    function automatic planes_t random_planes();
+      planes_t planes;
+      /* verilator unroll_disable */
+      for (int k = 0; k < 4; k++) begin
+        logic [15:0] dx;
+        logic [15:0] dy;
+        dx = 16'(rnd_below(2048)) - 16'd1024;
+        dy = 16'(rnd_below(2048)) - 16'd1024;
+        if (rnd_below(6) == 0) begin
+          dx = 16'(rnd());
+          dy = 16'(rnd());
+        end
+        planes[64 * k +: 64] = {rnd(), dx, dy};
+      end
+      return planes;
+    endfunction
+
+    // A tile of the given number of keys, planes first; crowd lets a beat bring several new keys,
+    // and a ninth key can be forced into the last lane of one beat to overflow the palette there
+    function automatic tile_c make_tile(int keys, int plane_keys, planes_t planes, bit crowd, int overflow_beat);
+      tile_c samples;
+      logic [23:0] value [9];
+      int first [9];
+      int lane_key [8];
+      int total;
+      samples = new();
+      total = keys + (overflow_beat >= 0 ? 1 : 0);
+      /* verilator unroll_disable */
+      for (int e = 0; e < 9; e++)
+        value[e] = 24'(rnd());
+      first[0] = 0;
+      /* verilator unroll_disable */
+      for (int e = 1; e < keys; e++)
+        first[e] = crowd ? rnd_below(32) : (e * 32) / keys + rnd_below(32 / keys);
+      if (overflow_beat >= 0)
+        first[keys] = overflow_beat;
+      /* verilator unroll_disable */
+      for (int b = 0; b < 32; b++) begin
+        /* verilator unroll_disable */
+        for (int l = 0; l < 8; l++)
+          lane_key[l] = -1;
+        if (overflow_beat == b)
+          lane_key[7] = keys;
+        /* verilator unroll_disable */
+        for (int e = 0; e < keys; e++) begin
+          if (first[e] == b) begin
+            int lane;
+            lane = rnd_below(8);
+            /* verilator unroll_disable */
+            for (int tries = 0; tries < 8 && lane_key[lane] >= 0; tries++)
+              lane = (lane + 1) % 8;
+            if (lane_key[lane] < 0)
+              lane_key[lane] = e;
+          end
+        end
+        /* verilator unroll_disable */
+        for (int l = 0; l < 8; l++) begin
+          if (lane_key[l] < 0) begin
+            int e;
+            e = rnd_below(keys);
+            /* verilator unroll_disable */
+            for (int tries = 0; tries < 16 && first[e] > b; tries++)
+              e = rnd_below(keys);
+            lane_key[l] = first[e] > b ? 0 : e;
+          end
+        end
+        /* verilator unroll_disable */
+        for (int l = 0; l < 8; l++) begin
+          int i;
+          int e;
+          i = 8 * b + l;
+          e = lane_key[l];
+          samples.depth[i] = e < plane_keys ? plane_at(planes[64 * e +: 64], i) : value[e];
+        end
+      end
+      return samples;
+    endfunction
+
+    // Depth bands in sample order, each starting at a random sample
+    function automatic tile_c make_bands(int bands);
+      tile_c samples;
+      int start [9];
+      logic [23:0] depth [9];
+      int band;
+      samples = new();
+      /* verilator unroll_disable */
+      for (int k = 0; k < bands; k++) begin
+        start[k] = k == 0 ? 0 : k * (256 / bands) + rnd_below(16);
+        depth[k] = 24'(rnd());
+      end
+      start[bands] = 256;
+      band = 0;
+      /* verilator unroll_disable */
+      for (int i = 0; i < 256; i++) begin
+        while (band + 1 < bands && i >= start[band + 1])
+          band++;
+        samples.depth[i] = depth[band];
+      end
+      return samples;
+    endfunction
+
+    function automatic tile_c make_noise();
+      tile_c samples;
+      samples = new();
+      /* verilator unroll_disable */
+      for (int i = 0; i < 256; i++)
+        samples.depth[i] = 24'(rnd());
+      return samples;
+    endfunction
+
+    // Write one tile of a named kind
+    function automatic void write_kind(int r, int tile, int kind);
+      planes_t planes;
+      int plane_count;
+      tile_c image;
+      planes = random_planes();
+      plane_count = 0;
+      case (kind)
+        0: image = make_bands(2 + rnd_below(7));
+        1: begin
+          plane_count = 1 + rnd_below(2);
+          image = make_tile(2 + rnd_below(5), plane_count, planes, 1'b0, -1);
+        end
+        2: image = make_tile(3 + rnd_below(6), 0, planes, 1'b1, -1);
+        3: image = flat_tile(24'(rnd()));
+        4: begin
+          plane_count = 2 + rnd_below(6);
+          image = make_tile(8, 2, planes, 1'b1, -1);
+        end
+        5: image = make_tile(8, 0, planes, 1'b1, 31);
+        6: image = make_noise();
+        default: begin
+          plane_count = rnd_below(8);
+          image = make_tile(1 + rnd_below(8), plane_count < 2 ? plane_count : 2, planes, rnd_below(2) == 1, -1);
+        end
+      endcase
+      rb_write(r, tile, image, planes, plane_count);
+    endfunction
+
+    // ---- sequencing helpers
+
+    function automatic bit idle();
+      /* verilator unroll_disable */
+      for (int r = 0; r < 4; r++)
+        if (cmd_queue[r].size() != 0 || data_queue[r].size() != 0 || read_queue[r].size() != 0
+            || write_queue[r].size() != 0 || cmd_valid_q[r] || wdata_valid_q[r])
+          return 1'b0;
+      return answers.size() == 0;
+    endfunction
+
+    task automatic wait_idle(int limit = 30000);
+      longint start;
+      start = cyc;
+      while (!idle() && cyc < start + limit)
+        @(posedge clk);
+      if (!idle()) begin
+        /* verilator unroll_disable */
+        for (int r = 0; r < 4; r++)
+          err($sformatf("not idle after %0d cycles: RB%0d has %0d command beats, %0d data beats, %0d reads, %0d L2 writes waiting",
+                        limit, r, cmd_queue[r].size() + cmd_valid_q[r], data_queue[r].size() + wdata_valid_q[r],
+                        read_queue[r].size(), write_queue[r].size()));
+        drop_all();
+      end
+      repeat (60)
+        @(posedge clk);
+    endtask
+
+    function automatic void drop_all();
+      /* verilator unroll_disable */
+      for (int r = 0; r < 4; r++)
+        drop_rb_state(r);
+    endfunction
+
+    task automatic wait_reads(int r, int limit = 5000);
+      longint start;
+      start = cyc;
+      while (read_queue[r].size() != 0 && cyc < start + limit)
+        @(posedge clk);
+      if (read_queue[r].size() != 0)
+        err($sformatf("RB%0d reads not done after %0d cycles", r, limit));
+    endtask
+
+    task automatic wait_link(int limit = 5000);
+      longint start;
+      start = cyc;
+      while (!l2_req_link_up && cyc < start + limit)
+        @(posedge clk);
+      if (!l2_req_link_up)
+        err($sformatf("link not up %0d cycles after reset", limit));
+      repeat (10)
+        @(posedge clk);
+    endtask
+
+    // Assert the core reset between edges; the RB agents drop their state with it
+    task automatic core_reset_assert();
+      #(period_ns * 0.3);
+      rst_n = 1'b0;
+      reset_model();
+    endtask
+
+    task automatic core_reset_release();
+      @(posedge clk);
+      #(period_ns * 0.41);
+      rst_n = 1'b1;
+    endtask
+
+    task automatic ring_reset_assert();
+      @(posedge ring_clk);
+      #(ring_period_ns * 0.27);
+      ring_rst_n = 1'b0;
+    endtask
+
+    task automatic ring_reset_release();
+      @(posedge ring_clk);
+      #(ring_period_ns * 0.63);
+      ring_rst_n = 1'b1;
+    endtask
+
+    task automatic serial_reads(int r, int tiles[$], int gap);
+      foreach (tiles[k]) begin
+        rb_read(r, tiles[k]);
+        wait_reads(r);
+        repeat (rnd_below(gap + 1))
+          @(posedge clk);
+      end
+    endtask
+
+    function automatic real tile_cycles(int r, int from);
+      int last;
+      last = first_beat_cyc[r].size() - 1;
+      if (last - from < 1)
+        return 0.0;
+      return real'(first_beat_cyc[r][last] - first_beat_cyc[r][from]) / real'(last - from);
+    endfunction
+
+    function automatic void default_knobs();
+      /* verilator unroll_disable */
+      for (int r = 0; r < 4; r++) begin
+        cmd_gap[r] = 0;
+        data_gap[r] = 0;
+        ready_pct[r] = 100;
+        check_stream[r] = 1'b0;
+      end
+      l2_credit_delay = 2;
+      l2_credit_jitter = 0;
+      l2_answer_delay = 16;
+      l2_answer_gap = 0;
+      junk_fields = 1'b0;
+    endfunction
+
+    // ---- runs
+
+    // Sustained workload: compressible tiles on all four slices, then serial reads
+    task automatic run_workload();
+      int tiles [4][$];
+      int workload_kinds [8] = '{1, 0, 1, 2, 1, 3, 4, 1};
+      real worst;
+      note("workload: four slices write 16 compressible tiles each, write data always valid");
+      /* verilator unroll_disable */
+      for (int r = 0; r < 4; r++) begin
+        first_beat_cyc[r].delete();
+        beat_budget[r].delete();
+      end
+      /* verilator unroll_disable */
+      for (int k = 0; k < 16; k++)
+        for (int r = 0; r < 4; r++) begin
+          tiles[r].push_back(tile_of(r, k));
+          write_kind(r, tile_of(r, k), workload_kinds[(k + r) % 8]);
+        end
+      wait_idle();
+      worst = 0.0;
+      /* verilator unroll_disable */
+      for (int r = 0; r < 4; r++) begin
+        if (verbose)
+          for (int k = 0; k + 1 < first_beat_cyc[r].size(); k++)
+            note($sformatf("RB%0d tile %0d: %0d cycles, merge %0d", r, k, first_beat_cyc[r][k + 1] - first_beat_cyc[r][k],
+                           k < beat_budget[r].size() ? beat_budget[r][k] : -1));
+        note($sformatf("RB%0d: %0d tiles, %0.2f cycles per tile", r, first_beat_cyc[r].size(), tile_cycles(r, 0)));
+        if (tile_cycles(r, 0) > worst)
+          worst = tile_cycles(r, 0);
+      end
+      $display("FIGURE tile_cycles %0.2f", worst);
+      if (worst > 40.0 || worst == 0.0)
+        err($sformatf("worst slice takes %0.2f cycles per compressible tile, limit 40", worst));
+
+      note("workload: read back, one read at a time per slice");
+      latency_max = -1;
+      latency_count = 0;
+      fork
+        serial_reads(0, tiles[0], 6);
+        serial_reads(1, tiles[1], 6);
+        serial_reads(2, tiles[2], 6);
+        serial_reads(3, tiles[3], 6);
+      join
+      wait_idle();
+      note($sformatf("workload: %0d tiles qualified for decode latency", latency_count));
+      $display("FIGURE decode_latency %0d", latency_max);
+      if (latency_count < 16)
+        err($sformatf("only %0d tiles qualified for the decode latency", latency_count));
+      note("workload: counters");
+      check_counters();
+    endtask
+
+    // Encode rate with every command carrying planes, some beyond the tested ones
+    task automatic run_planes();
+      int plane_kinds [4] = '{0, 1, 3, 4};
+      note("planes: four slices write 20 compressible tiles each, commands with 0 to 7 planes in random order");
+      /* verilator unroll_disable */
+      for (int r = 0; r < 4; r++) begin
+        first_beat_cyc[r].delete();
+        beat_budget[r].delete();
+      end
+      /* verilator unroll_disable */
+      for (int k = 0; k < 20; k++)
+        for (int r = 0; r < 4; r++)
+          write_kind(r, tile_of(r, k), plane_kinds[rnd_below(4)]);
+      wait_idle();
+      /* verilator unroll_disable */
+      for (int r = 0; r < 4; r++) begin
+        if (verbose)
+          for (int k = 0; k + 1 < first_beat_cyc[r].size(); k++)
+            note($sformatf("RB%0d tile %0d: %0d cycles, merge %0d", r, k, first_beat_cyc[r][k + 1] - first_beat_cyc[r][k],
+                           k < beat_budget[r].size() ? beat_budget[r][k] : -1));
+        note($sformatf("RB%0d: %0.2f cycles per tile", r, tile_cycles(r, 0)));
+        if (tile_cycles(r, 0) > 40.0 || tile_cycles(r, 0) == 0.0)
+          err($sformatf("RB%0d takes %0.2f cycles per compressible tile with planes, limit 40", r, tile_cycles(r, 0)));
+      end
+      /* verilator unroll_disable */
+      for (int k = 0; k < 20; k++)
+        for (int r = 0; r < 4; r++)
+          rb_read((r + 1) % 4, tile_of(r, k));
+      wait_idle();
+      check_counters();
+    endtask
+
+    // Raw fallback, overflow on the last beat, compress disabled, and the R7 mix
+    task automatic run_raw();
+      int tiles [4][$];
+      planes_t planes;
+      note("raw: overflow on the last beat, noise, eight keys, ignored planes");
+      /* verilator unroll_disable */
+      for (int k = 0; k < 4; k++) begin
+        /* verilator unroll_disable */
+        for (int r = 0; r < 4; r++) begin
+          int tile;
+          tile = tile_of(r, k);
+          tiles[r].push_back(tile);
+          case (k)
+            0: write_kind(r, tile, 5);
+            1: write_kind(r, tile, 6);
+            2: write_kind(r, tile, 4);
+            default: begin
+              tile_c image;
+              image = new();
+              planes = random_planes();
+              planes[191:128] = {32'h4000_0000 + rnd_below(1 << 20), 16'd300, 16'hFF00};
+              /* verilator unroll_disable */
+              for (int i = 0; i < 256; i++)
+                image.depth[i] = plane_at(planes[191:128], i);
+              rb_write(r, tile, image, planes, 3);
+            end
+          endcase
+        end
+      end
+      /* verilator unroll_disable */
+      for (int r = 0; r < 4; r++)
+        foreach (tiles[r][k])
+          rb_read(r, tiles[r][k]);
+      wait_idle();
+
+      note("raw: compress cleared through CONTROL on SW and NE");
+      set_compress(1, 1'b0);
+      set_compress(2, 1'b0);
+      /* verilator unroll_disable */
+      for (int k = 4; k < 8; k++)
+        for (int r = 0; r < 4; r++) begin
+          tiles[r].push_back(tile_of(r, k));
+          write_kind(r, tile_of(r, k), k % 4);
+        end
+      wait_idle();
+      /* verilator unroll_disable */
+      for (int r = 0; r < 4; r++)
+        foreach (tiles[r][k])
+          rb_read(r, tiles[r][k]);
+      wait_idle();
+      check_counters();
+      set_compress(1, 1'b1);
+      set_compress(2, 1'b1);
+
+      note("raw: incompressible tiles on NW and SW, compressible on NE and SE");
+      /* verilator unroll_disable */
+      for (int r = 0; r < 4; r++) begin
+        first_beat_cyc[r].delete();
+        beat_budget[r].delete();
+      end
+      /* verilator unroll_disable */
+      for (int k = 8; k < 20; k++)
+        for (int r = 0; r < 4; r++)
+          write_kind(r, tile_of(r, k), r < 2 ? 5 + (k % 2) : k % 4);
+      wait_idle();
+      /* verilator unroll_disable */
+      for (int r = 0; r < 4; r++) begin
+        note($sformatf("RB%0d: %0.2f cycles per tile", r, tile_cycles(r, 0)));
+        if (r >= 2 && (tile_cycles(r, 0) > 40.0 || tile_cycles(r, 0) == 0.0))
+          err($sformatf("RB%0d takes %0.2f cycles per compressible tile beside raw traffic, limit 40", r, tile_cycles(r, 0)));
+      end
+      /* verilator unroll_disable */
+      for (int k = 8; k < 20; k++)
+        for (int r = 0; r < 4; r++)
+          rb_read(r, tile_of(r, k));
+      wait_idle();
+      check_counters();
+    endtask
+
+    // Clear tiles, the clear-value table, and clear answers among L2 answers
+    task automatic run_clear();
+      int tile;
+      note("clear: table entries through the ring, parity read back");
+      /* verilator unroll_disable */
+      for (int band = 0; band < 8; band++) begin
+        set_clear_value(band * 8 + band, 24'(rnd()));
+        set_clear_value(band * 8 + (band + 3) % 8, 24'(rnd()));
+      end
+      set_clear_value(8 * 5 + 1, 24'hFFFFFF);
+      /* verilator unroll_disable */
+      for (int e = 0; e < 64; e += 3)
+        ring_read(0, 9'h040 + e, {4'b0, parity_of(clear_value[e]), clear_value[e]});
+      ring_read(0, 9'h040 + 41, {4'b0, parity_of(clear_value[41]), clear_value[41]});
+
+      note("clear: reads of never-written tiles and clear commands in every band");
+      /* verilator unroll_disable */
+      for (int band = 0; band < 8; band++)
+        for (int r = 0; r < 4; r++) begin
+          tile = band * 512 + 16 * r + 1;
+          rb_read(r, tile);
+          rb_clear(r, tile, (band + r) % 8);
+          rb_read(r, tile);
+          rb_clear(r, tile + 4, (band + 3) % 8);
+          rb_read(r, tile + 4);
+        end
+      wait_idle();
+
+      note("clear: write, clear, read; clear, write, read on one slice");
+      /* verilator unroll_disable */
+      for (int r = 0; r < 4; r++) begin
+        tile = tile_of(r, 3);
+        write_kind(r, tile, r);
+        rb_clear(r, tile, 7);
+        rb_read(r, tile);
+        rb_clear(r, tile + 4, 2);
+        write_kind(r, tile + 4, 2);
+        rb_read(r, tile + 4);
+      end
+      wait_idle();
+
+      note("clear: a new table entry is used by later clear reads");
+      tile = 5 * 512 + 17;
+      rb_clear(1, tile, 1);
+      wait_idle();
+      set_clear_value(8 * 5 + 1, 24'h00A5A5);
+      rb_read(1, tile);
+      rb_read(2, tile);
+      wait_idle();
+
+      note("clear: compressed then clear reads on NW with slow L2 answers, more than 16 clear reads queued");
+      write_kind(0, tile_of(0, 40), 1);
+      write_kind(0, tile_of(0, 41), 4);
+      wait_idle();
+      l2_answer_delay = 60;
+      rb_read(0, tile_of(0, 40));
+      /* verilator unroll_disable */
+      for (int k = 0; k < 20; k++)
+        rb_read(0, 7 * 512 + 4 * k + 2);
+      rb_read(0, tile_of(0, 41));
+      rb_read(0, 6 * 512 + 6);
+      rb_read(0, tile_of(0, 40));
+      wait_idle();
+      l2_answer_delay = 16;
+      check_counters();
+    endtask
+
+    // Read after write and cross-slice order on one tile, and the R3 and two-slice cases
+    task automatic run_order();
+      int reads_before;
+      int tile;
+      tile_c old_image;
+      logic [3:0] old_meta;
+      tile_c new_image;
+      logic [3:0] new_meta;
+      int other;
+
+      note("order: write, read, write, clear, read, write, read on one slice back to back");
+      /* verilator unroll_disable */
+      for (int r = 0; r < 4; r++) begin
+        tile = tile_of(r, 1);
+        write_kind(r, tile, 1);
+        rb_read(r, tile);
+        write_kind(r, tile, 2);
+        rb_clear(r, tile, 3);
+        rb_read(r, tile);
+        write_kind(r, tile, 0);
+        write_kind(r, tile_of(r, 2), 3);
+        rb_read(r, tile);
+        rb_read(r, tile_of(r, 2));
+      end
+      wait_idle();
+
+      note("order: a read passes earlier writes of other tiles");
+      /* verilator unroll_disable */
+      for (int r = 0; r < 4; r++) begin
+        write_kind(r, tile_of(r, 4), 6);
+        write_kind(r, tile_of(r, 5), 6);
+        rb_read(r, tile_of(r, 1));
+        rb_read(r, tile_of(r, 4));
+      end
+      wait_idle();
+
+      note("order: write on one slice, read, clear and read on the others");
+      tile = tile_of(0, 9);
+      write_kind(0, tile, 2);
+      wait_idle();
+      rb_read(1, tile);
+      rb_read(3, tile);
+      wait_idle();
+      rb_clear(2, tile, 6);
+      wait_idle();
+      rb_read(3, tile);
+      rb_read(0, tile);
+      wait_idle();
+
+      note("order: two slices write one tile in the same cycle");
+      tile = tile_of(1, 12);
+      write_kind(0, tile, 3);
+      write_kind(1, tile, 3);
+      wait_idle();
+      follow_l2(tile);
+      note($sformatf("order: RB%0d's write landed last", l2_last_rb[tile]));
+      rb_read(2, tile);
+      rb_read(3, tile);
+      wait_idle();
+
+      note("order: two slices read a tile in the cycle a third writes it");
+      old_image = tile_now(tile);
+      old_meta = tile_meta[tile];
+      write_kind(0, tile, 1);
+      new_image = tile_now(tile);
+      new_meta = tile_meta[tile];
+      rb_read_either(2, tile, old_image, old_meta, new_image, new_meta);
+      rb_read_either(3, tile, old_image, old_meta, new_image, new_meta);
+      wait_idle();
+
+      note("order: a clear and a write of one tile in the same cycle");
+      rb_clear(3, tile, 5);
+      old_image = tile_now(tile);
+      old_meta = tile_meta[tile];
+      write_kind(1, tile, 2);
+      new_image = tile_now(tile);
+      new_meta = tile_meta[tile];
+      wait_idle();
+      rb_read_either(0, tile, old_image, old_meta, new_image, new_meta);
+      wait_idle();
+      write_kind(1, tile, 0);
+      wait_idle();
+      rb_read(2, tile);
+      wait_idle();
+
+      note("order: NW's read waits for decode room while SE and NW write the tile");
+      tile = tile_of(0, 20);
+      rb_write(0, tile, make_tile(6, 0, random_planes(), 1'b0, -1), random_planes(), 0);
+      write_kind(0, tile_of(0, 21), 6);
+      write_kind(0, tile_of(0, 22), 5);
+      wait_idle();
+      if (tile_meta[tile] != 4'b1011)
+        err("order: the waiting tile is not a three-beat tile");
+      reads_before = l2_reads_of.exists(tile) ? l2_reads_of[tile] : 0;
+      ready_pct[0] = 0;
+      rb_read(0, tile_of(0, 21));
+      rb_read(0, tile_of(0, 22));
+      rb_read(0, tile);
+      repeat (300)
+        @(posedge clk);
+      if (l2_reads_of.exists(tile) && l2_reads_of[tile] > reads_before)
+        err("order: NW's read of the tile reached the L2 at once, so it never waited for decode room");
+      write_kind(3, tile, 6);
+      write_kind(0, tile, 2);
+      repeat (300)
+        @(posedge clk);
+      ready_pct[0] = 100;
+      wait_idle();
+      follow_l2(tile);
+      note($sformatf("order: RB%0d's write of the tile landed last", l2_last_rb[tile]));
+      rb_read(1, tile);
+      wait_idle();
+
+      note("order: two slices each write a tile and read the other's during the bursts");
+      tile = tile_of(0, 30);
+      other = tile_of(1, 30);
+      write_kind(0, tile, 6);
+      write_kind(1, other, 6);
+      wait_idle();
+      /* verilator unroll_disable */
+      for (int round = 0; round < 3; round++) begin
+        tile_c image_a;
+        tile_c image_b;
+        logic [3:0] meta_a;
+        logic [3:0] meta_b;
+        image_a = tile_now(tile);
+        meta_a = tile_meta[tile];
+        image_b = tile_now(other);
+        meta_b = tile_meta[other];
+        write_kind(0, tile, round == 0 ? 6 : round);
+        write_kind(1, other, round == 1 ? 6 : round + 2);
+        repeat (20 + 8 * round)
+          @(posedge clk);
+        rb_read_either(0, other, image_b, meta_b, tile_now(other), tile_meta[other]);
+        rb_read_either(1, tile, image_a, meta_a, tile_now(tile), tile_meta[tile]);
+        wait_idle();
+      end
+    endtask
+
+    // Back-pressure on every ready, and the R2 and thirteen-read cases
+    task automatic run_backpressure();
+      int tiles [$];
+      note("backpressure: random gaps on commands and data, random read ready, slow L2 credits and answers");
+      /* verilator unroll_disable */
+      for (int r = 0; r < 4; r++) begin
+        cmd_gap[r] = 30;
+        data_gap[r] = 30;
+        ready_pct[r] = 45;
+      end
+      l2_credit_delay = 4;
+      l2_credit_jitter = 12;
+      l2_answer_delay = 30;
+      l2_answer_gap = 40;
+      junk_fields = 1'b1;
+      /* verilator unroll_disable */
+      for (int k = 0; k < 12; k++)
+        for (int r = 0; r < 4; r++) begin
+          int tile;
+          tile = tile_of(r, k % 5);
+          case (rnd_below(8))
+            0: rb_clear(r, tile, rnd_below(8));
+            1: rb_nop(r);
+            2, 3, 4: write_kind(r, tile, rnd_below(8));
+            default: rb_read(r, tile);
+          endcase
+          rb_read(r, tile_of(r, rnd_below(5)));
+        end
+      wait_idle();
+
+      note("backpressure: NW sends 13 reads, three raw tiles then ten compressed");
+      default_knobs();
+      /* verilator unroll_disable */
+      for (int k = 0; k < 13; k++) begin
+        tiles.push_back(tile_of(0, 40 + k));
+        write_kind(0, tile_of(0, 40 + k), k < 3 ? 6 : 1 + (k % 3));
+      end
+      wait_idle();
+      ready_pct[0] = 60;
+      l2_answer_delay = 40;
+      foreach (tiles[k])
+        rb_read(0, tiles[k]);
+      wait_idle();
+      ready_pct[0] = 0;
+      foreach (tiles[k])
+        rb_read(0, tiles[k]);
+      repeat (400)
+        @(posedge clk);
+      ready_pct[0] = 100;
+      wait_idle();
+
+      note("backpressure: SW read ready held high, 32 beats in 32 cycles");
+      default_knobs();
+      tiles.delete();
+      /* verilator unroll_disable */
+      for (int k = 0; k < 12; k++) begin
+        tiles.push_back(tile_of(1, 60 + k));
+        write_kind(1, tile_of(1, 60 + k), k % 3 == 0 ? 4 : k % 3);
+      end
+      wait_idle();
+      check_stream[1] = 1'b1;
+      stream_count = 0;
+      serial_reads(1, tiles, 8);
+      serial_reads(1, tiles, 2);
+      wait_idle();
+      if (stream_count < 24)
+        err($sformatf("only %0d tiles streamed with ready held high", stream_count));
+      check_stream[1] = 1'b0;
+      foreach (tiles[k])
+        rb_read(1, tiles[k]);
+      wait_idle();
+      check_counters();
+    endtask
+
+    // Read a slice counter across the core reset; either answer is legal, but one must come
+    task automatic in_flight_read();
+      logic [1:0] status;
+      logic [31:0] data;
+      bit answered;
+      ring_access(2'b01, 4, 9'h004, 0, status, data, answered);
+      if (!answered)
+        err("ring access in flight at the core reset not answered");
+      else if (status != 2'b01 && status != 2'b00)
+        err($sformatf("ring access in flight at the core reset: status %b", status));
+      in_flight_done = 1'b1;
+    endtask
+
+    // Core reset alone in mid-traffic
+    task automatic run_core_reset();
+      int tiles [4][$];
+      logic [1:0] status;
+      logic [31:0] data;
+      bit answered;
+
+      note("core reset: registers away from their reset values, tiles written");
+      set_base(30'h155);
+      set_compress(1, 1'b0);
+      set_clear_value(0, 24'h123456);
+      /* verilator unroll_disable */
+      for (int k = 0; k < 4; k++)
+        for (int r = 0; r < 4; r++) begin
+          tiles[r].push_back(tile_of(r, k));
+          write_kind(r, tile_of(r, k), k == 3 ? 6 : k);
+        end
+      wait_idle();
+
+      note("core reset: traffic with reads outstanding and a raw burst under way");
+      l2_answer_delay = 40;
+      /* verilator unroll_disable */
+      for (int k = 0; k < 6; k++)
+        for (int r = 0; r < 4; r++) begin
+          if (r == 0)
+            write_kind(r, tile_of(r, 10 + k), 6);
+          else
+            rb_read(r, tiles[r][k % 4]);
+          if (r == 2)
+            write_kind(r, tile_of(r, 10 + k), 1);
+        end
+      /* verilator unroll_disable */
+      for (int wait_cycles = 0; wait_cycles < 5000 && !(data_beats[0] >= 160 + 10 && data_beats[0] % 32 == 10); wait_cycles++)
+        @(posedge clk);
+      if (data_beats[0] % 32 != 10)
+        err("core reset: NW never reached data beat 10 of a tile");
+      note($sformatf("core reset: NW is at data beat %0d of its tile; ring read in flight", data_beats[0] % 32));
+      in_flight_done = 1'b0;
+      fork
+        in_flight_read();
+      join_none
+      repeat (3)
+        @(posedge ring_clk);
+      @(posedge clk);
+      if (read_queue[1].size() == 0 && read_queue[3].size() == 0)
+        err("core reset: no read outstanding when the reset is asserted");
+      core_reset_assert();
+      note($sformatf("core reset: asserted with %0d L2 write bursts under way and %0d, %0d, %0d reads outstanding on SW, NE, SE",
+                     burst_mask.size(), read_queue[1].size(), read_queue[2].size(), read_queue[3].size()));
+      repeat (12)
+        @(posedge ring_clk);
+      /* verilator unroll_disable */
+      for (int hop = 0; hop < 5; hop++)
+        ring_read(hop, 9'h000, 0, 2'b01);
+      ring_write(2, 9'h001, 0, 2'b01);
+      repeat (4)
+        @(posedge ring_clk);
+      if (!in_flight_done)
+        err("core reset: the in-flight ring access is still open");
+
+      // Release with an access on every interface in the first cycle after
+      core_reset_release();
+      note("core reset: released");
+      rb_read(1, tiles[1][0]);
+      rb_write(0, tile_of(0, 30), make_bands(5), random_planes(), 0);
+      rb_read(0, tile_of(0, 30));
+      rb_read(2, tiles[0][1]);
+      rb_clear(3, tiles[3][1], 4);
+      rb_read(3, tiles[3][1]);
+      ring_access(2'b01, 0, 9'h001, 0, status, data, answered);
+      if (!answered)
+        err("core reset: ring read of L2_BASE in the first cycle after reset not answered");
+      else if (status == 2'b00 && data != 0)
+        err($sformatf("core reset: L2_BASE reads %h after reset", data));
+      else if (status != 2'b00 && status != 2'b01)
+        err($sformatf("core reset: ring read of L2_BASE after reset: status %b", status));
+      note($sformatf("core reset: first ring access after reset answered with status %b", status));
+      wait_link();
+      wait_idle();
+
+      note("core reset: registers at reset values, every tile clear");
+      ring_read(0, 9'h001, 0);
+      ring_read(0, 9'h002, 3);
+      ring_read(2, 9'h001, 1);
+      ring_read(0, 9'h040, 0);
+      /* verilator unroll_disable */
+      for (int r = 0; r < 4; r++)
+        foreach (tiles[r][k])
+          rb_read((r + k) % 4, tiles[r][k]);
+      /* verilator unroll_disable */
+      for (int k = 10; k < 16; k++)
+        rb_read(0, tile_of(0, k));
+      wait_idle();
+
+      note("core reset: tiles after a reset 10 beats into a burst are not shifted");
+      /* verilator unroll_disable */
+      for (int k = 0; k < 3; k++) begin
+        write_kind(0, tile_of(0, 31 + k), k);
+        rb_read(0, tile_of(0, 31 + k));
+      end
+      wait_idle();
+      check_counters();
+    endtask
+
+    // Ring reset alone in mid-traffic
+    task automatic run_ring_reset();
+      logic [1:0] status;
+      logic [31:0] data;
+      bit answered;
+      int first;
+      note("ring reset: registers away from their reset values");
+      set_base(30'h2A5);
+      set_compress(2, 1'b0);
+      set_clear_value(9, 24'h0F0F0F);
+      set_clear_value(63, 24'hABCDEF);
+
+      note("ring reset: traffic on every slice, a ring read in flight");
+      /* verilator unroll_disable */
+      for (int k = 0; k < 8; k++)
+        for (int r = 0; r < 4; r++) begin
+          write_kind(r, tile_of(r, k), k % 4);
+          rb_read(r, tile_of(r, k));
+          if (k == 3)
+            rb_clear(r, 512 + 8 * k + r, 1);
+        end
+      repeat (300)
+        @(posedge clk);
+      ring_queue.push_back(ring_word(2'b01, 3, 9'h000, 0));
+      repeat (2)
+        @(posedge ring_clk);
+      ring_reset_assert();
+      note("ring reset: asserted");
+      repeat (12)
+        @(posedge ring_clk);
+      ring_reset_release();
+
+      // Send reads of four top registers in the first four ring cycles after the release. The reset
+      // synchronizer may drop the earliest words, since the ring has no ready, but the third must be taken.
+      ring_queue.push_back(ring_word(2'b01, 0, 9'h001, 0));
+      ring_queue.push_back(ring_word(2'b01, 0, 9'h002, 0));
+      ring_queue.push_back(ring_word(2'b01, 0, 9'h000, 0));
+      ring_queue.push_back(ring_word(2'b01, 0, 9'h049, 0));
+      first = -1;
+      /* verilator unroll_disable */
+      for (int k = 0; k < 4; k++) begin
+        logic [47:0] word;
+        ring_wait(k == 0 ? 9'h001 : k == 1 ? 9'h002 : k == 2 ? 9'h000 : 9'h049, k == 0 ? 200 : 1, word, answered);
+        if (!answered || word[42:41] == 2'b11)
+          continue;
+        if (word[42:41] != 2'b00)
+          err($sformatf("ring reset: word %0d after the release answered with status %b", k, word[42:41]));
+        else if (first < 0)
+          first = k;
+        else
+          err($sformatf("ring reset: word %0d after the release done while the node should be busy", k));
+        if (word[42:41] == 2'b00 && word[31:0] != (k == 0 ? {2'b00, l2_base} : k == 1 ? 32'h3 : k == 2 ? 32'h0DCC1001
+                                                   : {4'b0, parity_of(24'h0F0F0F), 24'h0F0F0F}))
+          err($sformatf("ring reset: word %0d after the release read %h", k, word[31:0]));
+      end
+      if (first < 0 || first > 2)
+        err($sformatf("ring reset: no ring word taken in the first three ring cycles after the release"));
+      else
+        note($sformatf("ring reset: released; the word sent in ring cycle %0d after the release was the first taken", first + 1));
+      wait_idle();
+
+      note("ring reset: no register changed");
+      /* verilator unroll_disable */
+      for (int r = 0; r < 4; r++)
+        ring_read(HOP_OF_RB[r], 9'h001, {31'b0, compress[r]});
+      ring_read(0, 9'h040 + 9, {4'b0, parity_of(24'h0F0F0F), 24'h0F0F0F});
+      ring_read(0, 9'h040 + 63, {4'b0, parity_of(24'hABCDEF), 24'hABCDEF});
+      check_counters();
+      /* verilator unroll_disable */
+      for (int k = 0; k < 8; k++)
+        for (int r = 0; r < 4; r++) begin
+          write_kind(r, tile_of(r, 20 + k), k % 4);
+          rb_read(r, tile_of(r, 20 + k));
+        end
+      rb_read(0, 512 + 8 * 3 + 0);
+      wait_idle();
+      if (ring_answers.size() != 0)
+        err($sformatf("ring reset: %0d answers appeared for the access lost in the reset", ring_answers.size()));
+    endtask
+
+    // Ring access to every node
+    task automatic run_ring();
+      logic [1:0] status;
+      logic [31:0] data;
+      logic [47:0] word;
+      bit answered;
+      longint start;
+      note("ring: ID and CONTROL of every node");
+      ring_read(0, 9'h000, 32'h0DCC1001);
+      /* verilator unroll_disable */
+      for (int hop = 1; hop <= 4; hop++) begin
+        ring_read(hop, 9'h000, 32'h0DCC0001);
+        ring_read(hop, 9'h001, 32'h1);
+      end
+      ring_read(0, 9'h002, 32'h3);
+      ring_read(0, 9'h001, 32'h0);
+
+      note("ring: read-only writes ignored, unused bits read zero");
+      ring_write(1, 9'h000, 32'hFFFF_FFFF);
+      ring_read(1, 9'h000, 32'h0DCC0001);
+      ring_write(0, 9'h000, 32'h1234_5678);
+      ring_read(0, 9'h000, 32'h0DCC1001);
+      ring_write(0, 9'h002, 32'h0);
+      ring_read(0, 9'h002, 32'h3);
+      ring_write(3, 9'h004, 32'h55);
+      ring_read(3, 9'h004, 32'h0);
+      ring_write(3, 9'h001, 32'hFFFF_FFFE);
+      ring_read(3, 9'h001, 32'h0);
+      ring_write(3, 9'h001, 32'hFFFF_FFFF);
+      ring_read(3, 9'h001, 32'h1);
+      ring_write(0, 9'h001, 32'hFFFF_FFFF);
+      ring_read(0, 9'h001, 32'h3FFF_FFFF);
+      ring_write(0, 9'h07F, 32'hFFFF_FFFF);
+      ring_read(0, 9'h07F, {4'b0, parity_of(24'hFFFFFF), 24'hFFFFFF});
+      clear_value[63] = 24'hFFFFFF;
+      ring_write(0, 9'h040, 32'hA5_12_34_56);
+      ring_read(0, 9'h040, {4'b0, parity_of(24'h123456), 24'h123456});
+      clear_value[0] = 24'h123456;
+
+      note("ring: addresses with no register");
+      ring_read(0, 9'h003, 0, 2'b10);
+      ring_read(0, 9'h03F, 0, 2'b10);
+      ring_read(0, 9'h080, 0, 2'b10);
+      ring_write(0, 9'h1FF, 32'h1, 2'b10);
+      /* verilator unroll_disable */
+      for (int hop = 1; hop <= 4; hop++) begin
+        ring_read(hop, 9'h005, 0, 2'b10);
+        ring_read(hop, 9'h040, 0, 2'b10);
+      end
+      ring_write(4, 9'h100, 32'h1, 2'b10);
+
+      note("ring: a second request to a busy node");
+      /* verilator unroll_disable */
+      for (int hop = 0; hop <= 4; hop++) begin
+        ring_queue.push_back(ring_word(2'b01, hop, 9'h000, 0));
+        ring_queue.push_back(ring_word(2'b01, hop, 9'h002, 0));
+        ring_wait(9'h002, 400, word, answered);
+        if (!answered || word[42:41] != 2'b11)
+          err($sformatf("ring: second request to busy hop %0d answered %b (status %b)", hop, answered, word[42:41]));
+        ring_wait(9'h000, 400, word, answered);
+        if (!answered || word[42:41] != 2'b00 || word[31:0] != (hop == 0 ? 32'h0DCC1001 : 32'h0DCC0001))
+          err($sformatf("ring: first request to busy hop %0d answered %b with %h", hop, answered, word));
+      end
+
+      note("ring: requests past the last node, and passed words");
+      /* verilator unroll_disable */
+      for (int hop = 5; hop <= 7; hop++) begin
+        ring_passed.delete();
+        ring_passed_cyc.delete();
+        ring_queue.push_back(ring_word(hop == 6 ? 2'b10 : 2'b01, hop, 9'h011, 32'hC0FFEE00 + hop));
+        start = ring_cyc;
+        while (ring_passed.size() == 0 && ring_cyc < start + 100)
+          @(posedge ring_clk);
+        if (ring_passed.size() == 0) begin
+          err($sformatf("ring: request with hop %0d never left the ring", hop));
+        end else begin
+          word = ring_passed[0];
+          if (word != ring_word(hop == 6 ? 2'b10 : 2'b01, hop - 5, 9'h011, 32'hC0FFEE00 + hop))
+            err($sformatf("ring: request with hop %0d left as %h", hop, word));
+          note($sformatf("ring: hop %0d request left after %0d ring cycles", hop, ring_passed_cyc[0] - ring_sent_cyc));
+          if (ring_passed_cyc[0] - ring_sent_cyc < 5 || ring_passed_cyc[0] - ring_sent_cyc > 11)
+            err($sformatf("ring: %0d ring cycles through five nodes", ring_passed_cyc[0] - ring_sent_cyc));
+        end
+      end
+      ring_passed.delete();
+      ring_queue.push_back(ring_word(2'b00, 0, 9'h000, 32'h600D_F00D));
+      start = ring_cyc;
+      while (ring_passed.size() == 0 && ring_cyc < start + 100)
+        @(posedge ring_clk);
+      if (ring_passed.size() == 0 || ring_passed[0] != ring_word(2'b00, 0, 9'h000, 32'h600D_F00D))
+        err("ring: a word of kind 00 did not pass unchanged");
+      ring_passed.delete();
+      if (ring_answers.size() != 0)
+        err($sformatf("ring: %0d answers to requests that should not be answered", ring_answers.size()));
+
+      note("ring: counters after traffic, L2_BASE moves the tiles");
+      set_base(30'h3_0201);
+      set_compress(0, 1'b0);
+      /* verilator unroll_disable */
+      for (int k = 0; k < 3; k++)
+        for (int r = 0; r < 4; r++) begin
+          write_kind(r, tile_of(r, k), k == 2 ? 6 : k);
+          rb_read(r, tile_of(r, k));
+          rb_clear(r, tile_of(r, 10 + k), 2);
+          rb_read(r, tile_of(r, 10 + k));
+        end
+      wait_idle();
+      check_counters();
+      ring_write(2, 9'h002, 32'h7);
+      ring_read(2, 9'h002, 32'(count_compressed[1]));
+
+      note("ring: every node answers 'core in reset' while the core is reset");
+      @(posedge clk);
+      core_reset_assert();
+      repeat (8)
+        @(posedge ring_clk);
+      /* verilator unroll_disable */
+      for (int hop = 0; hop <= 4; hop++) begin
+        ring_read(hop, 9'h000, 0, 2'b01);
+        ring_write(hop, 9'h001, 32'h0, 2'b01);
+      end
+      core_reset_release();
+      wait_link();
+      ring_read(0, 9'h002, 32'h3);
+      ring_read(0, 9'h001, 32'h0);
+      ring_read(0, 9'h040, 32'h0);
+      /* verilator unroll_disable */
+      for (int hop = 1; hop <= 4; hop++) begin
+        ring_read(hop, 9'h001, 32'h1);
+        ring_read(hop, 9'h002, 32'h0);
+      end
+    endtask
+
+    function automatic void case_names(ref string names[$]);
+      int fd;
+      string line;
+      fd = $fopen("tests/cases/INDEX.txt", "r");
+      if (fd == 0) begin
+        err("tests/cases/INDEX.txt is missing");
+        return;
+      end
+      while ($fgets(line, fd) > 0) begin
+        /* verilator unroll_disable */
+        for (int i = 0; i + 5 <= line.len(); i++) begin
+          if (line.substr(i, i + 4) == ".memh") begin
+            int s;
+            string name;
+            bit known;
+            s = i;
+            while (s > 0 && line.getc(s - 1) != " " && line.getc(s - 1) != "\t" && line.getc(s - 1) != ":"
+                   && line.getc(s - 1) != "|" && line.getc(s - 1) != "," && line.getc(s - 1) != "`")
+              s--;
+            name = line.substr(s, i + 4);
+            if (name.len() < 12 || name.substr(0, 11) != "tests/cases/")
+              name = {"tests/cases/", name};
+            known = 1'b0;
+            foreach (names[k])
+              if (names[k] == name)
+                known = 1'b1;
+            if (!known)
+              names.push_back(name);
+          end
+        end
+      end
+      $fclose(fd);
+    endfunction
+
+    task automatic run_cases();
+      string names [$];
+      int total;
+      int sent [4];
+      int checked;
+      planes_t planes;
+      case_names(names);
+      if (names.size() == 0)
+        err("no case files listed in tests/cases/INDEX.txt");
+      total = 0;
+      checked = 0;
+      /* verilator unroll_disable */
+      for (int r = 0; r < 4; r++) begin
+        sent[r] = 0;
+        first_beat_cyc[r].delete();
+        beat_budget[r].delete();
+      end
+
+      // two passes: compress set on every slice, then cleared on SE
+      /* verilator unroll_disable */
+      for (int pass = 0; pass < 2; pass++) begin
+        if (pass == 1)
+          set_compress(3, 1'b0);
+        /* verilator unroll_disable */
+        for (int group = 0; group < 2; group++)
+        foreach (names[f]) begin
+          int fd;
+          int records;
+          fd = $fopen(names[f], "r");
+          if (fd == 0) begin
+            err($sformatf("case file %s is missing", names[f]));
+            continue;
+          end
+          $fclose(fd);
+          /* verilator unroll_disable */
+          for (int k = 0; k < 16384; k++)
+            case_memory[k] = '1;
+          $readmemh(names[f], case_memory);
+          records = 0;
+          while (records < 256 && case_memory[64 * records] != '1)
+            records++;
+          if (pass == 0 && group == 0)
+            note($sformatf("cases: %s holds %0d records", names[f], records));
+          /* verilator unroll_disable */
+          for (int k = 0; k < records; k++) begin
+            int base;
+            int plane_count;
+            logic [31:0] command;
+            logic [511:0] info;
+            tile_c image;
+            encoding_c want;
+            encoding_c mine;
+            write_c expect_write;
+            bit differ;
+            int r;
+            int tile;
+            base = 64 * k;
+            command = case_memory[base][31:0];
+            info = case_memory[base + 41];
+            if (info[16] != (pass == 0) || (pass == 1 && group == 1) || (pass == 0 && (info[3:0] == 4'b1111) != (group == 1)))
+              continue;
+            plane_count = int'(command[19:17]);
+            planes = '0;
+            /* verilator unroll_disable */
+            for (int p = 0; p < 4; p++)
+              planes[64 * p +: 64] = {case_memory[base + 1 + 2 * p][31:0], case_memory[base + 2 + 2 * p][31:0]};
+            image = new();
+            /* verilator unroll_disable */
+            for (int b = 0; b < 32; b++)
+              for (int l = 0; l < 8; l++)
+                image.depth[8 * b + l] = case_memory[base + 9 + b][32 * l +: 24];
+            want = new();
+            want.meta = info[3:0];
+            want.cycles = int'(info[15:8]);
+            want.beats = info[3:0] == 4'b1010 ? 2 : info[3:0] == 4'b1011 ? 3 : 16;
+            /* verilator unroll_disable */
+            for (int j = 0; j < 16; j++)
+              want.beat[j] = case_memory[base + 42 + j];
+
+            // cross-check the bench's encoder against the model
+            mine = encode_tile(image, planes, plane_count, info[16]);
+            differ = 1'b0;
+            /* verilator unroll_disable */
+            for (int j = 0; j < 16; j++)
+              if (mine.beat[j] != want.beat[j])
+                differ = 1'b1;
+            if (mine.meta != want.meta || differ || (info[16] && want.cycles != 0 && mine.cycles != want.cycles))
+              err($sformatf("%s record %0d: bench encoder gives meta %b, %0d cycles; the model meta %b, %0d cycles%s",
+                            names[f], k, mine.meta, mine.cycles, want.meta, want.cycles,
+                            differ ? ", streams differ" : ""));
+            checked++;
+
+            // send the record with the model's stream as the expected L2 data
+            r = pass == 1 ? 3 : total % 4;
+            tile = tile_of(r, 100 + sent[r]);
+            sent[r]++;
+            total++;
+            expect_write = new();
+            expect_write.tile = 12'(tile);
+            expect_write.image = image;
+            expect_write.code = want;
+            cmd_queue[r].push_back({command[31:14], 12'(tile), command[1:0]});
+            /* verilator unroll_disable */
+            for (int p = 0; p < plane_count; p++) begin
+              cmd_queue[r].push_back(p < 4 ? case_memory[base + 1 + 2 * p][31:0] : rnd());
+              cmd_queue[r].push_back(p < 4 ? case_memory[base + 2 + 2 * p][31:0] : rnd());
+            end
+            /* verilator unroll_disable */
+            for (int b = 0; b < 32; b++)
+              data_queue[r].push_back(case_memory[base + 9 + b][255:0]);
+            write_queue[r].push_back(expect_write);
+            beat_budget[r].push_back(want.meta == 4'b1111 ? 0 : int'(want.cycles));
+            tile_meta[tile] = want.meta;
+            tile_image[tile] = image;
+            if (want.meta == 4'b1111)
+              count_raw[r]++;
+            else
+              count_compressed[r]++;
+          end
+        end
+
+        // a trailing tile closes the last interval
+        /* verilator unroll_disable */
+        for (int r = 0; r < 4; r++)
+          write_kind(r, tile_of(r, 99), 3);
+        wait_idle();
+
+        // Compare the time from the second tile's first beat with the model's merge cycles, summed while every
+        // tile compressed. The first interval holds the plane beats of the first command and the skid buffers fill.
+        /* verilator unroll_disable */
+        for (int r = 0; r < 4; r++) begin
+          longint spent;
+          longint budget;
+          budget = 0;
+          /* verilator unroll_disable */
+          for (int k = 1; k + 1 < first_beat_cyc[r].size() && k < beat_budget[r].size(); k++) begin
+            if (beat_budget[r][k] == 0)
+              break;
+            budget += beat_budget[r][k];
+            spent = first_beat_cyc[r][k + 1] - first_beat_cyc[r][1];
+            if (verbose)
+              note($sformatf("RB%0d case tile %0d: %0d cycles, model %0d, %0d and %0d since tile 1", r, k,
+                             first_beat_cyc[r][k + 1] - first_beat_cyc[r][k], beat_budget[r][k], spent, budget));
+            if (spent > budget)
+              err($sformatf("RB%0d case tiles 1 to %0d took %0d cycles, the model's merge takes %0d", r, k, spent, budget));
+          end
+          first_beat_cyc[r].delete();
+          beat_budget[r].delete();
+        end
+
+        // read every case tile back
+        /* verilator unroll_disable */
+        for (int r = 0; r < 4; r++)
+          for (int k = 0; k < sent[r]; k++)
+            rb_read(r, tile_of(r, 100 + k));
+        wait_idle();
+      end
+      note($sformatf("cases: %0d records checked against the bench encoder and sent", checked));
+      if (checked == 0)
+        err("no case records checked");
+      check_counters();
+    endtask
+
+    // Decode latency beside raw reads on another slice
+    task automatic run_latency();
+      int raw_tiles [$];
+      int tiles [4][$];
+      note("latency: SW holds raw tiles, the others compressed tiles");
+      l2_answer_delay = 8;
+      /* verilator unroll_disable */
+      for (int k = 0; k < 6; k++) begin
+        raw_tiles.push_back(tile_of(1, k));
+        write_kind(1, tile_of(1, k), 5 + (k % 2));
+      end
+      /* verilator unroll_disable */
+      for (int k = 0; k < 8; k++)
+        for (int r = 0; r < 4; r += (r == 0 ? 2 : 1)) begin
+          tiles[r].push_back(tile_of(r, k));
+          write_kind(r, tile_of(r, k), k % 2 == 0 ? 4 : 1 + (k % 4));
+        end
+      wait_idle();
+      latency_max = -1;
+      latency_count = 0;
+      /* verilator unroll_disable */
+      for (int round = 0; round < 8; round++) begin
+        note($sformatf("latency: round %0d, SW reads raw tiles back to back%s", round, round % 2 == 1 ? " with a slow read ready" : ""));
+        ready_pct[1] = round % 2 == 0 ? 100 : 40;
+        /* verilator unroll_disable */
+        for (int k = 0; k < (round % 2 == 0 ? 4 : 2); k++)
+          foreach (raw_tiles[j])
+            rb_read(1, raw_tiles[j]);
+        fork
+          serial_reads(0, tiles[0], 9 + round);
+          serial_reads(2, tiles[2], 5 + round);
+          serial_reads(3, tiles[3], 3 + 2 * round);
+        join
+        wait_idle();
+      end
+      note($sformatf("latency: %0d qualifying tiles, largest decode latency %0d", latency_count, latency_max));
+      if (latency_count < 24)
+        err($sformatf("only %0d tiles qualified for the decode latency", latency_count));
+    endtask
+
+    // Random mixed traffic
+    task automatic run_random();
+      /* verilator unroll_disable */
+      for (int round = 0; round < 3; round++) begin
+        note($sformatf("random: round %0d", round));
+        /* verilator unroll_disable */
+        for (int r = 0; r < 4; r++) begin
+          cmd_gap[r] = rnd_below(40);
+          data_gap[r] = rnd_below(40);
+          ready_pct[r] = 30 + rnd_below(71);
+        end
+        l2_credit_delay = 1 + rnd_below(6);
+        l2_credit_jitter = rnd_below(8);
+        l2_answer_delay = 4 + rnd_below(40);
+        l2_answer_gap = rnd_below(30);
+        junk_fields = 1'b1;
+        /* verilator unroll_disable */
+        for (int k = 0; k < 14; k++)
+          for (int r = 0; r < 4; r++) begin
+            int tile;
+            tile = tile_of(r, rnd_below(6));
+            case (rnd_below(10))
+              0: rb_clear(r, tile, rnd_below(8));
+              1: rb_nop(r);
+              2, 3, 4, 5: write_kind(r, tile, rnd_below(8));
+              default: rb_read(r, tile);
+            endcase
+          end
+        wait_idle();
+        /* verilator unroll_disable */
+        for (int r = 0; r < 4; r++)
+          for (int k = 0; k < 6; k++)
+            rb_read((r + 1 + round) % 4, tile_of(r, k));
+        wait_idle();
+        if (round == 1) begin
+          set_compress(rnd_below(4), 1'b0);
+          set_clear_value(rnd_below(64), 24'(rnd()));
+        end
+      end
+      check_counters();
+    endtask
+
+  endclass
+
+  bench_c bench = new();
+
+  // ---------------------------------------------------------------
+  // Main sequence
+  // ---------------------------------------------------------------
+
+  initial begin
+    int seed;
+    void'($value$plusargs("test=%s", test_name));
+    if ($value$plusargs("seed=%d", seed))
+      rng_state = 32'(seed) * 32'h9E37_79B9 ^ 32'h5EED_0001;
+    if (rng_state == 0)
+      rng_state = 32'h1234_5678;
+    if ($test$plusargs("verbose"))
+      verbose = 1'b1;
+    void'($value$plusargs("watchdog=%d", watchdog_cycles));
+    bench.note($sformatf("test %s, clk %0.3f ns, ring_clk %0.3f ns", test_name, period_ns, ring_period_ns));
+    bench.default_knobs();
+
+    // Hold both resets well over eight ring cycles, releasing them apart
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    repeat (12)
+      @(posedge ring_clk);
+    #(ring_period_ns * 0.31);
+    ring_rst_n = 1'b1;
+    repeat (5)
+      @(posedge clk);
+    bench.core_reset_release();
+    bench.wait_link();
+    bench.note("link up");
+
+    case (test_name)
+      "workload": bench.run_workload();
+      "raw": bench.run_raw();
+      "planes": bench.run_planes();
+      "clear": bench.run_clear();
+      "order": bench.run_order();
+      "backpressure": bench.run_backpressure();
+      "core_reset": bench.run_core_reset();
+      "ring_reset": bench.run_ring_reset();
+      "ring": bench.run_ring();
+      "cases": bench.run_cases();
+      "latency": bench.run_latency();
+      "random": bench.run_random();
+      default: bench.err($sformatf("unknown test %s", test_name));
+    endcase
+
+    bench.wait_idle();
+    bench.note($sformatf("%0d L2 write beats, %0d L2 reads, %0d errors", l2_write_beats, l2_read_requests, errors));
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  end
+
+  // Watchdog
+  initial begin
+    repeat (20)
+      @(posedge clk);
+    repeat (watchdog_cycles)
+      @(posedge clk);
+    $display("BENCH FAIL: watchdog after %0d cycles in test %s", watchdog_cycles, test_name);
+    $finish;
+  end
+
+endmodule
