@@ -170,9 +170,12 @@ port                        dir   width  function
 ``ring_out_data``           out   48     ring word
 =========================== ===== ====== ======================================================
 
-Both resets are sampled by the clock of their domain, so that clock must run
-while the reset is asserted, and each reset must be held for at least 8
-``ring_clk`` cycles.
+Both resets are sampled by the clock of their domain through a two-flop
+synchronizer, so that clock must run while the reset is asserted, and each reset
+must be held for at least 8 ``ring_clk`` cycles. The logic leaves reset at the
+second rising edge of its clock after the reset pin rises. Ready outputs stay
+low until then, and ring words that arrive before the third rising edge of
+``ring_clk`` after ``ring_rst_n`` rises are dropped.
 
 RB ``N`` is served by slice ``u_slice_nw``, ``u_slice_sw``, ``u_slice_ne`` and
 ``u_slice_se`` for ``N`` = 0, 1, 2 and 3.
