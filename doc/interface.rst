@@ -437,6 +437,8 @@ compressed tile with eight entries (its indices start at bit 544) and beat 0 of
 every other compressed or raw tile. It is at most 12 cycles for every
 compressed or raw tile whose slice's decoder is idle and whose RB read-data
 channel is ready, also when another slice's raw tile arrived just before it.
+The decoder is idle when the last RB beat of every earlier read of its slice
+was transferred at least 4 cycles before the tile's first L2 beat.
 
 Encode rate is measured with write data always valid and every ready of the RB
 interface serviced at once: the mean interval between the first data beats of

@@ -2,7 +2,7 @@
 
 from dataclasses import dataclass, field
 
-NUM_PLANES = 2
+NUM_PLANES = 1
 SAMPLES = 256
 TILE_BEATS = 32
 LANES = 8

@@ -83,7 +83,7 @@ def test_two_plane_tile_vector():
     samples = [0x100] * 128
     samples += [0x200 + m.sample_position(i)[0] for i in range(128, 255)]
     samples += [0x42]
-    encoding = m.encode(samples, [plane0, plane1])
+    encoding = m.encode(samples, [plane0, plane1], num_planes=2)
 
     beat0 = 0x1033 | 0x00010000_00000000 << 32 | 0x00020000_01000000 << 96 | 0x42 << 160
     beat1 = sum(1 << (3 * i - 288) for i in range(128, 255)) | 1 << 478

@@ -96,7 +96,7 @@ def basic_cases():
     samples[37] = 0x000123
     samples[200] = 0xABCDEF
     samples[201] = 0x000123
-    cases.append(Case('plane 0, plane 1 and two values', 513, samples, [plane0, plane1]))
+    cases.append(Case('plane 0, plane 1 and two values (plane 1 unused, so raw)', 513, samples, [plane0, plane1]))
 
     # planes 2 and 3 sent but not used
     plane2 = m.make_plane(0x22000000, 0, 0)
@@ -109,21 +109,21 @@ def basic_cases():
     plane3 = m.make_plane(0x30000000, 0x0201, 0x0102)
     samples = m.plane_depths(plane3)
     on_plane(plane1, range(64, 96), samples)
-    cases.append(Case('four planes, samples on plane 3 and a run on plane 1 (raw unless plane 3 is used)', 1547, samples,
+    cases.append(Case('four planes, samples on plane 3 and a run on plane 1 (raw, since only plane 0 is used)', 1547, samples,
                       [plane0, plane1, plane2, plane3]))
 
     samples = m.plane_depths(plane1)
     on_plane(plane3, (9, 70, 131, 192, 253), samples)
-    cases.append(Case('four planes, plane 1 and five samples on plane 3 (values)', 2100, samples,
+    cases.append(Case('four planes, plane 1 and five samples on plane 3 (all unused, so raw)', 2100, samples,
                       [plane0, plane1, plane2, plane3]))
 
     # exactly eight keys
-    values = [0x100000 + 0x1111 * k for k in range(6)]
+    values = [0x100000 + 0x1111 * k for k in range(7)]
     samples = [0] * m.SAMPLES
     for i in range(m.SAMPLES):
         pick = (i * 7 + i // 16) % 8
-        samples[i] = values[pick - 2] if pick >= 2 else m.plane_depth([plane0, plane1][pick], *m.POSITIONS[i])
-    cases.append(Case('exactly eight keys, two planes and six values', 2601, samples, [plane0, plane1]))
+        samples[i] = values[pick - 1] if pick >= 1 else m.plane_depth(plane0, *m.POSITIONS[i])
+    cases.append(Case('exactly eight keys, plane 0 and seven values', 2601, samples, [plane0, plane1]))
 
     # identical planes
     samples = m.plane_depths(plane1)
@@ -238,7 +238,7 @@ def r1_cases():
     samples[36:52] = [a] * 16
     samples[52:68] = [b] * 16
     samples[68:256] = [c] * 188
-    cases.append(Case('five bands of two planes and three values, each spanning beats', 207, samples,
+    cases.append(Case('five bands of two planes and three values, each spanning beats (plane 1 unused, so raw)', 207, samples,
                       [plane0, plane1]))
     return cases
 
@@ -256,8 +256,10 @@ def sustained_cases():
             samples = [0] * m.SAMPLES
             split = rng.randrange(40, 216)
             on_plane(planes[0], range(split), samples)
-            on_plane(planes[1], range(split, 256), samples)
-            description = 'two planes split at sample %d' % split
+            value = rng.randrange(1 << 24)
+            for i in range(split, 256):
+                samples[i] = value
+            description = 'plane 0, then one value from sample %d (plane 1 sent, unused)' % split
         elif kind == 1:
             planes = [gradient(rng)]
             samples = m.plane_depths(planes[0])
@@ -274,16 +276,16 @@ def sustained_cases():
         else:
             planes = [gradient(rng), gradient(rng), gradient(rng)]
             bounds = sorted(rng.sample(range(1, 256), 4))
-            keys = [0, 1, None, None, 0]
-            values = [rng.randrange(1 << 24) for _ in range(2)]
+            keys = [0, None, None, None, 0]
+            values = [rng.randrange(1 << 24) for _ in range(3)]
             samples = []
             band = 0
             for i in range(m.SAMPLES):
                 while band < 4 and i >= bounds[band]:
                     band += 1
                 key = keys[band]
-                samples.append(values[band - 2] if key is None else m.plane_depth(planes[key], *m.POSITIONS[i]))
-            description = 'bands of planes and values, plane 2 unused'
+                samples.append(values[band - 1] if key is None else m.plane_depth(planes[key], *m.POSITIONS[i]))
+            description = 'bands of plane 0 and three values, planes 1 and 2 unused'
         samples = junk(samples, rng) if n % 3 == 0 else samples
         case = Case(description, tile, samples, planes)
         assert case.encoding.meta != m.META_RAW and case.encoding.cycles <= 40
