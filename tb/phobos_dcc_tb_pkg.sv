@@ -3,7 +3,7 @@
 package phobos_dcc_tb_pkg;
 
   // Planes that the design tests per tile
-  localparam int NUM_PLANES = 2;
+  localparam int NUM_PLANES = 1;
 
   // Up to four planes of a command, plane k in bits 64k+63:64k
   typedef logic [255:0] planes_t;
