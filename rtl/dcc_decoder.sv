@@ -1,6 +1,8 @@
 // Slice decoder
 
-module dcc_decoder (
+module dcc_decoder #(
+  parameter int NUM_PLANES = 1
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
@@ -58,7 +60,7 @@ module dcc_decoder (
   decode_state_t decode_state;
   logic [3:0]   decode_slot;
   logic [1:0]   decode_mode;
-  logic [7:0]   decode_kinds;
+  logic [8*NUM_PLANES-1:0] decode_planes;
   logic [3:0]   decode_count;
   logic [4:0]   decode_beat;
   logic [4:0]   word_byte;
@@ -75,7 +77,9 @@ module dcc_decoder (
   logic         staging_read_pending;
 
   // palette registers
-  logic [511:0] entries;
+  logic [191:0]            entry_values;
+  logic [64*NUM_PLANES-1:0] planes;
+  logic [35*NUM_PLANES-1:0] beat_bases;
 
   // staging FIFO
   logic [5:0]   staging_write_pointer;
@@ -528,6 +532,22 @@ module dcc_decoder (
 
   // decode control
 
+  // Pick the first NUM_PLANES plane entries of a tile, each as a one-hot
+  // entry mask. Further plane entries are not evaluated, because the
+  // encoder only keys samples to planes below NUM_PLANES, so a tile holds
+  // no more plane entries than that.
+  function automatic logic [8*NUM_PLANES-1:0] pick_planes(input logic [7:0] kinds);
+    logic [8*NUM_PLANES-1:0] picked;
+    logic [7:0]              left;
+    picked = '0;
+    left = kinds;
+    for (int k = 0; k < NUM_PLANES; k++) begin
+      picked[8 * k +: 8] = left & (~left + 8'd1);
+      left = left & ~picked[8 * k +: 8];
+    end
+    return picked;
+  endfunction
+
   logic [1:0] start_mode;
   logic [4:0] start_byte;
 
@@ -540,7 +560,7 @@ module dcc_decoder (
       decode_state <= DECODE_IDLE;
       decode_slot <= '0;
       decode_mode <= RSP_CLEAR;
-      decode_kinds <= '0;
+      decode_planes <= '0;
       decode_count <= '0;
       decode_beat <= '0;
       word_byte <= '0;
@@ -558,7 +578,7 @@ module dcc_decoder (
           if (bypass) begin
             decode_state <= DECODE_RUN;
             decode_mode <= in_kind;
-            decode_kinds <= in_clear ? 8'd0 : in_data[11:4];
+            decode_planes <= pick_planes(in_clear ? 8'd0 : in_data[11:4]);
             word_byte <= start_byte;
             words_taken <= {4'd0, direct_words};
           end else if (decode_start) begin
@@ -567,7 +587,7 @@ module dcc_decoder (
             else
               decode_state <= DECODE_LOAD;
             decode_mode <= start_mode;
-            decode_kinds <= slot_kinds[decode_slot];
+            decode_planes <= pick_planes(slot_kinds[decode_slot]);
             decode_count <= slot_count[decode_slot];
             word_byte <= start_byte;
             words_taken <= '0;
@@ -667,63 +687,100 @@ module dcc_decoder (
 
   // palette registers
 
-  logic [8:0] entry_load;
-  logic       entry_seven_high_bypass;
-
-  // The high half of entry 7 comes with beat 1 when the tile was bypassed.
-  assign entry_seven_high_bypass = in_valid && in_compressed && intake_bypassed && (in_beat == 4'd1);
-  assign entry_load[8] = entry_seven_high_bypass || (load_landing && (landing_entry == 3'd7));
+  logic [7:0] entry_load;
 
   genvar e;
   generate
     for (e = 0; e < 8; e++) begin : g_entry
-      logic        low_clk_entry;
-      logic        high_clk_entry;
-      logic [31:0] low_next_entry;
-      logic [31:0] high_next_entry;
-      logic [31:0] entry_low;
-      logic [31:0] entry_high;
+      logic        value_clk;
+      logic [23:0] value_next;
+      logic [23:0] value;
 
       assign entry_load[e] = bypass_compressed || (bypass_clear && (e == 0)) || (load_landing && (landing_entry == e));
 
       if (e == 0) begin : g_first
-        assign low_next_entry = load_landing ? palette_read_data[31:0] : in_clear ? {8'd0, in_data[23:0]} : in_data[63:32];
-        assign high_next_entry = load_landing ? palette_read_data[63:32] : in_clear ? 32'd0 : in_data[95:64];
-      end else if (e == 7) begin : g_straddle
-        assign low_next_entry = load_landing ? palette_read_data[31:0] : in_data[511:480];
-        assign high_next_entry = load_landing ? palette_read_data[63:32] : in_data[31:0];
-      end else begin : g_whole
-        assign low_next_entry = load_landing ? palette_read_data[31:0] : in_data[32 + 64 * e +: 32];
-        assign high_next_entry = load_landing ? palette_read_data[63:32] : in_data[64 + 64 * e +: 32];
+        assign value_next = load_landing ? palette_read_data[23:0] : in_clear ? in_data[23:0] : in_data[55:32];
+      end else begin : g_other
+        assign value_next = load_landing ? palette_read_data[23:0] : in_data[32 + 64 * e +: 24];
       end
 
-      dcc_clock_gate u_low_gate (
+      dcc_clock_gate u_value_gate (
         .clk      (clk),
         .enable   (entry_load[e]),
         .scan_en  (scan_en),
-        .gated_clk(low_clk_entry)
+        .gated_clk(value_clk)
       );
 
-      if (e == 7) begin : g_split
-        dcc_clock_gate u_high_gate (
-          .clk      (clk),
-          .enable   (entry_load[8]),
-          .scan_en  (scan_en),
-          .gated_clk(high_clk_entry)
-        );
-      end else begin : g_joint
-        assign high_clk_entry = low_clk_entry;
+      always_ff @(posedge value_clk) begin
+        value <= value_next;
       end
 
-      always_ff @(posedge low_clk_entry) begin
-        entry_low <= low_next_entry;
+      assign entry_values[24 * e +: 24] = value;
+    end
+  endgenerate
+
+  // plane registers
+
+  // A bypassed tile picks its planes from the header in the intake register.
+  logic [8*NUM_PLANES-1:0] bypass_planes;
+  logic                    seven_high_bypass;
+
+  assign bypass_planes = pick_planes(in_data[11:4]);
+
+  // The high half of entry 7 comes with beat 1 when the tile was bypassed.
+  assign seven_high_bypass = in_valid && in_compressed && intake_bypassed && (in_beat == 4'd1);
+
+  genvar k;
+  generate
+    for (k = 0; k < NUM_PLANES; k++) begin : g_plane
+      logic        low_load_plane;
+      logic        high_load_plane;
+      logic        low_clk_plane;
+      logic        high_clk_plane;
+      logic [63:0] bypass_entry;
+      logic [31:0] low_next_plane;
+      logic [31:0] high_next_plane;
+      logic [31:0] plane_low;
+      logic [31:0] plane_high;
+      logic [7:0]  landing_mask;
+
+      // select the picked entry of beat 0
+      always_comb begin
+        bypass_entry = '0;
+        for (int number = 0; number < 7; number++)
+          bypass_entry = bypass_entry | (in_data[32 + 64 * number +: 64] & {64{bypass_planes[8 * k + number]}});
+        bypass_entry[31:0] = bypass_entry[31:0] | (in_data[511:480] & {32{bypass_planes[8 * k + 7]}});
       end
 
-      always_ff @(posedge high_clk_entry) begin
-        entry_high <= high_next_entry;
+      assign landing_mask = 8'd1 << landing_entry;
+      assign low_load_plane = bypass_compressed || (load_landing && |(landing_mask & decode_planes[8 * k +: 8]));
+      assign high_load_plane = low_load_plane || (seven_high_bypass && decode_planes[8 * k + 7]);
+      assign low_next_plane = load_landing ? palette_read_data[31:0] : bypass_entry[31:0];
+      assign high_next_plane = load_landing ? palette_read_data[63:32] : in_beat[0] ? in_data[31:0] : bypass_entry[63:32];
+
+      dcc_clock_gate u_low_gate (
+        .clk      (clk),
+        .enable   (low_load_plane),
+        .scan_en  (scan_en),
+        .gated_clk(low_clk_plane)
+      );
+
+      dcc_clock_gate u_high_gate (
+        .clk      (clk),
+        .enable   (high_load_plane),
+        .scan_en  (scan_en),
+        .gated_clk(high_clk_plane)
+      );
+
+      always_ff @(posedge low_clk_plane) begin
+        plane_low <= low_next_plane;
       end
 
-      assign entries[64 * e +: 64] = {entry_high, entry_low};
+      always_ff @(posedge high_clk_plane) begin
+        plane_high <= high_next_plane;
+      end
+
+      assign planes[64 * k +: 64] = {plane_high, plane_low};
     end
   endgenerate
 
@@ -793,18 +850,43 @@ module dcc_decoder (
     .gated_clk(stage_clk)
   );
 
+  // Sample X and Y of lane 0 step by 16 and 8 with the beat, so every lane
+  // of a beat shares z0 plus the beat's slope terms, computed once here.
+  logic [32*NUM_PLANES-1:0] plane_slopes;
+  logic [5:0]               beat_x;
+  logic [5:0]               beat_y;
+
+  assign beat_x = {stage0_beat[1:0], 4'd0};
+  assign beat_y = {stage0_beat[4:2], 3'd0};
+
+  always_ff @(posedge stage_clk) begin
+    for (int p = 0; p < NUM_PLANES; p++)
+      beat_bases[35 * p +: 35] <= $signed({3'b000, planes[64 * p + 32 +: 32]})
+                                  + 35'($signed(planes[64 * p + 16 +: 16]) * $signed({1'b0, beat_x}))
+                                  + 35'($signed(planes[64 * p +: 16]) * $signed({1'b0, beat_y}));
+  end
+
+  always_comb begin
+    for (int p = 0; p < NUM_PLANES; p++)
+      plane_slopes[32 * p +: 32] = planes[64 * p +: 32];
+  end
+
   genvar l;
   generate
     for (l = 0; l < 8; l++) begin : g_lane
-      dcc_decoder_lane #(.LANE(l)) u_lane (
-        .stage_clk  (stage_clk),
-        .select     (stage0_select[8 * l +: 8]),
-        .beat       (stage0_beat),
-        .entries    (entries),
-        .plane_kinds(decode_kinds),
-        .raw        (raw_issue),
-        .raw_depth  (window_low[32 * l +: 24]),
-        .depth      (stage2_depth[24 * l +: 24])
+      dcc_decoder_lane #(
+        .LANE      (l),
+        .NUM_PLANES(NUM_PLANES)
+      ) u_lane (
+        .stage_clk    (stage_clk),
+        .select       (stage0_select[8 * l +: 8]),
+        .values       (entry_values),
+        .plane_slopes (plane_slopes),
+        .plane_entries(decode_planes),
+        .beat_bases   (beat_bases),
+        .raw          (raw_issue),
+        .raw_depth    (window_low[32 * l +: 24]),
+        .depth        (stage2_depth[24 * l +: 24])
       );
     end
   endgenerate
