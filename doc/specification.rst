@@ -20,7 +20,7 @@ The slice has one parameter:
 ============== ======= ===== ======================================================
 parameter      default range function
 ============== ======= ===== ======================================================
-``NUM_PLANES`` 2       1-4   rasterizer planes tested per tile (plane evaluators)
+``NUM_PLANES`` 1       1-4   rasterizer planes tested per tile (plane evaluators)
 ============== ======= ===== ======================================================
 
 Each plane adds eight lane accumulators with their clamp and 24-bit compare
@@ -29,6 +29,14 @@ storage, which makes it the largest single term of the slice's size. The value i
 chosen after the first synthesis as the one that comes nearest 27,000 slice
 cells. The top's RTL instantiates the slice with no parameter override, so the
 choice is made in the slice's default.
+
+The first synthesis (ORFS, slow corner, LVT, RVT and SLVT) gave 67,650 slice
+cells with ``NUM_PLANES`` = 2 and 59,837 with 1, so the default is 1. Both are
+well above the estimate of 27,000, mainly because the slice holds about 9,100
+flip-flops and ASAP7 maps wide compares and selects into many small cells. The
+figure stays inside the limit of 1.5 times the planned 54,000 cells. With one
+plane a tile, a second plane sent with a write command is accepted and not
+used, so samples on it are stored as values.
 
 
 Data flow
@@ -157,11 +165,12 @@ once per tile sent.
 
 Encode staging A and B hold two tiles each. Tiles alternate between the two
 buffers, so the merge loop writes one buffer while the packer reads the other.
-The four tile places are used in the order A, B, A, B, and the merge loop
-waits at a new tile only when all four hold tiles that the packer has not yet
-read. The packer falls behind only when the top holds its requests back. If it
-is still reading the buffer that the merge loop writes, the loop's write has
-the port and the packer reads in the cycles that the loop leaves free.
+The four tile places are used in the order A, B, A, B. The merge loop holds
+the first staging write of a tile while the tile two places back, in the same
+SRAM, still has words for the packer to read, so the loop and the packer never
+meet on one port. A tile that brings no held beats still takes 32 cycles,
+because the hold acts at the first write rather than at the start of the
+tile.
 
 Request order in the slice
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -170,7 +179,10 @@ Request order in the slice
 command at a time. A write is its packer burst, sent from the first to the last
 beat with no other request in between. A read waits for the decoder's
 ``read_slot_free`` and takes the next palette slot in rotation (the k-th read
-after reset uses slot k mod 16). A clear is one request with its clear slot.
+after reset uses slot k mod 16). The decoder counts a read as outstanding from
+the cycle it enters the request output stage, one or two cycles before it
+transfers, so its slot count is never low. A clear is one request with its
+clear slot.
 The output register and its skid register are enabled directly by
 ``req_ready``.
 
@@ -187,8 +199,11 @@ SRAM and its index bits to decode staging. A clear answer keeps its depth in
 the slot as the only entry. For expansion the decoder loads a slot's palette
 into registers and keeps the tile's next two 256-bit words in a word window.
 Each cycle it extracts one 24-bit index field from the window and passes it to
-eight lanes, each of which selects its entry, evaluates a plane entry at the
-lane's sample position and clamps the result. Decode staging is freed a word
+eight lanes. At the start of a tile the decoder picks the tile's plane entries,
+at most ``NUM_PLANES`` of them because the encoder makes no more, into plane
+registers. The beat-dependent part of each plane's value is computed once per
+beat, each lane adds its own position offset and clamps the result, and then
+selects by its index either that plane result or a 24-bit value entry. Decode staging is freed a word
 at a time as its RB beats leave, and each freed word is reported on
 ``req_credit``.
 
