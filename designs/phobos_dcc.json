@@ -82,6 +82,7 @@
   "spec": "doc/specification.rst",
   "model": "model/dcc_model.py",
   "macros": [
+    "dcc_slice",
     "fakeram7_64x256",
     "fakeram7_128x64",
     "fakeram7_256x32",

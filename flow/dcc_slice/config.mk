@@ -45,7 +45,6 @@ export CORE_ASPECT_RATIO = 0.78
 export CORE_MARGIN = 1.08
 export POST_FLOORPLAN_TCL = $(SLICE_FLOW)/post_floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(SLICE_FLOW)/floorplan.tcl
-export MACRO_PLACE_HALO = 4 4
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 export TAPCELL_TCL = $(SLICE_FLOW)/tapcell.tcl
@@ -61,7 +60,8 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SLICE_FLOW)/post_global_place_skip_io.t
 export PRE_IO_PLACEMENT_TCL = $(SLICE_FLOW)/pins.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5 M3
-export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW)/post_global_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/connect_supplies.tcl
+export POST_RESIZE_TCL = $(COMMON_FLOW)/connect_supplies.tcl
 
 # Repair
 

@@ -1,0 +1,108 @@
+# Phobos-DCC slice constraints
+#
+# Times in ps, capacitances in fF. SIGNOFF_MODE (Tcl or environment) selects
+# the mode: func, shift, or the flow's own when unset.
+
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set slice_mode $::env(SIGNOFF_MODE)
+} elseif {[info exists ::SIGNOFF_MODE]} {
+  set slice_mode $::SIGNOFF_MODE
+} else {
+  set slice_mode flow
+}
+
+# Clocks
+
+set core_period 1000
+set ring_period 4000
+if {$slice_mode eq "shift"} {
+  set core_period 10000
+  set ring_period 10000
+}
+
+create_clock -name clk -period $core_period [get_ports clk]
+create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Drivers and loads
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# Port budgets count from the mean clock arrival at the registers.
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival clk]
+set ring_outside [at_mean_arrival ring_clk]
+
+# Render backend
+
+set rb_inputs [get_ports {rb_cmd_valid rb_cmd_data[*] rb_wdata_valid rb_wdata_data[*]}]
+set_input_delay {*}$core_outside -max 650 $rb_inputs
+set_input_delay {*}$core_outside -min 0 $rb_inputs
+
+# The read-data ready drives the enables of the output and skid registers
+# directly, so it is given 100 ps less than the other RB ports for its fan-out
+# tree.
+set_input_delay {*}$core_outside -max 550 [get_ports rb_rdata_ready]
+set_input_delay {*}$core_outside -min 0 [get_ports rb_rdata_ready]
+
+set rb_outputs [get_ports {rb_cmd_ready rb_wdata_ready rb_rdata_valid rb_rdata_data[*]}]
+set_output_delay {*}$core_outside -max 650 $rb_outputs
+set_output_delay {*}$core_outside -min 0 $rb_outputs
+
+# Requests to the spine
+
+set req_outputs [get_ports {req_valid req_op[*] req_tile[*] req_tag[*] req_beat[*] req_last req_meta[*] req_data[*] req_credit[*]}]
+set_output_delay {*}$core_outside -max 550 $req_outputs
+set_output_delay {*}$core_outside -min 0 $req_outputs
+
+# The request ready enables about a thousand output and skid registers, so its
+# budget leaves 500 ps inside the slice for that tree.
+set_input_delay {*}$core_outside -max 450 [get_ports req_ready]
+set_input_delay {*}$core_outside -min 0 [get_ports req_ready]
+
+# Responses from the spine
+
+set rsp_inputs [get_ports {rsp_valid rsp_slot[*] rsp_kind[*] rsp_beat[*] rsp_last rsp_data[*]}]
+set_input_delay {*}$core_outside -max 350 $rsp_inputs
+set_input_delay {*}$core_outside -min 0 $rsp_inputs
+
+set_output_delay {*}$core_outside -max 550 [get_ports rsp_ready]
+set_output_delay {*}$core_outside -min 0 [get_ports rsp_ready]
+
+# Core reset, already synchronized by the top
+
+set_input_delay {*}$core_outside -max 500 [get_ports rst_n]
+set_input_delay {*}$core_outside -min 0 [get_ports rst_n]
+
+# Register ring
+
+set ring_inputs [get_ports {ring_in_valid ring_in_data[*] ring_rst_n}]
+set_input_delay {*}$ring_outside -max 2000 $ring_inputs
+set_input_delay {*}$ring_outside -min 0 $ring_inputs
+
+set ring_outputs [get_ports {ring_out_valid ring_out_data[*]}]
+set_output_delay {*}$ring_outside -max 2000 $ring_outputs
+set_output_delay {*}$ring_outside -min 0 $ring_outputs
+
+# Clock domain crossings
+
+# Every path between clk and ring_clk ends in a two-flop synchronizer or in a
+# register that a synchronized handshake enables. The bound keeps the payload
+# ahead of its qualifier, and hold has no meaning between asynchronous clocks.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+
+# On-chip variation
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAMs have only a typical Liberty view, so they are derated by 10%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fakeram7_128x64}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fakeram7_128x64}]

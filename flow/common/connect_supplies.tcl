@@ -1,0 +1,4 @@
+# Supply connections of added cells
+
+# connect the supplies of port, repair and tree buffers
+global_connect

@@ -1,0 +1,8 @@
+# Slice checks after global placement
+
+source $::env(PROJECT_ROOT)/flow/common/checks.tcl
+load_stage $::env(RESULTS_DIR)/3_3_place_gp.odb $::env(PROJECT_ROOT)/flow/dcc_slice/flow.sdc
+check_constrained
+check_macros
+check_supplies
+finish_checks

@@ -1,0 +1,45 @@
+# Top power grid
+
+# Connect supplies
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Build the top grid
+
+# Rails and M5 straps feed the spine and the channel. M5 and M7 both run
+# north-south, so the M5 straps reach the M8 mesh through stacked vias, which
+# keeps M6 in the spine free for the buses. M7 straps cross the whole die to
+# join the slices' M6 straps to M8, and M8/M9 form the mesh with the supply
+# pins. pdngen keeps M1 to M6 off the slices, whose abstract blocks them.
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 5.4
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 5.4
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M8}
+add_pdn_connect -grid top -layers {M7 M8}
+
+# The stock via arrays between M8 and M9 break the layout rules, so their
+# cuts are spread to a wider pitch.
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# Join the slices
+
+# Their supply pins are the M6 straps outside the port band. pdngen puts the
+# M6 to M7 cuts 34 nm apart where the rules ask for 45, hence the pitch.
+define_pdn_grid -name slice -voltage_domains CORE -macro -cells dcc_slice -orient {R0 MX}
+add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+# Join the SRAMs
+
+# Their supply pins are M4 stripes under the top grid's M5 straps.
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram7_256x32 fakeram7_64x28} \
+  -orient {R0 MY R180 MX} -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid sram -layers {M4 M5}

@@ -1,0 +1,153 @@
+# Top pins: render backends west, L2 east, ring, clocks and test north
+
+source $::env(PROJECT_ROOT)/flow/common/util.tcl
+
+set block [ord::get_db_block]
+lassign [die_box] die_x1 die_y1 die_x2 die_y2
+
+# Return the names of the ports that match any of the patterns, in the
+# order of the patterns.
+proc port_names {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    foreach port [get_ports $pattern] {
+      lappend names [get_full_name $port]
+    }
+  }
+  return $names
+}
+
+# Split the RB data ports of one backend by sample byte: bits 31:24 of each
+# sample are never routed to a slice and need a pin place only.
+proc rb_ports {index kind} {
+  set routed {}
+  set unrouted {}
+  foreach name [port_names [list rb${index}_cmd_* rb${index}_wdata_* rb${index}_rdata_*]] {
+    if {[regexp {_data\[([0-9]+)\]$} $name -> bit] && ![string match *cmd* $name] && $bit % 32 >= 24} {
+      lappend unrouted $name
+    } else {
+      lappend routed $name
+    }
+  }
+  return [expr {$kind eq "routed" ? $routed : $unrouted}]
+}
+
+# Return the track coordinates of a layer between from and to, leaving out
+# tracks under the supply straps of that layer with a track of clearance.
+proc free_tracks {layer_name from to} {
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set grid [$block findTrackGrid $layer]
+  set pitch [$layer getPitch]
+  set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
+  set coordinates [expr {$horizontal ? [$grid getGridY] : [$grid getGridX]}]
+
+  set straps {}
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [$box getTechLayer] ne $layer} continue
+        if {$horizontal} {
+          lappend straps [list [expr {[$box yMin] - $pitch}] [expr {[$box yMax] + $pitch}]]
+        } else {
+          lappend straps [list [expr {[$box xMin] - $pitch}] [expr {[$box xMax] + $pitch}]]
+        }
+      }
+    }
+  }
+
+  set tracks {}
+  foreach coordinate $coordinates {
+    if {$coordinate < [to_dbu $from] || $coordinate > [to_dbu $to]} continue
+    set covered 0
+    foreach strap $straps {
+      if {$coordinate >= [lindex $strap 0] && $coordinate <= [lindex $strap 1]} { set covered 1; break }
+    }
+    if {!$covered} { lappend tracks [list $coordinate $layer_name] }
+  }
+  return $tracks
+}
+
+# Spread pins evenly over the free tracks of the given layers between from
+# and to along one edge, in the order given.
+proc place_pin_group {names edge layers from to} {
+  set tracks {}
+  foreach layer $layers {
+    lappend tracks {*}[free_tracks $layer $from $to]
+  }
+  set tracks [lsort -integer -index 0 $tracks]
+  set count [llength $names]
+  if {$count > [llength $tracks]} {
+    error "pins: $count pins for [llength $tracks] tracks on $edge $from-$to"
+  }
+  lassign [die_box] x1 y1 x2 y2
+  for {set index 0} {$index < $count} {incr index} {
+    set slot [expr {int(($index + 0.5) * [llength $tracks] / $count)}]
+    lassign [lindex $tracks $slot] coordinate layer
+    set width [to_um [[[ord::get_db_tech] findLayer $layer] getWidth]]
+    set position [to_um $coordinate]
+    switch -- $edge {
+      west  { set location [list $x1 $position]; set size [list 0.48 $width] }
+      east  { set location [list $x2 $position]; set size [list 0.48 $width] }
+      north { set location [list $position $y2]; set size [list $width 0.48] }
+    }
+    place_pin -pin_name [lindex $names $index] -layer $layer -location $location \
+      -pin_size $size -force_to_die_boundary
+  }
+  puts [format "pins: %4d on %-5s %-8s %.2f-%.2f um, %.0f%% of %d tracks" $count $edge \
+    [join $layers /] $from $to [expr {100.0 * $count / [llength $tracks]}] [llength $tracks]]
+}
+
+# find the spine and the slices' M6 bands
+set slice_nw [find_instance u_slice_nw]
+set slice_sw [find_instance u_slice_sw]
+set slice_height [to_um [[$slice_nw getMaster] getHeight]]
+set band [expr {$slice_height / 3.0}]
+set spine_bottom [to_um [[$slice_sw getBBox] yMax]]
+set spine_top [to_um [[$slice_nw getBBox] yMin]]
+set margin 1.0
+
+# Render backends
+
+# The routed RB0 and RB1 pins run in the M6 bands of their own slices, which
+# carry no slice M6. RB2, RB3 and every unrouted data pin go to the west end
+# of the spine on M4 and M6.
+place_pin_group [rb_ports 0 routed] west M6 [expr {$spine_top + $margin}] [expr {$spine_top + $band - $margin}]
+place_pin_group [rb_ports 1 routed] west M6 [expr {$spine_bottom - $band + $margin}] [expr {$spine_bottom - $margin}]
+
+set spine_pins [concat [rb_ports 3 routed] [rb_ports 3 unrouted] [rb_ports 1 unrouted] \
+  [rb_ports 0 unrouted] [rb_ports 2 unrouted] [rb_ports 2 routed]]
+place_pin_group $spine_pins west {M4 M6} [expr {$spine_bottom + $margin}] [expr {$spine_top - $margin}]
+
+# L2 link
+
+# The request port lies over the north half of the spine's east end, the
+# response port below it.
+set l2_pins [port_names {l2_rsp_credit l2_rsp_data* l2_rsp_valid l2_req_credit l2_req_link_up \
+  l2_req_data* l2_req_beats* l2_req_addr* l2_req_write l2_req_valid}]
+place_pin_group $l2_pins east {M4 M6} [expr {$spine_bottom + $margin}] [expr {$spine_top - $margin}]
+
+# Ring, clocks, resets and test
+
+# The core clock comes down the centre channel to the spine. Ring and scan
+# enter west of it, over the north-west slice, and leave east of it over the
+# north-east slice, in the order in which they pass the slices.
+set slice_ne [find_instance u_slice_ne]
+set centre [to_um [expr {([[$slice_nw getBBox] xMax] + [[$slice_ne getBBox] xMin]) / 2.0}]]
+place_pin_group clk north M7 [expr {$centre - 0.5}] [expr {$centre + 0.5}]
+
+set entry_pins [port_names {ring_in_data* ring_in_valid ring_clk ring_rst_n scan_in* scan_mode scan_en rst_n}]
+set exit_pins [port_names {scan_out* ring_out_valid ring_out_data*}]
+place_pin_group $entry_pins north M7 [expr {$centre - 30.0}] [expr {$centre - 4.0}]
+place_pin_group $exit_pins north M7 [expr {$centre + 4.0}] [expr {$centre + 30.0}]
+
+# check that every pin has a place
+set unplaced 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
+    puts "pins: [$bterm getName] has no place"
+    incr unplaced
+  }
+}
+if {$unplaced} { error "pins: $unplaced ports have no place" }

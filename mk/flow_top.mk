@@ -1,0 +1,120 @@
+# Top flow: slice abstract, synthesis, floorplan and global placement through ORFS
+
+FLOW_HOME ?= /opt/orfs/flow
+TOP_BUILD := $(BUILD)/phobos_dcc
+TOP_STAMPS := $(TOP_BUILD)/stamps
+TOP_RESULTS := $(TOP_BUILD)/results
+TOP_REPORTS := $(TOP_BUILD)/reports
+TOP_LOGS := $(TOP_BUILD)/logs
+TOP_VIEWS := $(TOP_BUILD)/views
+TOP_SLICE_LEF := $(TOP_VIEWS)/dcc_slice.lef
+TOP_SLICE_SLOW_LIB := $(TOP_VIEWS)/dcc_slice_slow.lib
+TOP_SLICE_FAST_LIB := $(TOP_VIEWS)/dcc_slice_fast.lib
+TOP_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ROOT)/designs/phobos_dcc.json"))["files"]))')
+TOP_RTL ?= $(addprefix $(ROOT)/,$(TOP_FILES))
+
+# The platform overwrites DONT_USE_CELLS, so it is given here. DFFHQx4 has
+# no scan twin.
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
+
+TOP_ORFS = cd $(TOP_BUILD) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(ROOT)/flow/phobos_dcc/config.mk PROJECT_ROOT=$(ROOT) \
+  WORK_HOME=$(TOP_BUILD) RESULTS_DIR=$(TOP_RESULTS) REPORTS_DIR=$(TOP_REPORTS) \
+  LOG_DIR=$(TOP_LOGS) OBJECTS_DIR=$(TOP_BUILD)/objects \
+  NUM_CORES=4 TOP_RTL="$(TOP_RTL)" DONT_USE_CELLS="$(TOP_DONT_USE)" \
+  SLICE_LEF=$(TOP_SLICE_LEF) SLICE_SLOW_LIB=$(TOP_SLICE_SLOW_LIB) SLICE_FAST_LIB=$(TOP_SLICE_FAST_LIB)
+
+TOP_COMMON := $(ROOT)/flow/phobos_dcc/config.mk $(wildcard $(ROOT)/flow/common/*.tcl)
+TOP_SDC := $(ROOT)/flow/phobos_dcc/flow.sdc $(ROOT)/constraints/phobos_dcc.sdc $(ROOT)/constraints/phobos_dcc_scan.sdc
+
+# A stage runs again only when the hash of its inputs' contents, the ORFS
+# command line and the stage before it differs from that of its last good run.
+# $(1) stage, $(2) input files, $(3) earlier stage or empty, $(4) result
+define top_stage
+	@mkdir -p $(TOP_STAMPS)
+	@{ sha256sum $(2) | sed 's| $(ROOT)/| |'; echo '$(TOP_ORFS)' | sed 's|$(ROOT)/||g'; \
+	  $(if $(3),cat $(TOP_STAMPS)/$(3).done;) } | sha256sum > $(TOP_STAMPS)/$(1).want
+	@if cmp -s $(TOP_STAMPS)/$(1).want $(TOP_STAMPS)/$(1).done && test -f $(4); then \
+	  echo "flow: phobos_dcc $(1) is up to date"; \
+	else \
+	  echo "flow: phobos_dcc $(1) starts"; rm -f $(TOP_STAMPS)/$(1).done; \
+	  $(TOP_$(1)_RUN) && cp $(TOP_STAMPS)/$(1).want $(TOP_STAMPS)/$(1).done; \
+	fi
+endef
+
+# Slice abstract
+
+# The abstract and the timing views come from the slice's furthest stage of
+# its current synthesis. Run them while the slice flow is not writing it.
+TOP_SLICE_RESULTS := $(BUILD)/dcc_slice/results
+TOP_SLICE_SDC := $(addprefix $(ROOT)/,flow/dcc_slice/flow.sdc constraints/dcc_slice.sdc constraints/dcc_slice_scan.sdc)
+TOP_SLICE_ODB = $(shell cd $(TOP_SLICE_RESULTS) 2>/dev/null && \
+  for stage in 3_place 3_5_place_dp 3_4_place_resized 3_3_place_gp 3_2_place_iop 2_floorplan; do \
+    if test $$stage.odb -nt 1_synth.odb; then echo $(TOP_SLICE_RESULTS)/$$stage.odb; break; fi; done)
+
+# The timing views are written in one session a corner, from the slice's own
+# configuration and constraints, with placement parasitics.
+TOP_MODEL_ORFS = cd $(TOP_VIEWS) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(ROOT)/flow/dcc_slice/config.mk PROJECT_ROOT=$(ROOT) \
+  WORK_HOME=$(TOP_VIEWS) RESULTS_DIR=$(TOP_VIEWS) REPORTS_DIR=$(TOP_VIEWS) LOG_DIR=$(TOP_LOGS) \
+  OBJECTS_DIR=$(TOP_VIEWS)/objects NUM_CORES=4 SLICE_ODB=$(TOP_SLICE_ODB) \
+  RUN_SCRIPT=$(ROOT)/flow/phobos_dcc/slice_model.tcl
+
+TOP_abstract_RUN = mkdir -p $(TOP_VIEWS) $(TOP_LOGS) && \
+  PROJECT_ROOT=$(ROOT) SLICE_ODB=$(TOP_SLICE_ODB) ABSTRACT_LEF=$(TOP_SLICE_LEF) \
+  openroad -exit -no_splash -threads 4 -log $(TOP_LOGS)/0_abstract.log $(ROOT)/flow/phobos_dcc/slice_abstract.tcl && \
+  $(TOP_MODEL_ORFS) CORNERS=slow SLICE_MODEL=$(TOP_SLICE_SLOW_LIB) RUN_LOG_NAME_STEM=0_model_slow run && \
+  $(TOP_MODEL_ORFS) CORNERS=fast SLICE_MODEL=$(TOP_SLICE_FAST_LIB) RUN_LOG_NAME_STEM=0_model_fast run
+
+flow-top-abstract:
+	@test -n "$(TOP_SLICE_ODB)" || { echo "flow: no slice database newer than its synthesis in $(TOP_SLICE_RESULTS)"; exit 1; }
+	@echo "flow: slice abstract from $(TOP_SLICE_ODB)"
+	$(call top_stage,abstract,$(TOP_SLICE_ODB) $(addprefix $(ROOT)/flow/phobos_dcc/,slice_abstract.tcl slice_model.tcl) \
+	  $(ROOT)/flow/dcc_slice/pins.tcl $(ROOT)/flow/dcc_slice/config.mk $(ROOT)/flow/common/util.tcl $(TOP_SLICE_SDC),,$(TOP_SLICE_FAST_LIB))
+
+# Synthesis
+
+TOP_synth_RUN = $(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth && \
+  $(TOP_ORFS) RUN_SCRIPT=$(ROOT)/flow/phobos_dcc/report_synth.tcl RUN_LOG_NAME_STEM=1_3_report run
+
+flow-top-synth: flow-top-abstract
+	$(call top_stage,synth,$(TOP_RTL) $(TOP_SDC) $(TOP_COMMON) $(TOP_SLICE_LEF) $(TOP_SLICE_SLOW_LIB) $(TOP_SLICE_FAST_LIB) \
+  $(addprefix $(ROOT)/flow/phobos_dcc/,synth_canonicalize.tcl report_synth.tcl),abstract,$(TOP_RESULTS)/1_synth.odb)
+
+# Floorplan, macros, taps, grid
+
+TOP_FLOORPLAN_FILES := $(addprefix $(ROOT)/flow/phobos_dcc/,floorplan.tcl tapcell.tcl pdn.tcl \
+  post_floorplan.tcl check_floorplan.tcl) $(ROOT)/flow/dcc_slice/scan.tcl
+TOP_floorplan_RUN = $(TOP_ORFS) do-floorplan
+
+flow-top-floorplan: flow-top-synth
+	$(call top_stage,floorplan,$(TOP_FLOORPLAN_FILES) $(TOP_COMMON),synth,$(TOP_RESULTS)/2_floorplan.odb)
+	@echo "flow: phobos_dcc floorplan checks"
+	@$(TOP_ORFS) RUN_SCRIPT=$(ROOT)/flow/phobos_dcc/check_floorplan.tcl RUN_LOG_NAME_STEM=2_5_check run
+
+# Global placement and pins
+
+TOP_PLACE_FILES := $(addprefix $(ROOT)/flow/phobos_dcc/,pins.tcl scan_stitch.tcl post_global_place.tcl check_place.tcl \
+  report_place.tcl) $(ROOT)/flow/dcc_slice/scan.tcl
+TOP_place_RUN = $(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp && \
+  $(TOP_ORFS) RUN_SCRIPT=$(ROOT)/flow/phobos_dcc/report_place.tcl RUN_LOG_NAME_STEM=3_7_report run
+
+flow-top-place: flow-top-floorplan
+	$(call top_stage,place,$(TOP_PLACE_FILES) $(TOP_COMMON),floorplan,$(TOP_RESULTS)/3_3_place_gp.odb)
+	@echo "flow: phobos_dcc placement checks"
+	@$(TOP_ORFS) RUN_SCRIPT=$(ROOT)/flow/phobos_dcc/check_place.tcl RUN_LOG_NAME_STEM=3_6_check run
+
+.PHONY: flow-top-abstract flow-top-synth flow-top-floorplan flow-top-place
+
+# Global route estimate and layout picture of the placed top
+
+flow-top-groute: flow-top-place
+	$(TOP_ORFS) RUN_SCRIPT=$(ROOT)/flow/phobos_dcc/route_estimate.tcl RUN_LOG_NAME_STEM=3_8_route_estimate run
+
+flow-top-image: flow-top-place
+	@cd $(TOP_BUILD) && LAYOUT_ODB=$(TOP_RESULTS)/3_3_place_gp.odb LAYOUT_BOXES=$(TOP_REPORTS)/3_place_boxes.txt \
+	  PROJECT_ROOT=$(ROOT) openroad -no_init -exit $(ROOT)/flow/phobos_dcc/layout_boxes.tcl > $(TOP_LOGS)/3_9_boxes.log
+	@$${PYTHON_EXE:-python3} $(ROOT)/flow/common/layout_image.py $(TOP_REPORTS)/3_place_boxes.txt $(TOP_REPORTS)/3_place.png
+	@cp $(TOP_REPORTS)/3_place.png $(ROOT)/doc/images/phobos_dcc_placed.png
+
+.PHONY: flow-top-groute flow-top-image
