@@ -268,21 +268,26 @@ module dcc_decoder #(
 
   // A compressed beat is issued only when the next beat's bits will be in
   // the window as well, so the RB stream has no gap while the L2 beats of a
-  // tile arrive at the intake's pace. The first beat waits at most one
-  // cycle for this, because the decode latency bound runs from the first
-  // L2 beat.
+  // tile arrive at the intake's pace. The first beat waits at most two
+  // cycles for this, the spacing of response beats to one slice, because
+  // the decode latency bound runs from the first L2 beat.
+  logic start_waiting;
   logic start_waited;
 
   assign {byte_carry, byte_next} = {1'b0, word_byte} + 6'd3;
   assign compressed_issue = advance && decode_run && mode_compressed && window_low_valid
-                            && ((word_byte <= 5'd26) || window_high_valid || ((word_byte <= 5'd29) && direct_high_ready)
+                            && ((word_byte <= 5'd26) || window_high_valid || direct_high_ready
                                 || ((word_byte <= 5'd29) && start_waited && (decode_beat == 5'd0)));
 
+  // count the start wait
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
+      start_waiting <= 1'b0;
       start_waited <= 1'b0;
-    else
-      start_waited <= decode_run && (decode_beat == 5'd0) && !tile_end;
+    end else begin
+      start_waiting <= decode_run && (decode_beat == 5'd0) && !tile_end;
+      start_waited <= start_waiting && decode_run && (decode_beat == 5'd0) && !tile_end;
+    end
   end
 
   assign clear_issue = advance && decode_run && mode_clear;
@@ -790,7 +795,12 @@ module dcc_decoder #(
   logic [23:0]  window_index;
   logic [23:0]  incoming_index;
 
-  assign window_bytes = {window_high[23:0], window_low};
+  // An index that runs past the low half can take its last bytes from the
+  // word waiting in the intake register.
+  logic [23:0] next_word_bytes;
+
+  assign next_word_bytes = low_remaining ? in_data[23:0] : in_data[279:256];
+  assign window_bytes = {window_high_valid ? window_high[23:0] : next_word_bytes, window_low};
   always_comb begin
     window_index = '0;
     for (int b = 0; b < 32; b++)

@@ -122,11 +122,20 @@ module dcc_meta_cache (
   logic [31:0] word_merged;
 
   assign word_read = stage2_tile[3] ? bank1_rdata : bank0_rdata;
-  assign tile_code = word_read[4*stage2_tile[2:0] +: 4];
 
+  // Select and replace the nibble with constant part-selects. A variable
+  // part-select on the left-hand side becomes a shift by a negative amount
+  // in the synthesis netlist, which some simulators read as zero.
   always_comb begin
-    word_merged = word_read;
-    word_merged[4*stage2_tile[2:0] +: 4] = stage2_code;
+    tile_code = '0;
+    for (int n = 0; n < 8; n++) begin
+      if (stage2_tile[2:0] == 3'(n)) begin
+        tile_code = word_read[4 * n +: 4];
+        word_merged[4 * n +: 4] = stage2_code;
+      end else begin
+        word_merged[4 * n +: 4] = word_read[4 * n +: 4];
+      end
+    end
   end
 
   assign lookup_valid = stage2_valid && !stage2_is_update;
