@@ -233,6 +233,13 @@ This is one stage inside the slice's budget of ``S + 5``. Raw words take the
 lanes as values. For a tile of eight entries the first index field lies in the
 tile's second beat, so the table starts at that beat's ``S``.
 
+A compressed tile of seven entries has its first index field near the end of
+beat 0, so its second RB beat needs bytes of beat 1. The decoder therefore
+waits up to two cycles for beat 1 before it sends the first RB beat, which
+moves that beat to ``S + 6`` for seven-entry tiles only and keeps the tile's 32
+beats free of gaps. An index field whose last bytes lie in the next word takes
+them straight from the intake register.
+
 Intake. ``rsp_ready`` is a register output and stays high until a beat is
 transferred. The slice raises it only when its intake register is free, and
 the top leaves two cycles after each beat it sends to a slice (see Response
