@@ -5,9 +5,7 @@ BENCH_RTL := rtl/dcc_pkg.sv $(filter-out rtl/dcc_pkg.sv,$(sort $(wildcard rtl/*.
 BENCH_MACROS := $(sort $(wildcard macros/*.sv))
 BENCH_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 BENCH_FILES := tb/phobos_dcc_tb_pkg.sv tb/phobos_dcc_tb.sv
-BENCH_RUNS := test=workload test=planes test=raw test=clear test=order test=backpressure test=core_reset \
-              test=ring_reset test=ring test=cases test=latency,seed=1 test=random,seed=7
-BENCH_PERIOD_NS := 1.0
+BENCH_DESIGN := designs/phobos_dcc.json
 BENCH_PROGRAM := $(BENCH_BUILD)/obj/Vphobos_dcc_tb
 
 $(BENCH_PROGRAM): $(BENCH_RTL) $(BENCH_MACROS) $(BENCH_FILES)
@@ -18,15 +16,26 @@ $(BENCH_PROGRAM): $(BENCH_RTL) $(BENCH_MACROS) $(BENCH_FILES)
 	  $(BENCH_CELLS) $(BENCH_MACROS) $(BENCH_RTL) $(BENCH_FILES) > $(BENCH_BUILD)/build.log 2>&1 \
 	  || { grep -m 10 '%Error' $(BENCH_BUILD)/build.log; echo "bench: build failed, see $(BENCH_BUILD)/build.log"; exit 1; }
 
+# Read the runs, clock period and time budget from the design description that signoff uses
+BENCH_READ := python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); b = d["bench"]; \
+  print(d["clocks"][0]["period_ns"], b["seconds"]); [print(",".join(a.lstrip("+") for a in p.split())) for p in b["plusargs"]]'
+
 # Run every case; a run passes only when its last line is BENCH PASS
-bench: $(BENCH_PROGRAM)
-	@passed=0; failed=0; \
-	for run in $(BENCH_RUNS); do \
+bench: $(BENCH_PROGRAM) $(BENCH_DESIGN)
+	@list=$$($(BENCH_READ) $(BENCH_DESIGN)) && [ $$(echo "$$list" | wc -l) -gt 1 ] \
+	  || { echo "bench: no run list in bench.plusargs of $(BENCH_DESIGN)"; exit 1; }; \
+	period=$$(echo "$$list" | head -n 1 | cut -d ' ' -f 1); \
+	budget=$$(echo "$$list" | head -n 1 | cut -d ' ' -f 2); \
+	runs=$$(echo "$$list" | tail -n +2); \
+	echo "bench: $$(echo "$$runs" | wc -l) runs from $(BENCH_DESIGN), clk period $$period ns, $$budget s budget"; \
+	passed=0; failed=0; total=0; \
+	for run in $$runs; do \
 	  args=$$(echo $$run | tr ',' '\n' | sed 's/^/+/' | tr '\n' ' '); \
 	  log=$(BENCH_BUILD)/$$(echo $$run | tr '=,' '-_').log; \
 	  start=$$(date +%s.%N); \
-	  timeout 300 $(BENCH_PROGRAM) $$args +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; code=$$?; \
+	  timeout 300 $(BENCH_PROGRAM) $$args +period_ns=$$period > $$log 2>&1; code=$$?; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  total=$$(echo "$$total + $$seconds" | bc); \
 	  last=$$(sed '/^- /,$$d' $$log | grep -v '^FIGURE ' | grep -v '^ *$$' | tail -n 1); \
 	  if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q -E 'BENCH FAIL|%Error|%Fatal|Assertion failed' $$log; then \
 	    passed=$$((passed + 1)); printf 'PASS  %-28s %6.1f s  %s\n' "$$run" "$$seconds" "$$(grep '^FIGURE' $$log | tr '\n' ' ')"; \
@@ -34,8 +43,10 @@ bench: $(BENCH_PROGRAM)
 	    failed=$$((failed + 1)); printf 'FAIL  %-28s %6.1f s  %s\n' "$$run" "$$seconds" "$$(grep -m 1 -E 'ERROR|BENCH FAIL|%Error' $$log)"; \
 	  fi; \
 	done; \
+	over=$$(echo "$$total > $$budget" | bc); \
+	printf 'bench: %.1f s in all, budget %s s%s\n' "$$total" "$$budget" "$$([ $$over -eq 1 ] && echo ', OVER BUDGET')"; \
 	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	test $$failed -eq 0 && test $$over -eq 0
 
 # Four-state run in Icarus: no control output is unknown after reset
 bench-iverilog: $(BENCH_RTL) $(BENCH_MACROS) tb/phobos_dcc_xcheck_tb.sv

@@ -231,10 +231,10 @@ module phobos_dcc_tb;
   logic [3:0]   id_meta0 [int];
   logic [3:0]   id_meta1 [int];
   bit           id_either [int];
-  longint       answer_cyc [int];
-  longint       answer_second_cyc [int];
+  longint       answer_first_cyc [int];
+  longint       answer_index_cyc [int];
+  int           answer_index_beat [int];
   bit           answer_idle [int];
-  bit           answer_whole [int];
 
   // Decode latency
   int           latency_max = -1;
@@ -345,18 +345,19 @@ module phobos_dcc_tb;
           read_seen[r] = 1'b1;
           read_first_cyc[r] = cyc;
           id = read_queue[r][0].id;
-          if (answer_cyc.exists(id) && answer_idle[id] && answer_whole[id] && ready_low_cyc[r] < answer_cyc[id]) begin
+          if (answer_index_cyc.exists(id) && answer_idle[id] && ready_low_cyc[r] < answer_first_cyc[id]) begin
             int latency;
-            latency = int'(cyc - answer_cyc[id]);
+            latency = int'(cyc - answer_index_cyc[id]);
             latency_count++;
             if (latency > latency_max)
               latency_max = latency;
             if (verbose)
-              bench.note($sformatf("RB%0d tile %0d decode latency %0d", r, read_queue[r][0].tile, latency));
+              bench.note($sformatf("RB%0d tile %0d (meta %b, index beat %0d) decode latency %0d",
+                                   r, read_queue[r][0].tile, read_queue[r][0].meta0, answer_index_beat[id], latency));
             if (latency > 12)
-              bench.err($sformatf("RB%0d tile %0d (meta %b) decode latency %0d cycles, above 12; L2 beats 0 and 1 at cycles %0d and %0d, previous read done at %0d",
-                                  r, read_queue[r][0].tile, read_queue[r][0].meta0, latency, answer_cyc[id],
-                                  answer_second_cyc.exists(id) ? answer_second_cyc[id] : -1, last_done_cyc[r]));
+              bench.err($sformatf("RB%0d tile %0d (meta %b) decode latency %0d cycles, above 12; L2 beat 0 at cycle %0d, index beat %0d at cycle %0d, previous read done at %0d",
+                                  r, read_queue[r][0].tile, read_queue[r][0].meta0, latency, answer_first_cyc[id],
+                                  answer_index_beat[id], answer_index_cyc[id], last_done_cyc[r]));
           end
         end
 
@@ -426,6 +427,7 @@ module phobos_dcc_tb;
   bit           inflight = 1'b0;
   int           inflight_id = 0;
   int           inflight_beat = 0;
+  int           inflight_index_beat = 0;
   bit           link_seen_up = 1'b0;
   int           l2_write_beats = 0;
   int           l2_read_requests = 0;
@@ -484,20 +486,23 @@ module phobos_dcc_tb;
         l2_req_credit <= 1'b0;
       end
 
-      // response beat transferred at this edge
+      // Note the response beat transferred at this edge. Decode latency counts from the tile's first
+      // index beat, and only when every earlier read of the slice ended 4 or more cycles before beat 0.
       if (inflight && l2_rsp_valid) begin
         response_credits--;
-        if (inflight_beat == 1 && inflight_id >= 0)
-          answer_second_cyc[inflight_id & 24'hFF_FFFF] = cyc;
-        if (inflight_beat == 0 && inflight_id >= 0) begin
+        if (inflight_id >= 0) begin
           int r;
           int id;
           r = inflight_id >> 24;
           id = inflight_id & 24'hFF_FFFF;
-          answer_cyc[id] = cyc;
-          answer_idle[id] = read_queue[r].size() > 0 && read_queue[r][0].id == id && read_beat[r] == 0
-                            && last_done_cyc[r] + 4 < cyc;
-          answer_whole[id] = l2_answer_gap == 0;
+          if (inflight_beat == 0) begin
+            answer_first_cyc[id] = cyc;
+            answer_index_beat[id] = inflight_index_beat;
+            answer_idle[id] = read_queue[r].size() > 0 && read_queue[r][0].id == id && read_beat[r] == 0
+                              && last_done_cyc[r] + 4 <= cyc;
+          end
+          if (inflight_beat == inflight_index_beat)
+            answer_index_cyc[id] = cyc;
         end
       end
       inflight = 1'b0;
@@ -515,6 +520,7 @@ module phobos_dcc_tb;
         inflight = 1'b1;
         inflight_id = answers[0].id;
         inflight_beat = answer_sent;
+        inflight_index_beat = answers[0].beats == 3 && answers[0].data[0][3:0] == 4'd8 ? 1 : 0;
         answer_sent++;
         if (answer_sent == answers[0].beats) begin
           void'(answers.pop_front());
@@ -1170,7 +1176,13 @@ module phobos_dcc_tb;
       return samples;
     endfunction
 
-    // Write one tile of a named kind
+    // Planes of a command that the design matches samples against
+    function automatic int tested_planes(int plane_count);
+      return plane_count < NUM_PLANES ? plane_count : NUM_PLANES;
+    endfunction
+
+    // Write one tile of a named kind. Kinds 5 and 6 are raw and every other kind is compressible,
+    // because samples lie on tested planes only and planes past NUM_PLANES are merely sent.
     function automatic void write_kind(int r, int tile, int kind);
       planes_t planes;
       int plane_count;
@@ -1181,19 +1193,19 @@ module phobos_dcc_tb;
         0: image = make_bands(2 + rnd_below(7));
         1: begin
           plane_count = 1 + rnd_below(2);
-          image = make_tile(2 + rnd_below(5), plane_count, planes, 1'b0, -1);
+          image = make_tile(2 + rnd_below(5), tested_planes(plane_count), planes, 1'b0, -1);
         end
         2: image = make_tile(3 + rnd_below(6), 0, planes, 1'b1, -1);
         3: image = flat_tile(24'(rnd()));
         4: begin
           plane_count = 2 + rnd_below(6);
-          image = make_tile(8, 2, planes, 1'b1, -1);
+          image = make_tile(8, tested_planes(plane_count), planes, 1'b1, -1);
         end
         5: image = make_tile(8, 0, planes, 1'b1, 31);
         6: image = make_noise();
         default: begin
           plane_count = rnd_below(8);
-          image = make_tile(1 + rnd_below(8), plane_count < 2 ? plane_count : 2, planes, rnd_below(2) == 1, -1);
+          image = make_tile(1 + rnd_below(8), tested_planes(plane_count), planes, rnd_below(2) == 1, -1);
         end
       endcase
       rb_write(r, tile, image, planes, plane_count);
@@ -1287,6 +1299,12 @@ module phobos_dcc_tb;
       end
     endtask
 
+    // Flag a tile that the generator meant to be compressed, or raw, and that is not
+    function automatic void expect_stored(string run, int tile, bit raw);
+      if ((tile_meta[tile] == 4'b1111) != raw || !tile_meta[tile][3])
+        err($sformatf("%s: tile %0d has metadata %b, expected %s", run, tile, tile_meta[tile], raw ? "raw" : "compressed"));
+    endfunction
+
     function automatic real tile_cycles(int r, int from);
       int last;
       last = first_beat_cyc[r].size() - 1;
@@ -1328,6 +1346,7 @@ module phobos_dcc_tb;
         for (int r = 0; r < 4; r++) begin
           tiles[r].push_back(tile_of(r, k));
           write_kind(r, tile_of(r, k), workload_kinds[(k + r) % 8]);
+          expect_stored("workload", tile_of(r, k), 1'b0);
         end
       wait_idle();
       worst = 0.0;
@@ -1374,8 +1393,10 @@ module phobos_dcc_tb;
       end
       /* verilator unroll_disable */
       for (int k = 0; k < 20; k++)
-        for (int r = 0; r < 4; r++)
+        for (int r = 0; r < 4; r++) begin
           write_kind(r, tile_of(r, k), plane_kinds[rnd_below(4)]);
+          expect_stored("planes", tile_of(r, k), 1'b0);
+        end
       wait_idle();
       /* verilator unroll_disable */
       for (int r = 0; r < 4; r++) begin
@@ -1413,15 +1434,18 @@ module phobos_dcc_tb;
             2: write_kind(r, tile, 4);
             default: begin
               tile_c image;
+              int ignored;
               image = new();
               planes = random_planes();
-              planes[191:128] = {32'h4000_0000 + rnd_below(1 << 20), 16'd300, 16'hFF00};
+              ignored = NUM_PLANES + r % 2;
+              planes[64 * ignored +: 64] = {32'h4000_0000 + rnd_below(1 << 20), 16'd300, 16'hFF00};
               /* verilator unroll_disable */
               for (int i = 0; i < 256; i++)
-                image.depth[i] = plane_at(planes[191:128], i);
-              rb_write(r, tile, image, planes, 3);
+                image.depth[i] = plane_at(planes[64 * ignored +: 64], i);
+              rb_write(r, tile, image, planes, ignored + 1);
             end
           endcase
+          expect_stored("raw", tile, k != 2);
         end
       end
       /* verilator unroll_disable */
@@ -1457,8 +1481,10 @@ module phobos_dcc_tb;
       end
       /* verilator unroll_disable */
       for (int k = 8; k < 20; k++)
-        for (int r = 0; r < 4; r++)
+        for (int r = 0; r < 4; r++) begin
           write_kind(r, tile_of(r, k), r < 2 ? 5 + (k % 2) : k % 4);
+          expect_stored("raw", tile_of(r, k), r < 2);
+        end
       wait_idle();
       /* verilator unroll_disable */
       for (int r = 0; r < 4; r++) begin
@@ -1740,13 +1766,16 @@ module phobos_dcc_tb;
         write_kind(1, tile_of(1, 60 + k), k % 3 == 0 ? 4 : k % 3);
       end
       wait_idle();
+      foreach (tiles[k])
+        expect_stored("backpressure", tiles[k], 1'b0);
       check_stream[1] = 1'b1;
       stream_count = 0;
       serial_reads(1, tiles, 8);
       serial_reads(1, tiles, 2);
       wait_idle();
-      if (stream_count < 24)
-        err($sformatf("only %0d tiles streamed with ready held high", stream_count));
+      note($sformatf("backpressure: %0d of %0d compressed reads streamed with ready held high", stream_count, 2 * tiles.size()));
+      if (stream_count != 2 * tiles.size())
+        err($sformatf("only %0d of %0d compressed reads streamed with ready held high", stream_count, 2 * tiles.size()));
       check_stream[1] = 1'b0;
       foreach (tiles[k])
         rb_read(1, tiles[k]);
@@ -2291,12 +2320,14 @@ module phobos_dcc_tb;
       for (int k = 0; k < 6; k++) begin
         raw_tiles.push_back(tile_of(1, k));
         write_kind(1, tile_of(1, k), 5 + (k % 2));
+        expect_stored("latency", tile_of(1, k), 1'b1);
       end
       /* verilator unroll_disable */
       for (int k = 0; k < 8; k++)
         for (int r = 0; r < 4; r += (r == 0 ? 2 : 1)) begin
           tiles[r].push_back(tile_of(r, k));
           write_kind(r, tile_of(r, k), k % 2 == 0 ? 4 : 1 + (k % 4));
+          expect_stored("latency", tile_of(r, k), 1'b0);
         end
       wait_idle();
       latency_max = -1;
@@ -2317,6 +2348,7 @@ module phobos_dcc_tb;
         wait_idle();
       end
       note($sformatf("latency: %0d qualifying tiles, largest decode latency %0d", latency_count, latency_max));
+      $display("FIGURE decode_latency %0d", latency_max);
       if (latency_count < 24)
         err($sformatf("only %0d tiles qualified for the decode latency", latency_count));
     endtask
