@@ -8,8 +8,6 @@ TOP_REPORTS := $(TOP_BUILD)/reports
 TOP_LOGS := $(TOP_BUILD)/logs
 TOP_VIEWS := $(TOP_BUILD)/views
 TOP_SLICE_LEF := $(TOP_VIEWS)/dcc_slice.lef
-TOP_SLICE_SLOW_LIB := $(TOP_VIEWS)/dcc_slice_slow.lib
-TOP_SLICE_FAST_LIB := $(TOP_VIEWS)/dcc_slice_fast.lib
 TOP_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ROOT)/designs/phobos_dcc.json"))["files"]))')
 TOP_RTL ?= $(addprefix $(ROOT)/,$(TOP_FILES))
 
@@ -21,8 +19,7 @@ TOP_ORFS = cd $(TOP_BUILD) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makef
   DESIGN_CONFIG=$(ROOT)/flow/phobos_dcc/config.mk PROJECT_ROOT=$(ROOT) \
   WORK_HOME=$(TOP_BUILD) RESULTS_DIR=$(TOP_RESULTS) REPORTS_DIR=$(TOP_REPORTS) \
   LOG_DIR=$(TOP_LOGS) OBJECTS_DIR=$(TOP_BUILD)/objects \
-  NUM_CORES=4 TOP_RTL="$(TOP_RTL)" DONT_USE_CELLS="$(TOP_DONT_USE)" \
-  SLICE_LEF=$(TOP_SLICE_LEF) SLICE_SLOW_LIB=$(TOP_SLICE_SLOW_LIB) SLICE_FAST_LIB=$(TOP_SLICE_FAST_LIB)
+  NUM_CORES=4 TOP_RTL="$(TOP_RTL)" SLICE_LEF=$(TOP_SLICE_LEF) DONT_USE_CELLS="$(TOP_DONT_USE)"
 
 TOP_COMMON := $(ROOT)/flow/phobos_dcc/config.mk $(wildcard $(ROOT)/flow/common/*.tcl)
 TOP_SDC := $(ROOT)/flow/phobos_dcc/flow.sdc $(ROOT)/constraints/phobos_dcc.sdc $(ROOT)/constraints/phobos_dcc_scan.sdc
@@ -44,33 +41,22 @@ endef
 
 # Slice abstract
 
-# The abstract and the timing views come from the slice's furthest stage of
-# its current synthesis. Run them while the slice flow is not writing it.
+# The abstract comes from the slice's furthest stage of its current
+# synthesis. Run it while the slice flow is not writing that stage.
 TOP_SLICE_RESULTS := $(BUILD)/dcc_slice/results
-TOP_SLICE_SDC := $(addprefix $(ROOT)/,flow/dcc_slice/flow.sdc constraints/dcc_slice.sdc constraints/dcc_slice_scan.sdc)
 TOP_SLICE_ODB = $(shell cd $(TOP_SLICE_RESULTS) 2>/dev/null && \
   for stage in 3_place 3_5_place_dp 3_4_place_resized 3_3_place_gp 3_2_place_iop 2_floorplan; do \
     if test $$stage.odb -nt 1_synth.odb; then echo $(TOP_SLICE_RESULTS)/$$stage.odb; break; fi; done)
 
-# The timing views are written in one session a corner, from the slice's own
-# configuration and constraints, with placement parasitics.
-TOP_MODEL_ORFS = cd $(TOP_VIEWS) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(ROOT)/flow/dcc_slice/config.mk PROJECT_ROOT=$(ROOT) \
-  WORK_HOME=$(TOP_VIEWS) RESULTS_DIR=$(TOP_VIEWS) REPORTS_DIR=$(TOP_VIEWS) LOG_DIR=$(TOP_LOGS) \
-  OBJECTS_DIR=$(TOP_VIEWS)/objects NUM_CORES=4 SLICE_ODB=$(TOP_SLICE_ODB) \
-  RUN_SCRIPT=$(ROOT)/flow/phobos_dcc/slice_model.tcl
-
 TOP_abstract_RUN = mkdir -p $(TOP_VIEWS) $(TOP_LOGS) && \
   PROJECT_ROOT=$(ROOT) SLICE_ODB=$(TOP_SLICE_ODB) ABSTRACT_LEF=$(TOP_SLICE_LEF) \
-  openroad -exit -no_splash -threads 4 -log $(TOP_LOGS)/0_abstract.log $(ROOT)/flow/phobos_dcc/slice_abstract.tcl && \
-  $(TOP_MODEL_ORFS) CORNERS=slow SLICE_MODEL=$(TOP_SLICE_SLOW_LIB) RUN_LOG_NAME_STEM=0_model_slow run && \
-  $(TOP_MODEL_ORFS) CORNERS=fast SLICE_MODEL=$(TOP_SLICE_FAST_LIB) RUN_LOG_NAME_STEM=0_model_fast run
+  openroad -exit -no_splash -threads 4 -log $(TOP_LOGS)/0_abstract.log $(ROOT)/flow/phobos_dcc/slice_abstract.tcl
 
 flow-top-abstract:
 	@test -n "$(TOP_SLICE_ODB)" || { echo "flow: no slice database newer than its synthesis in $(TOP_SLICE_RESULTS)"; exit 1; }
 	@echo "flow: slice abstract from $(TOP_SLICE_ODB)"
-	$(call top_stage,abstract,$(TOP_SLICE_ODB) $(addprefix $(ROOT)/flow/phobos_dcc/,slice_abstract.tcl slice_model.tcl) \
-	  $(ROOT)/flow/dcc_slice/pins.tcl $(ROOT)/flow/dcc_slice/config.mk $(ROOT)/flow/common/util.tcl $(TOP_SLICE_SDC),,$(TOP_SLICE_FAST_LIB))
+	$(call top_stage,abstract,$(TOP_SLICE_ODB) $(ROOT)/flow/phobos_dcc/slice_abstract.tcl $(ROOT)/flow/dcc_slice/pins.tcl \
+	  $(ROOT)/flow/common/util.tcl,,$(TOP_SLICE_LEF))
 
 # Synthesis
 
@@ -78,7 +64,7 @@ TOP_synth_RUN = $(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth && \
   $(TOP_ORFS) RUN_SCRIPT=$(ROOT)/flow/phobos_dcc/report_synth.tcl RUN_LOG_NAME_STEM=1_3_report run
 
 flow-top-synth: flow-top-abstract
-	$(call top_stage,synth,$(TOP_RTL) $(TOP_SDC) $(TOP_COMMON) $(TOP_SLICE_LEF) $(TOP_SLICE_SLOW_LIB) $(TOP_SLICE_FAST_LIB) \
+	$(call top_stage,synth,$(TOP_RTL) $(TOP_SDC) $(TOP_COMMON) $(TOP_SLICE_LEF) \
   $(addprefix $(ROOT)/flow/phobos_dcc/,synth_canonicalize.tcl report_synth.tcl),abstract,$(TOP_RESULTS)/1_synth.odb)
 
 # Floorplan, macros, taps, grid
@@ -99,19 +85,22 @@ TOP_PLACE_FILES := $(addprefix $(ROOT)/flow/phobos_dcc/,pins.tcl scan_stitch.tcl
 TOP_place_RUN = $(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp && \
   $(TOP_ORFS) RUN_SCRIPT=$(ROOT)/flow/phobos_dcc/report_place.tcl RUN_LOG_NAME_STEM=3_7_report run
 
-flow-top-place: flow-top-floorplan
+flow-top-gp: flow-top-floorplan
 	$(call top_stage,place,$(TOP_PLACE_FILES) $(TOP_COMMON),floorplan,$(TOP_RESULTS)/3_3_place_gp.odb)
+
+flow-top-place: flow-top-gp
 	@echo "flow: phobos_dcc placement checks"
 	@$(TOP_ORFS) RUN_SCRIPT=$(ROOT)/flow/phobos_dcc/check_place.tcl RUN_LOG_NAME_STEM=3_6_check run
 
-.PHONY: flow-top-abstract flow-top-synth flow-top-floorplan flow-top-place
+.PHONY: flow-top-abstract flow-top-synth flow-top-floorplan flow-top-gp flow-top-place
 
-# Global route estimate and layout picture of the placed top
+# Global route estimate and layout picture of the placed top, also while the
+# placement checks fail
 
-flow-top-groute: flow-top-place
+flow-top-groute: flow-top-gp
 	$(TOP_ORFS) RUN_SCRIPT=$(ROOT)/flow/phobos_dcc/route_estimate.tcl RUN_LOG_NAME_STEM=3_8_route_estimate run
 
-flow-top-image: flow-top-place
+flow-top-image: flow-top-gp
 	@cd $(TOP_BUILD) && LAYOUT_ODB=$(TOP_RESULTS)/3_3_place_gp.odb LAYOUT_BOXES=$(TOP_REPORTS)/3_place_boxes.txt \
 	  PROJECT_ROOT=$(ROOT) openroad -no_init -exit $(ROOT)/flow/phobos_dcc/layout_boxes.tcl > $(TOP_LOGS)/3_9_boxes.log
 	@$${PYTHON_EXE:-python3} $(ROOT)/flow/common/layout_image.py $(TOP_REPORTS)/3_place_boxes.txt $(TOP_REPORTS)/3_place.png

@@ -1,14 +1,19 @@
 Top run 1: first floorplan and global placement
 ===============================================
 
-This was the first run of the top flow (``make flow-top-place``). The slice
-is a black box in synthesis and is placed four times from an early abstract,
-written from the slice flow's ``3_2_place_iop.odb`` (182.870 x 143.114 um,
-pins placed by the slice flow). The abstract has no Liberty view yet, so no
-path into, out of or through a slice is timed. Figures are at global
+This was the first run of the top flow (``make flow-top-place``), from
+synthesis through global placement. The slice is a black box in synthesis and
+is placed four times from an early abstract. The abstract has no Liberty view,
+so no path into, out of or through a slice is timed. Figures are at global
 placement with ideal clocks and placement parasitics, 5% derates and 30 ps of
-setup uncertainty. The top's SRAMs have only a typical Liberty view, so
-paths through them are estimates.
+setup uncertainty. The top's SRAMs have only a typical Liberty view, so paths
+through them are estimates.
+
+The run was made twice, because the slice was synthesized again in between.
+Run 1a used the abstract of the first slice (182.870 x 143.114 um, from the
+slice flow's ``3_2_place_iop.odb``), run 1b that of the second (169.649 x
+132.801 um, from the same stage). The die follows the abstract, so nothing in
+the scripts changed between them.
 
 Floorplan
 ---------
@@ -18,21 +23,21 @@ the spine up, rounded up to whole sites and rows. The spine keeps the
 specification's stated height of 70 um, not the 59 um that its track count
 asks for, until a global route without overflow allows it to be narrowed.
 
-=========================== ==========================================
-item                        value
-=========================== ==========================================
-die                         373.788 x 356.400 um
-slices                      NW, NE R0 at y 213.286; SW, SE MX at y 0
-channel between the pairs   7.930 um
-spine                       70.172 um, y 143.114 to 213.286
-spine SRAMs                 x 293.3 to 340.7 um, 4.32 um above the
-                            spine's south edge, all MY (pins east)
-top pins                    RB0/RB1 in their slices' M6 bands (69% of
-                            the tracks), RB2/RB3 and the 512 unrouted
-                            RB pins at the spine's west end (65%),
-                            L2 at the east end (51%), ring, clocks and
-                            test on M7 over the north slices
-=========================== ==========================================
+=========================== =============================================
+item (run 1b)               value
+=========================== =============================================
+die                         347.328 x 335.610 um
+slices                      NW, NE R0 at y 202.809, SW, SE MX at y 0
+channel between the pairs   7.903 um
+spine                       70.008 um, y 132.801 to 202.809
+spine SRAMs                 x 272.7 to 320.0 um, 4.3 um above the spine's
+                            south edge, all MY (pins east)
+RB0, RB1 pins               422 each in their slices' M6 bands, 76% of
+                            the free tracks
+RB2, RB3 and unrouted pins  1,356 at the spine's west end on M4/M6, 59%
+L2 pins                     1,074 at the spine's east end on M4/M6, 47%
+ring, clocks, test          112 on M7 over the north slices
+=========================== =============================================
 
 Power grid
 ----------
@@ -67,34 +72,36 @@ long nets to the east slices span the west slices, where the placer counts
 demand but can move no cell. Routability mode is now off, and congestion is
 judged by the global route.
 
-================================ ================ =======================
-figure                           synthesis        global placement
-================================ ================ =======================
-top cells                        19,050           27,696 with 4,332 taps
-                                                  and 1,958 port buffers
-flops                            5,733 (all scan) 5,733
-SLVT share                       24.5%            n/a
-cell area                        2,880 um2        3,459 um2
-spine utilization (cells, SRAMs) n/a              18.2%
-setup WNS / TNS, slow            n/a              -35.6 / -842.6 ps
-hold WNS, fast (ideal clocks)    n/a              +3.1 ps
-================================ ================ =======================
+================================ ============ ============ ============
+figure                           synthesis    run 1a       run 1b
+================================ ============ ============ ============
+slice abstract (um)              n/a          182.9x143.1  169.6x132.8
+top cells, taps and port buffers 19,035       27,696       27,542
+flops (all scan)                 5,733        5,733        5,733
+cell area (um2)                  2,877        3,459        3,456
+spine utilization, cells + SRAMs n/a          18.2%        19.7%
+setup WNS, slow (ps)             n/a          -35.6        +2.9
+setup TNS, slow (ps)             n/a          -842.6       0
+hold WNS, fast, ideal (ps)       n/a          +3.1         +3.1
+================================ ============ ============ ============
 
 The top's own cells exceed the specification's estimate of 14,000 by 36%,
 inside the limit of 28,000. The response buffer (6,404 cells), the link
-(5,300) and the two request combiners (1,649 each) hold most of them.
+(5,300) and the two request combiners (1,649 each) hold most of them. Taps
+and end caps add 3,975 cells and port buffers 1,958.
 
 The worst setup paths start at ``l2_rsp_valid``, which passes seven gates
-before the response buffer's entry registers, behind its 550-ps input
-budget::
+before the response buffer's registers, behind its 550-ps input budget. In
+run 1a they missed by 35.6 ps, and in the smaller die of run 1b they meet
+with 2.9 ps::
 
    550.00  550.00 ^ input external delay
-    66.66  672.52 ^ input786/Y (BUFx2_ASAP7_75t_L)
-    57.71  824.19 ^ u_response/_5364_/Y (AND3x1_ASAP7_75t_R)
-    30.24  976.57 ^ u_response/_8962_/Y (AO21x1_ASAP7_75t_R)
-           -35.63   slack (VIOLATED)
+    50.20  699.05 ^ input786/Y (BUFx2_ASAP7_75t_L)
+    21.69  720.74 v u_link/_4635_/Y (NAND2x1_ASAP7_75t_R)
+    50.12  798.91 ^ u_response/_5364_/Y (AND3x1_ASAP7_75t_R)
+    41.59  943.90 v u_response/_8893_/Y (OA21x2_ASAP7_75t_R)
 
-The placed-design check failed with 943 findings::
+The placed-design check failed with 943 findings in both runs::
 
    Warning: There are 2 input ports missing set_input_delay.
    Warning: There are 939 unconstrained endpoints.
@@ -106,11 +113,23 @@ is a slice pin. The last two are the reset synchronizers' first stages, since
 ``rst_n`` and ``ring_rst_n`` have a ``set_max_delay`` but no input delay. The
 macro and supply checks passed.
 
+A timing view of the slice was also tried, written by ``write_timing_model``
+from the slice's ``3_place.odb``. It left two unconstrained endpoints, but it
+put 1.86 ns of clock tree delay on the slice's clock pin, from the clock gates
+that drive their registers unbuffered before the tree is built::
+
+   -1863.24 -893.24   macro clock tree delay
+            -2008.38   slack (VIOLATED)
+
+Such a view is of no use before the slice has a clock tree, so the top stays
+without one for now.
+
 Not done
 --------
 
 * The slice has no Liberty view at the top, so slice ports are untimed and
-  the check's unconstrained endpoints stay until an early view is written.
-* The spine's global route result is in the table of runs. Pin access and
-  detailed routing were not tried.
-* Timing repair, clock tree and routing of the top were not run.
+  the check's unconstrained endpoints stay until a view from the slice's
+  clock tree stage or later is read.
+* The RB pins in the slices' M6 bands use 76% of the free tracks, above the
+  75% of the specification's derivation, since the band shrank with the slice.
+* Timing repair, clock tree, pin access and routing of the top were not run.

@@ -22,10 +22,24 @@ set palette_height [to_um [[$palette getMaster] getHeight]]
 set grid_y 2.16
 set site_x 0.054
 
-# Split the free width between the packer channel (encode A and B facing
-# each other) and the decoder channel west of decode staging.
+# Size the channels by their SRAM pins. Each signal pin turns from M4 into a
+# vertical track on M3 or M5 (48.6 tracks per um together), and at most 75%
+# of the tracks are used, as for the top's buses. The free width is shared in
+# proportion to the pins: the packer channel takes encode A and B, facing each
+# other, and the decoder channel west of decode staging takes it and the
+# palette.
+proc signal_pins {inst} {
+  set count 0
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL"} { incr count }
+  }
+  return $count
+}
+set wires_per_um [expr {0.75 * (1 / 0.036 + 1 / 0.048)}]
+set packer_need [expr {([signal_pins $encode_a] + [signal_pins $encode_b]) / $wires_per_um}]
+set decoder_need [expr {([signal_pins $decode] + [signal_pins $palette]) / $wires_per_um}]
 set free_width [expr {$core_width - 3 * $staging_width}]
-set packer_channel [snap_down [expr {0.55 * $free_width}] $site_x]
+set packer_channel [snap_down [expr {$free_width * $packer_need / ($packer_need + $decoder_need)}] $site_x]
 set top_y [snap_down [expr {$core_y2 - $staging_height}] $grid_y]
 
 # place encode A in the north-west, pins facing east
@@ -55,20 +69,8 @@ set m6 [[ord::get_db_tech] findLayer M6]
 lassign [die_box] die_x1 die_y1 die_x2 die_y2
 odb::dbObstruction_create $block $m6 [to_dbu $die_x1] [to_dbu $die_y1] [to_dbu $die_x2] [to_dbu [port_band_top]]
 
-# Check the channels against their pins. Each SRAM signal pin turns from M4
-# into a vertical track, and M3 and M5 give 48.6 tracks per um, of which half
-# are taken as free for them.
-proc signal_pins {inst} {
-  set count 0
-  foreach mterm [[$inst getMaster] getMTerms] {
-    if {[$mterm getSigType] eq "SIGNAL"} { incr count }
-  }
-  return $count
-}
-set wires_per_um [expr {0.5 * (1 / 0.036 + 1 / 0.048)}]
+# report the channels against their pins
 set decoder_channel [expr {$decode_x - $b_x - $staging_width}]
-set packer_need [expr {([signal_pins $encode_a] + [signal_pins $encode_b]) / $wires_per_um}]
-set decoder_need [expr {([signal_pins $decode] + [signal_pins $palette]) / $wires_per_um}]
 puts [format "floorplan: packer channel %.1f um for %.1f um of pins" $packer_channel $packer_need]
 puts [format "floorplan: decoder channel %.1f um for %.1f um of pins" $decoder_channel $decoder_need]
 if {$packer_channel < $packer_need || $decoder_channel < $decoder_need} {

@@ -11,8 +11,7 @@ ASAP7 = $(FLOW_HOME)/platforms/asap7
 # Sources and macros
 
 # The slice is a hardened block: synthesis keeps it as a black box, and the
-# floorplan places its abstract four times. Its timing views join the
-# corners' libraries below.
+# floorplan places its abstract four times.
 export VERILOG_FILES = $(TOP_RTL)
 export SYNTH_BLACKBOXES = dcc_slice
 export SYNTH_CANONICALIZE_TCL = $(TOP_FLOW)/synth_canonicalize.tcl
@@ -29,8 +28,8 @@ export ADDITIONAL_LIBS = $(addprefix $(ASAP7)/lib/NLDM/,fakeram7_256x32.lib fake
 
 export CORNER = WC
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(SLICE_SLOW_LIB)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(SLICE_FAST_LIB)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export LAYER_PARASITICS_FILE = $(COMMON_FLOW)/parasitics.tcl
 
 # Synthesis

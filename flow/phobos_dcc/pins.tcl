@@ -32,21 +32,30 @@ proc rb_ports {index kind} {
   return [expr {$kind eq "routed" ? $routed : $unrouted}]
 }
 
-# Return the track coordinates of a layer between from and to, leaving out
-# tracks under the supply straps of that layer with a track of clearance.
-proc free_tracks {layer_name from to} {
+# Return the track coordinates of a layer between from and to along one
+# edge, leaving out tracks under the supply shapes of that layer that reach
+# the edge, with a track of clearance.
+proc free_tracks {layer_name edge from to} {
   set block [ord::get_db_block]
   set layer [[ord::get_db_tech] findLayer $layer_name]
   set grid [$block findTrackGrid $layer]
   set pitch [$layer getPitch]
   set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
   set coordinates [expr {$horizontal ? [$grid getGridY] : [$grid getGridX]}]
+  set die [$block getDieArea]
+  set depth [to_dbu 0.48]
 
   set straps {}
   foreach net_name {VDD VSS} {
     foreach swire [[$block findNet $net_name] getSWires] {
       foreach box [$swire getWires] {
         if {[$box isVia] || [$box getTechLayer] ne $layer} continue
+        switch -- $edge {
+          west  { set reaches [expr {[$box xMin] <= [$die xMin] + $depth}] }
+          east  { set reaches [expr {[$box xMax] >= [$die xMax] - $depth}] }
+          north { set reaches [expr {[$box yMax] >= [$die yMax] - $depth}] }
+        }
+        if {!$reaches} continue
         if {$horizontal} {
           lappend straps [list [expr {[$box yMin] - $pitch}] [expr {[$box yMax] + $pitch}]]
         } else {
@@ -73,7 +82,7 @@ proc free_tracks {layer_name from to} {
 proc place_pin_group {names edge layers from to} {
   set tracks {}
   foreach layer $layers {
-    lappend tracks {*}[free_tracks $layer $from $to]
+    lappend tracks {*}[free_tracks $layer $edge $from $to]
   }
   set tracks [lsort -integer -index 0 $tracks]
   set count [llength $names]

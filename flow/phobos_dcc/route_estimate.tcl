@@ -4,11 +4,12 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_3_place_gp.odb 2_floorplan.sdc
 source $::env(PROJECT_ROOT)/flow/common/util.tcl
 
-# route with the flow's layers and adjustment
+# Route with the flow's layers and adjustment. The overflow rounds are cut
+# to ten, since the figure is an estimate and the full 50 took over 20 min.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)
 set congestion_file $::env(REPORTS_DIR)/3_route_estimate_congestion.rpt
-global_route -allow_congestion -congestion_report_file $congestion_file
+global_route -allow_congestion -congestion_iterations 10 -verbose -congestion_report_file $congestion_file
 
 # count overflowing global cells in the spine, in the channel and elsewhere
 set slice_nw [find_instance u_slice_nw]
