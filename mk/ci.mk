@@ -1,6 +1,6 @@
 # Continuous integration suite and the project's own target checks
 
-SIGNOFF_CI_CHECKS ?= lock,design,bench
+SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 TARGETS_ODB ?= $(BUILD)/dcc_slice/results/3_3_place_gp.odb
 TARGETS_ENV = TARGET_CONFIG=$(ROOT)/flow/dcc_slice/config.mk TARGET_SYNTH=$(BUILD)/dcc_slice/reports/synth_figures.txt
 

@@ -25,6 +25,15 @@ model = ["macros/fakeram7_64x256.sv"]
 name = "fakeram7_128x64"
 model = ["macros/fakeram7_128x64.sv"]
 
+# The top's SRAMs, for the subsystem testbench that tests the slice in place
+[[macro]]
+name = "fakeram7_256x32"
+model = ["macros/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["macros/fakeram7_64x28.sv"]
+
 # Scan chains are stitched after global placement
 [[inserted]]
 hold = { scan_en = 0 }
