@@ -2,3 +2,6 @@ run,stage,wns_ps,tns_ps,func_wns_ps,hold_ps,overflow,drc,area_um2,commit
 slice-01,global placement,37.3,0.0,,-0.2,gpl 0.193,,14526,uncommitted
 slice-02,detailed placement,-2.6,-2.6,41.6,-1.8,gpl 0.195,,14495,uncommitted
 slice-03,floorplan (stopped),,,,,,,,uncommitted
+slice-04,detailed placement,68.1,0.0,68.1,-0.1,gpl 0.194 (2.2% tiles),,12482,uncommitted
+top_floorplan_1a,global placement,-35.6,-842.6,,3.1,,,108929,uncommitted
+top_floorplan_1b,global placement,9.6,0.0,,3.1,grt 41658 (6332 spine gcells),,94990,uncommitted

@@ -32,10 +32,10 @@ channel between the pairs   7.903 um
 spine                       70.008 um, y 132.801 to 202.809
 spine SRAMs                 x 272.7 to 320.0 um, 4.3 um above the spine's
                             south edge, all MY (pins east)
-RB0, RB1 pins               422 each in their slices' M6 bands, 76% of
+RB0, RB1 pins               422 each in their slices' M6 bands, 64% of
                             the free tracks
 RB2, RB3 and unrouted pins  1,356 at the spine's west end on M4/M6, 59%
-L2 pins                     1,074 at the spine's east end on M4/M6, 47%
+L2 pins                     1,074 at the spine's east end on M4/M6, 43%
 ring, clocks, test          112 on M7 over the north slices
 =========================== =============================================
 
@@ -76,11 +76,11 @@ judged by the global route.
 figure                           synthesis    run 1a       run 1b
 ================================ ============ ============ ============
 slice abstract (um)              n/a          182.9x143.1  169.6x132.8
-top cells, taps and port buffers 19,035       27,696       27,542
+top cells, taps and port buffers 19,035       27,696       27,554
 flops (all scan)                 5,733        5,733        5,733
 cell area (um2)                  2,877        3,459        3,456
 spine utilization, cells + SRAMs n/a          18.2%        19.7%
-setup WNS, slow (ps)             n/a          -35.6        +2.9
+setup WNS, slow (ps)             n/a          -35.6        +9.6
 setup TNS, slow (ps)             n/a          -842.6       0
 hold WNS, fast, ideal (ps)       n/a          +3.1         +3.1
 ================================ ============ ============ ============
@@ -93,7 +93,8 @@ and end caps add 3,975 cells and port buffers 1,958.
 The worst setup paths start at ``l2_rsp_valid``, which passes seven gates
 before the response buffer's registers, behind its 550-ps input budget. In
 run 1a they missed by 35.6 ps, and in the smaller die of run 1b they meet
-with 2.9 ps::
+with 9.6 ps. Registering the input at the port would take the path off the
+budget::
 
    550.00  550.00 ^ input external delay
     50.20  699.05 ^ input786/Y (BUFx2_ASAP7_75t_L)
@@ -124,12 +125,43 @@ that drive their registers unbuffered before the tree is built::
 Such a view is of no use before the slice has a clock tree, so the top stays
 without one for now.
 
+Pins and global route
+---------------------
+
+The first pin placement of run 1b put the RB pins in the bands on 76% of the
+free M6 tracks. The count of free tracks left out every track under any
+supply shape at the pins' height, including the via landings of the grid in
+the channel far from the edge. Only shapes that reach the edge are now left
+out, which gives 660 free tracks in each band and 64% use.
+
+The global route (``make flow-top-groute``, ten overflow rounds, the flow's
+layer adjustment of 0.5) ran on run 1b's placement before that pin fix. It
+took 27 minutes and ended with overflow on every layer::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              450573        354468           78.67%             6 /  1 / 8528
+   M4              449010        352768           78.57%             7 /  1 / 11459
+   M6              502646        303273           60.34%             7 /  1 / 12639
+   Total          3053570       1684332           55.16%            23 / 24 / 41658
+
+   congested gcells in the spine    6332
+   congested gcells in the channel  0
+   congested gcells in the slices   7904
+
+The specification derives the spine's height at 75% use of M2, M4 and M6,
+while the adjustment of 0.5 leaves only half of each layer to the global
+router, so the router sees about two thirds of the capacity that the
+derivation counts. Half of the congested cells lie over the slices, where
+the bands and M7 carry the RB wires and the ring. The spine therefore stays
+at 70 um, and the next run routes with an adjustment of 0.25 on M2 to M7
+before the height is revised.
+
 Not done
 --------
 
 * The slice has no Liberty view at the top, so slice ports are untimed and
   the check's unconstrained endpoints stay until a view from the slice's
   clock tree stage or later is read.
-* The RB pins in the slices' M6 bands use 76% of the free tracks, above the
-  75% of the specification's derivation, since the band shrank with the slice.
+* The global route has not been repeated on the final pin placement, and no
+  overflow-free route exists yet (review finding R8 stays open).
 * Timing repair, clock tree, pin access and routing of the top were not run.

@@ -5,7 +5,8 @@ load_design 3_3_place_gp.odb 2_floorplan.sdc
 source $::env(PROJECT_ROOT)/flow/common/util.tcl
 
 # Route with the flow's layers and adjustment. The overflow rounds are cut
-# to ten, since the figure is an estimate and the full 50 took over 20 min.
+# from 50 to ten, which still take about half an hour on the first
+# placement, since the figure is an estimate.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)
 set congestion_file $::env(REPORTS_DIR)/3_route_estimate_congestion.rpt
