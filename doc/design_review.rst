@@ -6,7 +6,8 @@ plan to go on. Each finding below is a fault shown with a concrete case, and
 each was fixed in the plan. R1 to R9 come from that review, and S1 to S3 from a
 second reading of the fixed plan. The last two
 columns name the testbench run (by its plusargs) or the flow run that covers
-each case, and its outcome.
+each case, and its outcome in the last ``make bench`` and flow runs (see the
+README for the commit).
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +31,7 @@ each case, and its outcome.
      - ``+test=cases``: a value or plane across consecutive beats, held beats
        followed by repeats, five bands. Expects one entry each, 32 cycles where
        no beat brings two new keys and the model's encoding.
-     - planned
+     - passes
    * - R2
      - With ``rb_rdata_ready`` registered at the pin, the output register still
        shows beat 0 in the cycle after the RB took it. The RB takes it twice,
@@ -41,7 +42,7 @@ each case, and its outcome.
      - ``+test=backpressure``: random readies, and 32 beats in 32 cycles with
        the read ready held high. The slice SDC times the ready pin-to-enable
        paths.
-     - planned
+     - passes
    * - R3
      - NW's read of a compressed tile T waits for decode room. SE's raw write
        of T is granted meanwhile, so NW's read reaches the L2 after it and
@@ -52,7 +53,7 @@ each case, and its outcome.
        issued or the burst's last beat granted.
      - ``+test=order`` (NW starved of credits, T then written from SE and
        from NW). Both protocol models include the waiting read.
-     - planned
+     - passes
    * - R4
      - NW reads compressed T1, answered by the L2 much later, and then clear
        T2, answered at once. An idle decoder expands T2's value as T1. Twenty
@@ -63,7 +64,7 @@ each case, and its outcome.
        slot order.
      - ``+test=clear`` (compressed then clear reads, more than 16 clear reads
        queued). The message model includes clear answers.
-     - planned
+     - passes
    * - R5
      - ``rst_n`` falls while the L2 holds four response credits and owes 32
        beats. The L2 keeps sending into logic in reset, and after the reset the
@@ -76,7 +77,7 @@ each case, and its outcome.
      - ``+test=core_reset``: reset in mid-traffic with reads outstanding, a
        burst half sent and a ring access in flight, and a request in the first
        cycle after the reset. The bench's L2 flags any stale beat.
-     - planned
+     - passes
    * - R6
      - SW's raw tile fills the shared four-beat FIFO while SW takes one beat per
        two to four cycles through its single-port staging. NE's compressed tile
@@ -88,7 +89,7 @@ each case, and its outcome.
      - ``+test=latency``: raw reads on one slice, compressed on the others,
        asserting 12 cycles on every tile that qualifies. The specification
        counts the path stage by stage.
-     - planned
+     - passes (at most 11 cycles over seeds 1 to 40)
    * - R7
      - With whole-burst round robin, a raw write holds the link for about 32
        cycles. Two raw and two compressible slices give a 70-cycle round, so
@@ -97,7 +98,7 @@ each case, and its outcome.
      - Beat-by-beat round robin, each write beat carrying its own address.
      - ``+test=raw``: incompressible tiles on two slices and compressible on
        two, measuring the compressible slices' cycles per tile (at most 40).
-     - planned
+     - passes (33 cycles a tile in the workload)
    * - R8
      - Four RB interfaces need about 2,640 pins at the west end of a 50-um
        spine, which has 1,822 M4 and M6 tracks. The cut through the west half
@@ -108,7 +109,7 @@ each case, and its outcome.
        height derived from both counts at 75% track use (70 um).
      - The specification's spine derivation. Pin placement and global route of
        the top in the first full pass, with no overflow.
-     - planned
+     - open: the first top global route overflows (41,658)
    * - R9
      - The slice's M6-free band is fed only through M5 from the north. With
        8 mW in the band, a stock 0.12-um strap drops 31 mV (4.4% of 0.7 V),
@@ -119,7 +120,7 @@ each case, and its outcome.
        in all, as the specification derives. Three times the stock width still
        drops 10.4 mV in the strap alone.
      - The slice's sign-off IR check and the specification's derivation.
-     - planned
+     - not run yet (no routed slice)
    * - S1
      - A raw read waits for 32 free staging words. Later compressed reads of
        the same slice need only 4 and are issued first, but the decoder can't
@@ -131,7 +132,7 @@ each case, and its outcome.
      - ``+test=backpressure``: 13 reads on one slice, three raw tiles and
        then ten compressed, with slow read ready. The message model covers the
        waiting read.
-     - planned
+     - passes
    * - S2
      - NW's burst of T1 is in progress when NW sends a read of T2, and SE's
        burst of T2 is in progress when SE sends a read of T1. Each read waits
@@ -142,7 +143,7 @@ each case, and its outcome.
        its write burst, and in fact sends every request in RB command order.
      - ``+test=order``: two slices each write a tile and read the other's
        during the bursts. The pipeline model covers bursts and locks.
-     - planned
+     - passes
    * - S3
      - A core reset falls in the middle of a tile. The RB goes on with the
        rest of the interrupted command's data beats, which the slice pairs with
@@ -152,4 +153,4 @@ each case, and its outcome.
        unfinished commands and their beats.
      - ``+test=core_reset``: reset ten beats into a burst, then new commands
        from the first cycle after, which must not be shifted.
-     - planned
+     - passes
