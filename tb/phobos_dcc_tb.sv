@@ -416,6 +416,7 @@ module phobos_dcc_tb;
   int           l2_credit_jitter = 0;
   int           l2_answer_delay = 16;
   int           l2_answer_gap = 0;
+  int           l2_second_beat_delay = 0;
 
   logic [511:0] l2_memory [longint];
   answer_c      answers [$];
@@ -424,6 +425,7 @@ module phobos_dcc_tb;
   int           request_credits = 0;
   int           response_credits = 0;
   int           answer_sent = 0;
+  longint       answer_start_cyc = 0;
   bit           inflight = 1'b0;
   int           inflight_id = 0;
   int           inflight_beat = 0;
@@ -514,7 +516,10 @@ module phobos_dcc_tb;
       end
 
       // next response beat, in request order
-      if (answers.size() > 0 && response_credits > 0 && answers[0].due <= cyc && bench.rnd_below(100) >= l2_answer_gap) begin
+      if (answers.size() > 0 && response_credits > 0 && answers[0].due <= cyc && bench.rnd_below(100) >= l2_answer_gap
+          && (answer_sent != 1 || cyc >= answer_start_cyc + l2_second_beat_delay)) begin
+        if (answer_sent == 0)
+          answer_start_cyc = cyc;
         l2_rsp_valid <= 1'b1;
         l2_rsp_data <= answers[0].data[answer_sent];
         inflight = 1'b1;
@@ -1167,6 +1172,28 @@ module phobos_dcc_tb;
       return samples;
     endfunction
 
+    // Plane 0 becomes palette entry 'position' after that many values in beat 0, then recurs in every beat
+    function automatic tile_c make_plane_at(planes_t planes, int position);
+      tile_c samples;
+      logic [23:0] value [8];
+      samples = new();
+      /* verilator unroll_disable */
+      for (int e = 0; e < 8; e++)
+        value[e] = 24'(rnd());
+      /* verilator unroll_disable */
+      for (int i = 0; i < 256; i++) begin
+        int key;
+        if (i <= position)
+          key = i;
+        else if (i % 8 == 7)
+          key = position;
+        else
+          key = rnd_below(position + 1);
+        samples.depth[i] = key == position ? plane_at(planes[63:0], i) : value[key];
+      end
+      return samples;
+    endfunction
+
     function automatic tile_c make_noise();
       tile_c samples;
       samples = new();
@@ -1325,6 +1352,7 @@ module phobos_dcc_tb;
       l2_credit_jitter = 0;
       l2_answer_delay = 16;
       l2_answer_gap = 0;
+      l2_second_beat_delay = 0;
       junk_fields = 1'b0;
     endfunction
 
@@ -1412,6 +1440,25 @@ module phobos_dcc_tb;
       for (int k = 0; k < 20; k++)
         for (int r = 0; r < 4; r++)
           rb_read((r + 1) % 4, tile_of(r, k));
+      wait_idle();
+
+      // A later sample of the plane must find its entry in whatever place the plane entered the palette
+      note("planes: plane 0 enters the palette as entry 0 to 7 and recurs in every later beat");
+      /* verilator unroll_disable */
+      for (int position = 0; position < 8; position++)
+        for (int r = 0; r < 4; r++) begin
+          planes_t planes;
+          planes = random_planes();
+          rb_write(r, tile_of(r, 30 + position), make_plane_at(planes, position), planes, 1 + rnd_below(3));
+          expect_stored("planes", tile_of(r, 30 + position), 1'b0);
+          if (tile_meta[tile_of(r, 30 + position)] != (position < 3 ? 4'b1010 : 4'b1011))
+            err($sformatf("planes: tile with the plane as entry %0d has metadata %b", position, tile_meta[tile_of(r, 30 + position)]));
+        end
+      wait_idle();
+      /* verilator unroll_disable */
+      for (int position = 0; position < 8; position++)
+        for (int r = 0; r < 4; r++)
+          rb_read(r, tile_of(r, 30 + position));
       wait_idle();
       check_counters();
     endtask
@@ -1978,6 +2025,43 @@ module phobos_dcc_tb;
       wait_idle();
       if (ring_answers.size() != 0)
         err($sformatf("ring reset: %0d answers appeared for the access lost in the reset", ring_answers.size()));
+
+      // Slow the core clock so that the handshake of an access outlasts the ring reset. The clocks are
+      // asynchronous, so the access must still be lost at every node, the first one included.
+      /* verilator unroll_disable */
+      for (int hop = 1; hop <= 4; hop++)
+        ring_lost_in_slow_core(hop);
+    endtask
+
+    // Ring reset of the minimum length while a node's access waits for a core clocked at 50 MHz
+    task automatic ring_lost_in_slow_core(int hop);
+      real nominal;
+      logic [47:0] word;
+      bit answered;
+      note($sformatf("ring reset: a read taken by hop %0d, core clock at 20 ns, eight-cycle ring reset", hop));
+      nominal = period_ns;
+      period_ns = 20.0;
+      repeat (4)
+        @(posedge clk);
+      ring_answers.delete();
+      ring_queue.push_back(ring_word(2'b01, hop, 9'h003, 0));
+      while (ring_queue.size() != 0)
+        @(posedge ring_clk);
+      repeat (2 * hop + 1)
+        @(posedge ring_clk);
+      #(ring_period_ns * 0.27);
+      ring_rst_n = 1'b0;
+      repeat (8)
+        @(posedge ring_clk);
+      #(ring_period_ns * 0.5);
+      ring_rst_n = 1'b1;
+      ring_wait(9'h003, 120, word, answered);
+      if (answered)
+        err($sformatf("ring reset: the read taken by hop %0d before the reset was answered after it (%h)", hop, word));
+      ring_read(hop, 9'h000, 32'h0DCC0001);
+      period_ns = nominal;
+      repeat (4)
+        @(posedge clk);
     endtask
 
     // Ring access to every node
@@ -2347,6 +2431,32 @@ module phobos_dcc_tb;
         join
         wait_idle();
       end
+
+      // The first RB beat of a tile whose indices start at byte 28 of a word needs only that word, so the
+      // bound holds while the L2 holds back the tile's next beat.
+      note("latency: three- and seven-entry tiles on every slice, the L2 holds each answer's second beat 20 cycles");
+      /* verilator unroll_disable */
+      for (int r = 0; r < 4; r++) begin
+        tiles[r].delete();
+        /* verilator unroll_disable */
+        for (int k = 0; k < 4; k++) begin
+          tiles[r].push_back(tile_of(r, 40 + k));
+          rb_write(r, tile_of(r, 40 + k), make_tile(k % 2 == 0 ? 7 : 3, 0, random_planes(), 1'b0, -1), random_planes(), 0);
+          if (tile_meta[tile_of(r, 40 + k)] != (k % 2 == 0 ? 4'b1011 : 4'b1010))
+            err($sformatf("latency: tile %0d has metadata %b", tile_of(r, 40 + k), tile_meta[tile_of(r, 40 + k)]));
+        end
+      end
+      wait_idle();
+      ready_pct[1] = 100;
+      l2_second_beat_delay = 20;
+      fork
+        serial_reads(0, tiles[0], 4);
+        serial_reads(1, tiles[1], 4);
+        serial_reads(2, tiles[2], 4);
+        serial_reads(3, tiles[3], 4);
+      join
+      wait_idle();
+      l2_second_beat_delay = 0;
       note($sformatf("latency: %0d qualifying tiles, largest decode latency %0d", latency_count, latency_max));
       $display("FIGURE decode_latency %0d", latency_max);
       if (latency_count < 24)
