@@ -1,11 +1,11 @@
 # Phobos-DCC slice scan constraints
-#
-# Read after the slice constraints. The flow leaves scan_en and scan_mode
-# free, so that shift paths get hold repair.
 
 source /opt/signoff/sdc.tcl
 
 # Hold the test inputs in each sign-off mode
+
+# The flow leaves scan_en and scan_mode free, so that shift paths get hold
+# repair. This file is read after the main constraints, which set the mode.
 
 # Functional mode runs with scan off.
 if {$slice_mode eq "func"} {

@@ -1,8 +1,7 @@
 # Phobos-DCC subsystem constraints
-#
-# Times in ps, capacitances in fF. SIGNOFF_MODE (Tcl or environment) selects
-# the mode: func, shift, or the flow's own when unset.
 
+# Sign-off sets SIGNOFF_MODE to func or shift. The flow leaves it unset and
+# times both modes' paths at the functional clocks.
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set top_mode $::env(SIGNOFF_MODE)
 } elseif {[info exists ::SIGNOFF_MODE]} {
@@ -11,7 +10,7 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   set top_mode flow
 }
 
-# Clocks
+# Clocks (ps)
 
 set core_period 1000
 set ring_period 4000
@@ -25,7 +24,7 @@ create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# Drivers and loads
+# Drivers and loads (fF)
 
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
