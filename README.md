@@ -27,23 +27,42 @@ so is every figure on a path through an SRAM (typical-only Liberty view).
 
 | target (specification) | measured | source |
 |---|---|---|
-| core clock 1.0 GHz at SS 0.63 V 100 C, 30 ps setup uncertainty, 5% OCV | slice WNS +68.1 ps, TNS 0 after detailed placement; top WNS +9.6 ps at global placement, slices untimed | runs/slice-04.rst, runs/top_floorplan_1.rst |
-| hold at FF, 8 ps uncertainty | slice -0.1 ps, top +3.1 ps, ideal clocks before the tree | same runs |
+| core clock 1.0 GHz at SS 0.63 V 100 C, 30 ps setup uncertainty, 5% OCV | slice WNS +46.6 ps, TNS 0 after detailed placement; top WNS +9.6 ps at global placement, slices untimed | runs/slice-05.rst, runs/top_floorplan_1.rst |
+| hold at FF, 8 ps uncertainty | slice -0.2 ps, top +3.1 ps, ideal clocks before the tree | same runs |
 | flat timing, both levels, every mode and corner | not run (no routed database) | open |
-| port budgets and rebudget table | slice port groups all positive at placement (worst RB outputs +91.3 ps); table per instance not produced | runs/slice-04.rst, open |
+| port budgets and rebudget table | slice port groups all positive at placement (worst RB outputs +46.6 ps); table per instance not produced | runs/slice-04.rst, runs/slice-05.rst, open |
 | encode rate at most 40 cycles a tile | 33.00 (worst slice, sustained workload) | `make bench`, `+test=workload` |
 | decode latency at most 12 cycles | 10 in the workload, at most 11 over latency seeds 1 to 40 | `make bench`, `+test=latency` |
-| slice about 27,000 cells, top 14,000 | slice 52,063 (NUM_PLANES 1; 67,650 with 2), top 19,035 at synthesis | runs/slice-04.rst, runs/top_floorplan_1.rst |
-| slice aspect at most 1.3, starting utilization 54% | 1.28, 54.1% | `make check-targets` |
+| slice about 27,000 cells, top 14,000 | slice 51,828 (NUM_PLANES 1; 67,650 with 2), top 19,035 at synthesis | runs/slice-05.rst, runs/top_floorplan_1.rst |
+| slice aspect at most 1.3, starting utilization 54% | 1.28 (169.7 x 132.9 um), 54.2% | `make check-targets` |
 | top plain channels at most 10 um | 7.9 um; spine 70 um; die 347.3 x 335.6 um | runs/top_floorplan_1.rst |
 | slice M1 to M6, a third of M6 left to the top | met (M6 keep-out over 33.3% of the height) | `make check-targets` |
-| SLVT at most 32% of cells per level | slice 19.3% placed (26.4% synthesized), top 25.2% synthesized | runs/slice-04.rst, runs/top_floorplan_1.rst |
+| SLVT at most 32% of cells per level | slice 19.6% placed (26.8% synthesized), top 25.2% synthesized | runs/slice-05.rst, runs/top_floorplan_1.rst |
 | skew 100 ps across the hierarchy | not measured (no clock tree) | open |
 | static IR drop 2.5% (1.0% slice, 1.5% top) | not measured | open |
-| full scan, 100 MHz shift | 4 chains per slice (3 x 2,573 on clk, 152 on ring_clk), top flops stitched ahead of NW; no shift simulation yet | `make check-targets`, open |
+| full scan, 100 MHz shift | 4 chains per slice (2,572, 2,575 and 2,573 on clk, 152 on ring_clk), top flops stitched ahead of NW; no shift simulation yet | `make check-targets`, open |
 | top global route without overflow (review R8) | 41,658 overflow at the first global route | runs/top_floorplan_1.rst, open |
-| testbench, coverage, mutants | 12 of 12 runs pass; coverage and mutant bars pass at both levels | `signoff run ... --only lock,design,bench,coverage,mutants` |
+| testbench, coverage, mutants | 12 of 12 runs pass; coverage and mutant bars pass at both levels (top: 28 of 30 overall, 19 of 20 in control) | `signoff run ... --only lock,design,bench,coverage,mutants` |
 | protocol models | message model 3.8 M states, pipeline model 1.5 M states, no error | `make model` |
+
+The RTL was last changed in commit d931e6a and the testbench in f132aa3; the
+bench, sign-off and slice figures above come from that RTL, the top's
+placement from the RTL before it (top logic unchanged since except the
+metadata merge rewrite, which is the same logic).
+
+Mutants that survive with no test yet, each with the reason found:
+
+- `dcc_slice_regs` `tiles_raw[27]` stuck at 0: a 32-bit counter that no short
+  run reaches.
+- an inverted clock on the packer's entry 0 clock gate: the gated register
+  captures the staging SRAM's output, which is steady through the cycle, so
+  no output changes.
+- `dcc_decoder` `in_done` inverted for `slot_write_count`, and `no_planes`
+  stuck at 0 in the plane evaluator: both only delay a tile (a queued clear
+  tile, or a plane-less tile whose command comes late) and the specification
+  bounds neither delay.
+- `dcc_decoder` `low_word_done` in `in_started`: redundant with
+  `staging_used`, as far as reading the RTL shows.
 
 ## Using the repository
 
