@@ -45,10 +45,9 @@ so is every figure on a path through an SRAM (typical-only Liberty view).
 | testbench, coverage, mutants | 12 of 12 runs pass; coverage and mutant bars pass at both levels (top: 28 of 30 overall, 19 of 20 in control) | `signoff run ... --only lock,design,bench,coverage,mutants` |
 | protocol models | message model 3.8 M states, pipeline model 1.5 M states, no error | `make model` |
 
-The RTL was last changed in commit d931e6a and the testbench in f132aa3; the
-bench, sign-off and slice figures above come from that RTL, the top's
-placement from the RTL before it (top logic unchanged since except the
-metadata merge rewrite, which is the same logic).
+The RTL was last changed in commit d931e6a and the testbench in f132aa3. The
+bench, sign-off and slice figures above come from that RTL, and the top's from
+its run 1b, whose synthesis read the same RTL.
 
 Mutants that survive with no test yet, each with the reason found:
 
