@@ -43,8 +43,20 @@ signoff-early: flow-slice-place flow-top-synth
 	@signoff run signoff/phobos_dcc.toml --early $(BUILD)/phobos_dcc/results/1_2_yosys.v > $(BUILD)/early_phobos_dcc.log 2>&1; \
 	  code=$$?; grep -E '^(PASS|FAIL|SIGNOFF)' $(BUILD)/early_phobos_dcc.log; test $$code -eq 0
 
-# Everything CI runs, in order of cost
-test: model-test cases bench-iverilog signoff-ci check-targets check-targets-selftest signoff-early
-	@echo "test: all stages passed"
+# Everything CI runs, in order of cost, with a tally of the stages
+TEST_STAGES ?= model-test cases bench-iverilog signoff-ci check-targets check-targets-selftest signoff-early
+
+test:
+	@passed=0; failed=0; \
+	for stage in $(TEST_STAGES); do \
+	  echo "test: $$stage"; \
+	  if $(MAKE) --no-print-directory $$stage; then \
+	    passed=$$((passed + 1)); echo "test: $$stage passed"; \
+	  else \
+	    failed=$$((failed + 1)); echo "test: $$stage FAILED"; \
+	  fi; \
+	done; \
+	echo "test: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 .PHONY: check-targets check-targets-selftest signoff-ci signoff-early test
