@@ -8,8 +8,9 @@ list what you must provide around the block. The ports and their protocols are
 given in the Phobos-DCC interface specification, and the design and its
 budgets in the Phobos-DCC specification.
 
-No figure below has been measured yet. Until the first full run, every size,
-power and timing figure is an estimate from the plan.
+The figures below come from the first placement runs of both levels (slice
+run 05 and top run 1b in the run records). No level is routed yet, so every
+power and timing figure is still an estimate.
 
 
 Placement and supply
@@ -18,8 +19,8 @@ Placement and supply
 =============================== ================================================
 item                            value
 =============================== ================================================
-outline                         about 304 x 302 um (estimate)
-render backends                 west edge, middle 148 um: RB 0 just north of
+outline                         347.3 x 335.6 um (top run 1b, placed)
+render backends                 west edge, middle of the die: RB 0 just north of
                                 the spine, RB 1 just south of it, RB 2 and 3
                                 at the spine
 L2 link                         east edge, at the middle
@@ -165,9 +166,11 @@ handed over with the block, for a flat timing check across both levels.
 Not yet measured
 ----------------
 
-No flow run has reached a routed block yet, so these figures are estimates
-from the plan: the outline, the cell counts (27,000 a slice, 14,000 at the
-top), the power and IR drop, the clock insertion delay and skew, the port
-timing, and the scan chain lengths. The SRAMs have only a typical Liberty view
+No flow run has reached a routed block yet. The outline (slice 169.7 x 132.9
+um, top 347.3 x 335.6 um), the cell counts (51,828 a slice, 19,035 of the
+top's own) and the slice's scan chains (2,572, 2,575 and 2,573 flops on
+``clk``, 152 on ``ring_clk``) come from placed runs. The power and IR drop, the
+clock insertion delay and skew, and the port timing of the routed block are not
+measured yet. The SRAMs have only a typical Liberty view
 in the kit, so every timing figure through them stays an estimate after the
 runs as well.

@@ -611,6 +611,12 @@ outline is 148 x 116 um (17,168 um2, aspect 1.276, below the specification's
 1.3). The cell count and the mean cell area are first estimates. The outline is
 derived again from the first synthesis.
 
+The synthesis of the trial netlist (slice run 05 in the run records) gave
+51,828 cells in 6,832 um2, so the slice needs ``(6,832 + 5,029) / 0.54 =
+21,966`` um2, and at the same aspect the outline is 169.7 x 132.9 um (the
+flow rounds to rows and sites). The cells are smaller than estimated (0.13 um2
+each), but there are 1.9 times as many.
+
 The three staging SRAMs sit along the north edge. Encode A (MY) and encode B
 (R0) face each other across the packer channel. Decode staging sits in the
 north-east corner with the palette SRAM below it, both with their pins facing
@@ -695,7 +701,9 @@ counts are first estimates, and the global route of the first full pass, which
 must show no overflow, decides whether the spine can be narrowed.
 
 The die is two slice widths and an 8-um channel across, ``2 * 148 + 8 = 304``
-um, and two slice heights and the spine up, ``2 * 116 + 70 = 302`` um.
+um, and two slice heights and the spine up, ``2 * 116 + 70 = 302`` um. With the
+synthesized slice this becomes ``2 * 169.6 + 7.9 = 347.3`` um by ``2 * 132.8 +
+70 = 335.6`` um (top run 1b).
 
 The metadata and clear-value SRAMs sit side by side in the east part of the
 spine, between the NE and SE slices' ``req_``/``rsp_`` pins, against one spine
