@@ -145,8 +145,8 @@ high, and hold both low in functional mode. Chain lengths and output polarity
 Hand-off views
 --------------
 
-``make views`` builds the hand-off views of the block from the final routed
-database into ``build/views/``. The target names are not final.
+The hand-off views below are built from the final routed database, which
+does not exist yet, so no make target builds them so far. They are:
 
 =================== ==========================================================
 view                content
