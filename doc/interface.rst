@@ -71,16 +71,16 @@ A compressed tile is a bit string: a 32-bit header, then ``n`` palette entries
 of 64 bits, then 256 indices of 3 bits. Bit ``j`` of the string is bit
 ``j % 512`` of L2 beat ``j / 512``. Bits past the end of the string are zero.
 
-================================== ===================================================
-bits of the string                 content
-================================== ===================================================
-3:0                                entry count ``n``, 1 to 8
-11:4                               entry kinds: bit ``4 + e`` is 1 when entry ``e`` is a plane
-15:12                              format, 4'h1
-31:16                              zero
-``32 + 64e + 63 : 32 + 64e``       entry ``e``, for ``e < n``
-``32 + 64n + 3i + 2 : 32 + 64n + 3i`` index of sample ``i``
-================================== ===================================================
+======================================== ===========================================================
+bits of the string                       content
+======================================== ===========================================================
+3:0                                      entry count ``n``, 1 to 8
+11:4                                     entry kinds: bit ``4 + e`` is 1 when entry ``e`` is a plane
+15:12                                    format, 4'h1
+31:16                                    zero
+``32 + 64e + 63 : 32 + 64e``             entry ``e``, for ``e < n``
+``32 + 64n + 3i + 2 : 32 + 64n + 3i``    index of sample ``i``
+======================================== ===========================================================
 
 A value entry holds the depth in bits 23:0 and zero in bits 63:24. A plane
 entry holds the 64-bit plane as received with the write command. The string is
@@ -327,15 +327,15 @@ value, and a ring access that meets it is answered with status 2'b01.
 
 Slice registers (every slice node):
 
-======= =================== ===== ========== ================================================
+======= ==================== ===== ========== ================================================
 addr    name                 type  reset      function
-======= =================== ===== ========== ================================================
+======= ==================== ===== ========== ================================================
 0x000   ID                   RO    0x0DCC0001 slice identification
 0x001   CONTROL              RW    0x00000001 bit 0 ``compress``: clear to store every tile raw
 0x002   TILES_COMPRESSED     RO    0          tiles written compressed, wraps at 2^32
 0x003   TILES_RAW            RO    0          tiles written raw, wraps at 2^32
 0x004   TILES_READ           RO    0          read commands completed, wraps at 2^32
-======= =================== ===== ========== ================================================
+======= ==================== ===== ========== ================================================
 
 Top registers (hop 0):
 
