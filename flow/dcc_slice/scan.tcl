@@ -143,15 +143,20 @@ proc keep_synchronizers {order seconds} {
   return $result
 }
 
-# Connect one chain from scan_in[index] to scan_out[index].
-proc stitch_chain {index order} {
-  set previous [port_net "scan_in\[$index\]"]
+# Chain flops in order from a net, and return the net of the last QN.
+proc connect_scan_path {previous order} {
   foreach flop $order {
     set si [$flop findITerm SI]
     if {[$si getNet] ne "NULL"} { $si disconnect }
     $si connect $previous
     set previous [output_net $flop QN]
   }
+  return $previous
+}
+
+# Connect one chain from scan_in[index] to scan_out[index].
+proc stitch_chain {index order} {
+  set previous [connect_scan_path [port_net "scan_in\[$index\]"] $order]
   set out [[ord::get_db_block] findBTerm "scan_out\[$index\]"]
   if {[$out getNet] ne "NULL"} { $out disconnect }
   $out connect $previous
@@ -159,8 +164,9 @@ proc stitch_chain {index order} {
 }
 
 # Stitch chains 0 to 2 on clk by location, west to east, and chain 3 on
-# ring_clk. Second synchronizer stages follow their first wherever they lie.
-proc scan_stitch {} {
+# ring_clk, each with the proc named by stitch. Second synchronizer stages
+# follow their first wherever they lie.
+proc scan_stitch {{stitch stitch_chain}} {
   set core {}
   set ring {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -187,7 +193,7 @@ proc scan_stitch {} {
     set flops {}
     foreach pair [lrange $by_x $first $last] { lappend flops [lindex $pair 1] }
     set columns [expr {2 * max(1, round(sqrt([llength $flops]) / 8.0))}]
-    stitch_chain $chain [keep_synchronizers [serpentine $flops $columns] $seconds]
+    $stitch $chain [keep_synchronizers [serpentine $flops $columns] $seconds]
   }
 
   set seconds [second_stages $ring]
@@ -196,5 +202,5 @@ proc scan_stitch {} {
     if {$flop ni [dict values $seconds]} { lappend flops $flop }
   }
   set columns [expr {2 * max(1, round(sqrt([llength $flops]) / 8.0))}]
-  stitch_chain 3 [keep_synchronizers [serpentine $flops $columns] $seconds]
+  $stitch 3 [keep_synchronizers [serpentine $flops $columns] $seconds]
 }
