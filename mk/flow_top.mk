@@ -181,3 +181,14 @@ flow-top-bumps: flow-top-floorplan
 	@$(TOP_BACK_ORFS) RUN_SCRIPT=$(ROOT)/flow/phobos_dcc/bump_sources.tcl RUN_LOG_NAME_STEM=2_6_bumps run
 
 .PHONY: flow-top-bumps
+
+# Timing of one stage in a sign-off mode, for example
+# make flow-top-timing TOP_STAGE=5_1_grt TOP_MODE=func
+TOP_STAGE ?= 6_final
+TOP_MODE ?= func
+
+flow-top-timing:
+	@$(TOP_BACK_ORFS) RUN_SCRIPT=$(ROOT)/flow/phobos_dcc/report_mode.tcl RUN_LOG_NAME_STEM=9_timing_$(TOP_MODE) \
+	  STAGE_ODB=$(TOP_STAGE) SIGNOFF_MODE=$(TOP_MODE) run
+
+.PHONY: flow-top-timing

@@ -46,9 +46,10 @@ attach_macro_clocks $::detached_macro_clocks
 # Branch the slices off at the clock port
 
 # An entry buffer beside the port starts the slices' own branch, which runs
-# down the channel to a buffer at the spine's centre. That one drives the
-# four slice clock pins, which lie at the middle of each port edge, so the
-# four arms are equally long. The long wires are buffered below.
+# down the channel to a buffer at the spine's centre. That one drives an arm
+# buffer for each slice, and each arm runs from the centre to the middle of
+# its slice's port edge, so the four arms are equally long. The trunk's long
+# wire is buffered below.
 set block [ord::get_db_block]
 set port_net [[$block findBTerm clk] getNet]
 set port_box [[$block findBTerm clk] getBBox]
@@ -59,24 +60,29 @@ set centre_x [expr {([[$slice_nw getBBox] xMax] + [[$slice_ne getBBox] xMin]) / 
 set centre_y [expr {([[$slice_sw getBBox] yMax] + [[$slice_nw getBBox] yMin]) / 2}]
 set entry_y [expr {[$port_box yMin] - [to_dbu 5.0]}]
 
-set buffer_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
-set trunk_net [odb::dbNet_create $block slice_clock_trunk]
-set slice_net [odb::dbNet_create $block slice_clock]
-set slice_entry [odb::dbInst_create $block $buffer_master slice_clock_entry]
-set slice_driver [odb::dbInst_create $block $buffer_master slice_clock_root]
-$slice_entry setLocation $centre_x $entry_y
-$slice_driver setLocation $centre_x $centre_y
-foreach inst [list $slice_entry $slice_driver] net [list $trunk_net $slice_net] {
-  $inst setPlacementStatus PLACED
+# Make a placed clock buffer that drives a new net.
+proc clock_buffer {name x y} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
+  set inst [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block $name]
   $net setSigType CLOCK
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
   [$inst findITerm Y] connect $net
+  return $inst
 }
+
+set slice_entry [clock_buffer slice_clock_entry $centre_x $entry_y]
+set slice_root [clock_buffer slice_clock $centre_x $centre_y]
 [$slice_entry findITerm A] connect $port_net
-[$slice_driver findITerm A] connect $trunk_net
+[$slice_root findITerm A] connect [[$slice_entry findITerm Y] getNet]
 set slice_pins {}
 foreach entry $::detached_slice_clocks {
   lassign $entry inst_name pin_name
-  [[$block findInst $inst_name] findITerm $pin_name] connect $slice_net
+  set arm [clock_buffer ${inst_name}_clock $centre_x $centre_y]
+  [$arm findITerm A] connect [[$slice_root findITerm Y] getNet]
+  [[$block findInst $inst_name] findITerm $pin_name] connect [[$arm findITerm Y] getNet]
   lappend slice_pins $inst_name/$pin_name
 }
 global_connect
@@ -115,7 +121,7 @@ for {set step 0} {$step < 60} {incr step} {
     insert_buffer -net [$port_net getName] -load_pins $loads -buffer_cell $delay_cell \
       -location $chain_location -buffer_name clock_delay -net_name clock_delay
   } else {
-    insert_buffer -net slice_clock_trunk -buffer_cell $delay_cell \
+    insert_buffer -net slice_clock_entry -buffer_cell $delay_cell \
       -location $chain_location -buffer_name slice_clock_delay -net_name slice_clock_delay
   }
   estimate_parasitics -placement
