@@ -172,7 +172,10 @@ port                        dir   width  function
 
 Both resets are sampled by the clock of their domain through a two-flop
 synchronizer, so that clock must run while the reset is asserted, and each reset
-must be held for at least 8 ``ring_clk`` cycles. The logic leaves reset at the
+must be held for at least 8 ``ring_clk`` cycles. A falling reset pin reaches the
+registers of its domain at the third rising edge of its clock, and they take their
+reset values at the fourth. ``ring_out_valid`` is therefore low from the fourth
+rising edge of ``ring_clk`` after ``ring_rst_n`` falls. The logic leaves reset at the
 second rising edge of its clock after the reset pin rises. Ready outputs stay
 low until then, and ring words that arrive before the third rising edge of
 ``ring_clk`` after ``ring_rst_n`` rises are dropped.

@@ -538,9 +538,10 @@ Resets
 ~~~~~~
 
 Both resets are synchronous in every register, because the kit's scan flops
-have no asynchronous reset. An asserted ``rst_n`` reaches every core register
-at the third ``clk`` edge (two synchronizer stages and one register), and the
-clock must run during reset.
+have no asynchronous reset. An asserted ``rst_n`` reaches the reset input of
+every core register at the third ``clk`` edge (two synchronizer stages and one
+register), and the registers take their reset values at the fourth. The ring
+domain counts the same edges of ``ring_clk``. The clock must run during reset.
 
 .. list-table::
    :header-rows: 1

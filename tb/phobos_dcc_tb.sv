@@ -403,7 +403,9 @@ module phobos_dcc_tb;
       ring_reset_edges++;
     else
       ring_reset_edges = 0;
-    if (ring_reset_edges >= 4 && ring_out_valid)
+    // The ring registers take their reset values at the fourth edge, so
+    // the value sampled at the fifth is the first one that must be low.
+    if (ring_reset_edges >= 5 && ring_out_valid)
       bench.err("ring_out_valid high in ring reset");
   end
 
