@@ -97,7 +97,7 @@ flow-slice-image:
 # settings to config.mk.
 SLICE_BACK_ORFS = $(subst flow/dcc_slice/config.mk,flow/dcc_slice/backend.mk,$(SLICE_ORFS))
 SLICE_BACK := $(ROOT)/flow/dcc_slice/backend.mk $(SLICE_COMMON)
-SLICE_CTS_FILES := $(addprefix $(ROOT)/flow/dcc_slice/,post_cts.tcl report_timing.tcl)
+SLICE_CTS_FILES := $(addprefix $(ROOT)/flow/dcc_slice/,post_cts.tcl trim_clock_gates.tcl report_timing.tcl)
 SLICE_cts_RUN = $(SLICE_BACK_ORFS) do-4_1_cts do-4_cts && \
   $(SLICE_BACK_ORFS) RUN_SCRIPT=$(ROOT)/flow/dcc_slice/report_timing.tcl RUN_LOG_NAME_STEM=4_2_timing STAGE_ODB=4_cts run
 
@@ -110,7 +110,7 @@ SLICE_grt_RUN = $(SLICE_BACK_ORFS) do-5_1_grt
 SLICE_route_RUN = $(SLICE_BACK_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 flow-slice-grt: flow-slice-cts
-	$(call slice_stage,grt,$(SLICE_BACK),cts,$(SLICE_RESULTS)/5_1_grt.odb)
+	$(call slice_stage,grt,$(SLICE_BACK) $(ROOT)/flow/dcc_slice/pre_grt.tcl,cts,$(SLICE_RESULTS)/5_1_grt.odb)
 
 flow-slice-route: flow-slice-grt
 	$(call slice_stage,route,$(SLICE_BACK),grt,$(SLICE_RESULTS)/5_route.odb)

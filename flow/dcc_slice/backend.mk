@@ -14,6 +14,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
 export SETUP_SLACK_MARGIN = 10
 
+# Early gated branches and leaves get delay cells until their registers'
+# mean is within this of the free registers' mean (trim_clock_gates.tcl).
+export CLOCK_TRIM_TOLERANCE_PS = 10
+export CLOCK_DELAY_BUFFER = BUFx2_ASAP7_75t_L
+
 # Flat timing reads hold inside the slice 4 to 6 ps worse than the slice
 # alone, so repair leaves 10 ps.
 export HOLD_SLACK_MARGIN = 10
@@ -24,6 +29,11 @@ export HOLD_SLACK_MARGIN = 10
 # with no margin, 95 scan-enable pins came out of extraction at up to 0.38 ns
 # against the 0.32-ns limit at SS.
 export SLEW_MARGIN = 20
+
+# Layer adjustments for global routing, and fewer rounds against overflow:
+# run 07's grid overflowed and the router kept trying for over two hours.
+export PRE_GLOBAL_ROUTE_TCL = $(SLICE_FLOW)/pre_grt.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose
 
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export DETAILED_ROUTE_END_ITERATION = 40

@@ -13,13 +13,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The port band has no M6 and is fed through M5 alone, so the M5 straps are
 # 0.792 um wide. They keep that width over their whole length, since a wide
 # section ending on a narrow strap is a bend, which the M5 rules forbid.
+# The via stacks from the M2 rails up to them stay four cuts wide: a stack
+# as wide as the strap puts an M3 pad under it at every rail, which takes
+# the M3 tracks under every strap, and global routing then overflowed.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.792 -spacing 0.072 -pitch 5.4 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M2 M5} -max_columns 4
 add_pdn_connect -grid core -layers {M5 M6}
 
 # Join the SRAMs

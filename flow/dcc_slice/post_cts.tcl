@@ -1,10 +1,22 @@
 # Slice timing repair after the clock tree
 
+source $::env(PROJECT_ROOT)/flow/common/util.tcl
+source $::env(PROJECT_ROOT)/flow/dcc_slice/trim_clock_gates.tcl
+
 # Reread the constraints with the tree built, so that port budgets count from
 # the registers' mean clock arrival.
 set ::clock_tree_built 1
 source $::env(PROJECT_ROOT)/flow/dcc_slice/flow.sdc
 estimate_parasitics -placement
+
+# Trim the early gated branches and leaves toward the free registers, for
+# the slice's share of the skew budget, then read the constraints again,
+# since the registers' mean arrival has moved.
+report_clock_skew
+trim_clock_gates clk $::env(CLOCK_TRIM_TOLERANCE_PS) $::env(CLOCK_DELAY_BUFFER)
+source $::env(PROJECT_ROOT)/flow/dcc_slice/flow.sdc
+estimate_parasitics -placement
+report_clock_skew
 
 # Repair setup and hold
 repair_timing_helper
