@@ -862,6 +862,24 @@ M5 for signals with the narrow straps. Note that the slice's own IR check feeds 
 and so leaves out the last term, which therefore has to be kept inside the
 slice's share by this derivation.
 
+The subsystem is supplied from the chip's flip-chip bumps above it, and the
+top's IR check feeds the grid there, not at every M9 strap. The model puts a
+VDD bump at every node of a 54-um square array centred on the die and a VSS
+bump at the centre of every square, each on a 20-um pad over the M9 straps:
+
+* 54 um is five M9 strap pitches of 10.8 um. An odd number puts the VSS array,
+  half a pitch away, on VSS straps when the VDD array sits on VDD straps;
+* the current of a bump enters the strap under its pad along the pad's
+  length, so the IR check feeds each bump at five points 4 um apart on that
+  strap, not at one point;
+* the 347.4 x 335.9 um die holds 35 VDD and 36 VSS bumps whose pads lie wholly
+  on the die. At about 170 mW in all (four slices at 35.5 mW from slice run
+  06, and the top's SRAMs and logic) each bump carries about 7 mA at 0.7 V;
+* the drop from a bump to the farthest point of its 54-um cell must stay in
+  the top's 1.5% (10.5 mV). It is measured by the top's IR check, since the
+  M7 to M9 mesh spreads the current in two directions and a hand estimate
+  along one strap overstates it.
+
 Cells and threshold voltages
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
