@@ -55,12 +55,15 @@ module dcc_top_response (
   end
 
   // Gate each entry's data clock on its write, to avoid 2,048 hold multiplexers.
+  // The lowest free entry takes the bus in every cycle, beat or not, so that
+  // the gate enable comes from registers only. l2_rsp_valid arrives too late
+  // for the gates, and a free entry holds nothing that a write could lose.
   logic [3:0] entry_clock;
 
   for (genvar i = 0; i < 4; i++) begin : g_entry
     dcc_clock_gate u_gate (
       .clk      (clk),
-      .enable   (entry_target[i] && beat_valid),
+      .enable   (entry_target[i]),
       .scan_en  (scan_en),
       .gated_clk(entry_clock[i])
     );
