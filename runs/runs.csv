@@ -7,3 +7,6 @@ top_floorplan_1a,global placement,-35.6,-842.6,,3.1,,,108929,uncommitted
 top_floorplan_1b,global placement,9.6,0.0,,3.1,grt 41658 (6332 spine gcells),,94990,uncommitted
 slice-05,detailed placement,46.6,0.0,,-0.2,gpl 0.195,,12490,uncommitted
 slice-06,GDS and views (routed),7.1,0.0,,2.4,grt 0 / drt 0,0,13301,a6dedfd
+slice-07,global route (stopped),,,,,grt overflow (M3 via stacks),,,3d8b47f
+slice-08,detailed route (stopped at iteration 2),10.4,0.0,,9.0,grt 0 / drt 8787 after iteration 1,,,3d8b47f
+slice-09,detailed route (stopped at iteration 21),,,,,grt 0 / drt 677 at iteration 15,,,ec86351
