@@ -20,9 +20,16 @@ views, and its full `signoff` run has failures (below). The top is not yet
 routed, so no top sign-off, flat timing or budget table on final data exists.
 Every open item is listed below and in `signoff/pending`.
 
-**RTL freeze.** The RTL is frozen at commit d931e6a. No run of this pass
-called for an RTL change; the open items below are layout, constraints and
-specification items.
+**RTL freeze.** The RTL is frozen at commit c69df0c. Its one change after
+commit d931e6a enables the response buffer's entry clock gates from the entry
+state alone, because top run 3 timed `l2_rsp_valid` into those gates at -115
+to -150 ps. `signoff --only lock,design,bench,coverage,mutants` of the top
+passes on that commit.
+
+**Slice route.** Slice run 09 (commit ec86351) routes globally without
+overflow, but detailed routing stalls at 677 violations in one 14 x 8 um box
+at the response pins, where 7,064 hold buffers crowd the port edge
+(runs/slice-09.rst). The routed figures below are still those of run 06.
 
 ## Targets and measured results
 
