@@ -25,11 +25,13 @@ SLICE_COMMON := $(ROOT)/flow/dcc_slice/config.mk $(addprefix $(ROOT)/flow/common
 SLICE_SDC := $(ROOT)/flow/dcc_slice/flow.sdc $(ROOT)/constraints/dcc_slice.sdc $(ROOT)/constraints/dcc_slice_scan.sdc
 
 # A stage runs again only when the hash of its inputs' contents, the ORFS
-# command line and the stage before it differs from that of its last good run.
+# command lines and the stage before it differs from that of its last good run.
+SLICE_BACK_STAGES := cts grt route final views
 # $(1) stage, $(2) input files, $(3) earlier stage or empty, $(4) result
 define slice_stage
 	@mkdir -p $(SLICE_STAMPS)
 	@{ sha256sum $(2) | sed 's| $(ROOT)/| |'; echo '$(SLICE_ORFS)' | sed 's|$(ROOT)/||g'; \
+	  $(if $(filter $(SLICE_BACK_STAGES),$(1)),echo '$(SLICE_BACK_ORFS)' | sed 's|$(ROOT)/||g';) \
 	  $(if $(3),cat $(SLICE_STAMPS)/$(3).done;) } | sha256sum > $(SLICE_STAMPS)/$(1).want
 	@if cmp -s $(SLICE_STAMPS)/$(1).want $(SLICE_STAMPS)/$(1).done && test -f $(4); then \
 	  echo "flow: dcc_slice $(1) is up to date"; \
@@ -93,9 +95,20 @@ flow-slice-image:
 
 # Clock tree and timing repair
 
+# Hold repair may use the kit's delay cells (HB1xp67 to HB4xp67) from the
+# clock tree on. The platform bars every xp cell, and with BUFx2 alone
+# slice run 10 needed 7,064 hold buffers at the clock tree stage: each port
+# input needs about 45 ps at FF, because its input delay launches at the
+# reference register's early arrival and is captured at the port register's
+# late one, 5% OCV apart. HB4xp67 gives about 34 ps in 1.4 times the area
+# of a BUFx2, which gives 13 ps.
+SLICE_BACK_DONT_USE := *x1p*_ASAP7* *xp2_ASAP7* *xp25_ASAP7* *xp33_ASAP7* *xp5_ASAP7* *xp75_ASAP7* \
+  *I31xp67_ASAP7* INVxp67_ASAP7* N*2xp67_ASAP7* SDF* ICG* DFFHQx4_*
+
 # From the clock tree on, ORFS reads backend.mk, which adds the later stages'
 # settings to config.mk.
-SLICE_BACK_ORFS = $(subst flow/dcc_slice/config.mk,flow/dcc_slice/backend.mk,$(SLICE_ORFS))
+SLICE_BACK_ORFS = $(subst DONT_USE_CELLS="$(SLICE_DONT_USE)",DONT_USE_CELLS="$(SLICE_BACK_DONT_USE)",\
+  $(subst flow/dcc_slice/config.mk,flow/dcc_slice/backend.mk,$(SLICE_ORFS)))
 SLICE_BACK := $(ROOT)/flow/dcc_slice/backend.mk $(SLICE_COMMON)
 SLICE_CTS_FILES := $(addprefix $(ROOT)/flow/dcc_slice/,post_cts.tcl trim_clock_gates.tcl report_timing.tcl)
 SLICE_cts_RUN = $(SLICE_BACK_ORFS) do-4_1_cts do-4_cts && \

@@ -35,11 +35,13 @@ TOP_COMMON := $(ROOT)/flow/phobos_dcc/config.mk $(wildcard $(ROOT)/flow/common/*
 TOP_SDC := $(ROOT)/flow/phobos_dcc/flow.sdc $(ROOT)/constraints/phobos_dcc.sdc $(ROOT)/constraints/phobos_dcc_scan.sdc
 
 # A stage runs again only when the hash of its inputs' contents, the ORFS
-# command line and the stage before it differs from that of its last good run.
+# command lines and the stage before it differs from that of its last good run.
+TOP_BACK_STAGES := cts grt route final views
 # $(1) stage, $(2) input files, $(3) earlier stage or empty, $(4) result
 define top_stage
 	@mkdir -p $(TOP_STAMPS)
 	@{ sha256sum $(2) | sed 's| $(ROOT)/| |'; echo '$(TOP_ORFS)' | sed 's|$(ROOT)/||g'; \
+	  $(if $(filter $(TOP_BACK_STAGES),$(1)),echo '$(TOP_BACK_ORFS)' | sed 's|$(ROOT)/||g';) \
 	  $(if $(3),cat $(TOP_STAMPS)/$(3).done;) } | sha256sum > $(TOP_STAMPS)/$(1).want
 	@if cmp -s $(TOP_STAMPS)/$(1).want $(TOP_STAMPS)/$(1).done && test -f $(4); then \
 	  echo "flow: phobos_dcc $(1) is up to date"; \
@@ -142,7 +144,12 @@ flow-top-dplace: flow-top-gp
 
 # From the clock tree on, ORFS reads backend.mk, which adds the later stages'
 # settings to config.mk.
-TOP_BACK_ORFS = $(subst flow/phobos_dcc/config.mk,flow/phobos_dcc/backend.mk,$(TOP_ORFS)) SLICE_GDS=$(TOP_SLICE_GDS)
+# Hold repair may use the kit's delay cells from the clock tree on, as in
+# the slice flow.
+TOP_BACK_DONT_USE := *x1p*_ASAP7* *xp2_ASAP7* *xp25_ASAP7* *xp33_ASAP7* *xp5_ASAP7* *xp75_ASAP7* \
+  *I31xp67_ASAP7* INVxp67_ASAP7* N*2xp67_ASAP7* SDF* ICG* DFFHQx4_*
+TOP_BACK_ORFS = $(subst DONT_USE_CELLS="$(TOP_DONT_USE)",DONT_USE_CELLS="$(TOP_BACK_DONT_USE)",\
+  $(subst flow/phobos_dcc/config.mk,flow/phobos_dcc/backend.mk,$(TOP_ORFS))) SLICE_GDS=$(TOP_SLICE_GDS)
 TOP_BACK := $(ROOT)/flow/phobos_dcc/backend.mk $(ROOT)/flow/phobos_dcc/report_stage.tcl $(TOP_COMMON)
 TOP_CTS_FILES := $(addprefix $(ROOT)/flow/phobos_dcc/,pre_cts.tcl post_cts.tcl flow.sdc) $(TOP_SDC)
 TOP_cts_RUN = $(TOP_BACK_ORFS) do-4_1_cts do-4_cts && \
