@@ -11,3 +11,5 @@ slice-07,global route (stopped),,,,,grt overflow (M3 via stacks),,,3d8b47f
 slice-08,detailed route (stopped at iteration 2),10.4,0.0,,9.0,grt 0 / drt 8787 after iteration 1,,,3d8b47f
 slice-09,detailed route (stopped at iteration 21),,,,,grt 0 / drt 677 at iteration 15,,,ec86351
 top_route_3,detailed route (stopped at iteration 4),-250.9,-2875,,12.2,grt 0 / drt 247 after iteration 3,,,4fbf6c0
+slice-10,clock tree (diagnosis),11.0,0.0,,9.2,,,,9a47f37
+top_4,global route (early slice abstract; slice ports untimed),10.8,0.0,,10.0,grt 0,,,252e3d8

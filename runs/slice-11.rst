@@ -1,0 +1,54 @@
+Slice run 11: delay cells for hold repair
+=========================================
+
+This run took the placement of run 10 through the clock tree, global
+routing and detailed routing with the kit's delay cells HB1xp67 to HB4xp67
+free for timing repair (commit 252e3d8).
+
+Clock tree and hold repair
+--------------------------
+
+The tree and its trim are those of run 10. The repair chose HB4xp67 for
+every hold buffer, and needed 4,272 in place of 7,064. Of the 3,719 left in
+the database after repair, 808 sit behind input pins, exactly one a pin.
+The rest serve register-to-register hold, mostly scan inputs between lanes
+of the decoder::
+
+   [INFO RSZ-0046] Found 4173 endpoints with hold violations.
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 4272 hold buffers.
+
+Setup after the repair is +11.0 ps at SS and hold +9.2 ps at FF, both with
+the repair's 10-ps margins counted as slack.
+
+Global route
+------------
+
+Global routing had no overflow and added 337 hold buffers::
+
+   M2              401893        212436           52.86%             0 /  0 /  0
+   M3              685385        318532           46.47%             0 /  0 /  0
+   M4              515736        169467           32.86%             0 /  0 /  0
+   M5              451578         98403           21.79%             0 /  0 /  0
+   M6              275858         17115            6.20%             0 /  0 /  0
+   Total          2330450        815953           35.01%             0 /  0 /  0
+
+The box at the response pins (x 124 to 138 um, y 0 to 8 um) now holds 640
+cells at 56% of its area (run 09: 834 cells at 63%), 250 of them HB4xp67
+and 229 the pins' input buffers.
+
+========================== ============ ============
+figure                     run 09       run 11
+========================== ============ ============
+hold buffers, clock tree   7,064        4,272
+hold buffers, global route 818          337
+wire length                587,785 um   578,056 um
+cell area                  \-           13,206 um2 (60%)
+========================== ============ ============
+
+Detailed routing
+----------------
+
+Detailed routing counted 28,038 violations after iteration 0 (run 09:
+31,192) and 8,759 after iteration 1 (run 09: 11,060). Each of these
+iterations took 28 to 45 minutes at 8 threads.

@@ -26,10 +26,14 @@ state alone, because top run 3 timed `l2_rsp_valid` into those gates at -115
 to -150 ps. `signoff --only lock,design,bench,coverage,mutants` of the top
 passes on that commit.
 
-**Slice route.** Slice run 09 (commit ec86351) routes globally without
-overflow, but detailed routing stalls at 677 violations in one 14 x 8 um box
-at the response pins, where 7,064 hold buffers crowd the port edge
-(runs/slice-09.rst). The routed figures below are still those of run 06.
+**Slice route.** Slice run 09 (commit ec86351) stalled in detailed routing
+at the response pins, where 7,064 hold buffers crowded the port edge. Run 10
+found the cause: every port input needs 45 to 50 ps at FF between pin and
+register, and with BUFx2 alone the repair strung four or five behind each
+pin. From the clock tree on, hold repair now uses the kit's delay cells, and
+run 11 (commit 252e3d8) needs 4,272 hold buffers, one a pin. Its detailed
+route is in progress (runs/slice-11.rst). The routed figures below are still
+those of run 06.
 
 ## Targets and measured results
 
