@@ -49,6 +49,41 @@ cell area                  \-           13,206 um2 (60%)
 Detailed routing
 ----------------
 
-Detailed routing counted 28,038 violations after iteration 0 (run 09:
-31,192) and 8,759 after iteration 1 (run 09: 11,060). Each of these
-iterations took 28 to 45 minutes at 8 threads.
+Detailed routing converged far better than in run 09, but slowly. The
+first four iterations took 28 to 45 minutes each at 8 threads (about 21 GB),
+iterations 5 to 11 about 10 to 15 minutes, and iteration 12 over 40:
+
+========= ========= ========
+iteration run 09    run 11
+========= ========= ========
+0         31,192    28,038
+1         11,060    8,759
+2         9,737     7,429
+3         2,609     948
+4         1,698     298
+5         \-        161
+6         \-        98
+7         \-        79
+8         \-        68
+9         \-        44
+10        \-        19
+11        \-        19
+========= ========= ========
+
+The response pins are no longer a hot spot. Of the 161 violations in the
+report after iteration 5, 106 lie in one 10 x 10 um square of the decoder
+at x 130 to 140 um and y 50 to 60 um (95 of all 161 on M3, 48 on M2),
+between the palette entries' registers (``u_decoder/g_entry[*].value``)
+and the lanes. Of the 19 after iteration 10, 11 are still in that square
+(11 shorts, 7 metal spacing, 1 cut spacing). The global route's database
+holds 553 cells at 60% of the area in a 12 x 12 um box there, 90 of them
+scan flops and 56 HB4xp67. Lower cell density in that part of the decoder,
+by padding on its cells or a partial placement blockage, is the next
+change.
+
+Outcome
+-------
+
+The route was still running at the end of the session, with 19 violations
+after iteration 11. No final database, GDS, views or sign-off of this run
+is recorded here.
