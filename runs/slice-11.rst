@@ -51,7 +51,14 @@ Detailed routing
 
 Detailed routing converged far better than in run 09, but slowly. The
 first four iterations took 28 to 45 minutes each at 8 threads (about 21 GB),
-iterations 5 to 11 about 10 to 15 minutes, and iteration 12 over 40:
+iterations 5 to 11 about 10 to 15 minutes, and iteration 12 over 40. It
+ended clean after iteration 14, in 5 h 22 min (peak 22.9 GB)::
+
+   [INFO DRT-0199]   Number of violations = 0.
+   Total wire length = 481211 um.
+   Total number of vias = 700887.
+
+
 
 ========= ========= ========
 iteration run 09    run 11
@@ -68,6 +75,9 @@ iteration run 09    run 11
 9         \-        44
 10        \-        19
 11        \-        19
+12        \-        6
+13        \-        4
+14        \-        0
 ========= ========= ========
 
 The response pins are no longer a hot spot. Of the 161 violations in the
@@ -77,13 +87,13 @@ between the palette entries' registers (``u_decoder/g_entry[*].value``)
 and the lanes. Of the 19 after iteration 10, 11 are still in that square
 (11 shorts, 7 metal spacing, 1 cut spacing). The global route's database
 holds 553 cells at 60% of the area in a 12 x 12 um box there, 90 of them
-scan flops and 56 HB4xp67. Lower cell density in that part of the decoder,
-by padding on its cells or a partial placement blockage, is the next
-change.
+scan flops and 56 HB4xp67. That square set the length of the later
+iterations; lower cell density there, by padding on its cells or a partial
+placement blockage, would shorten the route.
 
 Outcome
 -------
 
-The route was still running at the end of the session, with 19 violations
-after iteration 11. No final database, GDS, views or sign-off of this run
-is recorded here.
+Detailed routing ended with no violation. The finishing stage (fill,
+extraction, GDS), the hand-off views and the sign-off run had not finished
+at the end of the session, so no sign-off figure of this run is recorded.

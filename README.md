@@ -32,9 +32,9 @@ found the cause: every port input needs 45 to 50 ps at FF between pin and
 register, and with BUFx2 alone the repair strung four or five behind each
 pin. From the clock tree on, hold repair now uses the kit's delay cells, and
 run 11 (commit 252e3d8) needs 4,272 hold buffers, one a pin. Its detailed
-route fell to 19 violations after iteration 11, most in one crowded square of
-the decoder, and had not finished (runs/slice-11.rst). The routed figures
-below are still those of run 06.
+route ended clean after iteration 14 (runs/slice-11.rst); its finish, views
+and sign-off are still to be run. The routed figures below are still those of
+run 06.
 
 ## Targets and measured results
 
