@@ -13,4 +13,4 @@ slice-09,detailed route (stopped at iteration 21),,,,,grt 0 / drt 677 at iterati
 top_route_3,detailed route (stopped at iteration 4),-250.9,-2875,,12.2,grt 0 / drt 247 after iteration 3,,,4fbf6c0
 slice-10,clock tree (diagnosis),11.0,0.0,,9.2,,,,9a47f37
 top_4,global route (early slice abstract; slice ports untimed),10.8,0.0,,10.0,grt 0,,,252e3d8
-slice-11,detailed route (clean after iteration 14; finish not reached),11.2,0.0,,7.6,grt 0 / drt 0,,13206,252e3d8
+slice-11,GDS and views (routed; sign-off timing groups only),-53.6,-432.5,,7.6,grt 0 / drt 0,,13206,252e3d8

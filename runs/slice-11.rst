@@ -91,9 +91,23 @@ scan flops and 56 HB4xp67. That square set the length of the later
 iterations; lower cell density there, by padding on its cells or a partial
 placement blockage, would shorten the route.
 
-Outcome
--------
+Finish and first sign-off items
+-------------------------------
 
-Detailed routing ended with no violation. The finishing stage (fill,
-extraction, GDS), the hand-off views and the sign-off run had not finished
-at the end of the session, so no sign-off figure of this run is recorded.
+The finishing stage and the hand-off views ran at the end of the session.
+The flow's final report reads -53.6 ps of setup slack (TNS -1,344 ps), on a
+path from ``u_decoder/in_data[2]`` into decode staging. A sign-off run of the
+timing groups only (``--only parasitics,slack,clocks,electrical,routing``)
+gave, before the session ended::
+
+   FAIL  parasitics   0 of 3 items passed
+         fail SS: 64 of 58752 loaded nets have no or partial parasitics (unrouted or open?): clock_trim8790, ...
+   OPEN  electrical   7 of 13 items passed
+         fail slew/func/SS: 173 pins over; worst u_packer/_08361_/B 0.3926 ns (at most 0.32)
+   OPEN  slack        34 of 36 items passed
+         fail setup/func/SS: -0.053606 ns, u_decoder/in_data[2]$_DFF_P_/QN to u_decoder/u_decode_staging/u_ram/wd_in[91]; 26 of 16564 endpoints miss
+         fail output_setup/func/SS: -0.011996 ns, u_decoder/rb_rdata_data[67]$_DFF_P_/QN to rb_rdata_data[67]
+
+Hold met at every corner in both modes. The setup misses end at the SRAM,
+whose view is typical only, so they are estimates. The routing and clocks
+results and the rest of the sign-off run were not reached.

@@ -32,9 +32,10 @@ found the cause: every port input needs 45 to 50 ps at FF between pin and
 register, and with BUFx2 alone the repair strung four or five behind each
 pin. From the clock tree on, hold repair now uses the kit's delay cells, and
 run 11 (commit 252e3d8) needs 4,272 hold buffers, one a pin. Its detailed
-route ended clean after iteration 14 (runs/slice-11.rst); its finish, views
-and sign-off are still to be run. The routed figures below are still those of
-run 06.
+route ended clean after iteration 14, and its GDS and views were written.
+Sign-off of its timing groups alone reads setup -53.6 ps at SS into decode
+staging and 173 pins over the slew limit; the full run is still to come
+(runs/slice-11.rst). The routed figures below are still those of run 06.
 
 ## Targets and measured results
 
