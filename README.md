@@ -34,7 +34,8 @@ pin. From the clock tree on, hold repair now uses the kit's delay cells, and
 run 11 (commit 252e3d8) needs 4,272 hold buffers, one a pin. Its detailed
 route ended clean after iteration 14, and its GDS and views were written.
 Sign-off of its timing groups alone reads setup -53.6 ps at SS into decode
-staging and 173 pins over the slew limit; the full run is still to come
+staging and 173 pins over the slew limit, and its routing check finds
+no short; the full run is still to come
 (runs/slice-11.rst). The routed figures below are still those of run 06.
 
 ## Targets and measured results
