@@ -36,7 +36,7 @@ TOP_SDC := $(ROOT)/flow/phobos_dcc/flow.sdc $(ROOT)/constraints/phobos_dcc.sdc $
 
 # A stage runs again only when the hash of its inputs' contents, the ORFS
 # command lines and the stage before it differs from that of its last good run.
-TOP_BACK_STAGES := cts grt route final views
+TOP_BACK_STAGES := cts grt route final
 # $(1) stage, $(2) input files, $(3) earlier stage or empty, $(4) result
 define top_stage
 	@mkdir -p $(TOP_STAMPS)
