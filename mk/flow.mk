@@ -26,7 +26,7 @@ SLICE_SDC := $(ROOT)/flow/dcc_slice/flow.sdc $(ROOT)/constraints/dcc_slice.sdc $
 
 # A stage runs again only when the hash of its inputs' contents, the ORFS
 # command lines and the stage before it differs from that of its last good run.
-SLICE_BACK_STAGES := cts grt route final views
+SLICE_BACK_STAGES := cts grt route eco final views
 # $(1) stage, $(2) input files, $(3) earlier stage or empty, $(4) result
 define slice_stage
 	@mkdir -p $(SLICE_STAMPS)
@@ -128,21 +128,38 @@ flow-slice-grt: flow-slice-cts
 flow-slice-route: flow-slice-grt
 	$(call slice_stage,route,$(SLICE_BACK),grt,$(SLICE_RESULTS)/5_route.odb)
 
-# Metal fill, extraction, final report and GDS
+# ECO on the routed database: net names, slew, setup and hold repair on
+# extracted parasitics, detailed route of the touched nets. The stages from
+# here on keep their results, reports and logs in a folder of their own.
 
-SLICE_final_RUN = $(SLICE_BACK_ORFS) do-finish && $(SLICE_BACK_ORFS) do-gds
+SLICE_ECO := $(SLICE_BUILD)/eco
+SLICE_ECO_RESULTS := $(SLICE_ECO)/results
+SLICE_ECO_ORFS = $(subst RESULTS_DIR=$(SLICE_RESULTS),RESULTS_DIR=$(SLICE_ECO_RESULTS),\
+  $(subst REPORTS_DIR=$(SLICE_REPORTS),REPORTS_DIR=$(SLICE_ECO)/reports,\
+  $(subst LOG_DIR=$(SLICE_LOGS),LOG_DIR=$(SLICE_ECO)/logs,$(SLICE_BACK_ORFS))))
+SLICE_eco_RUN = mkdir -p $(SLICE_ECO_RESULTS) $(SLICE_ECO)/reports $(SLICE_ECO)/logs && \
+  $(SLICE_BACK_ORFS) RUN_SCRIPT=$(ROOT)/flow/dcc_slice/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+    ECO_RESULTS=$(SLICE_ECO_RESULTS) run
 
-flow-slice-final: flow-slice-route
-	$(call slice_stage,final,$(SLICE_BACK),route,$(SLICE_RESULTS)/6_final.gds)
+flow-slice-eco: flow-slice-route
+	$(call slice_stage,eco,$(SLICE_BACK) $(addprefix $(ROOT)/flow/dcc_slice/,eco.tcl pre_grt.tcl),route,\
+  $(SLICE_ECO_RESULTS)/5_route.odb)
 
-.PHONY: flow-slice-cts flow-slice-grt flow-slice-route flow-slice-final
+# Metal fill, extraction, final report and GDS of the ECO database
+
+SLICE_final_RUN = $(SLICE_ECO_ORFS) do-finish && $(SLICE_ECO_ORFS) do-gds
+
+flow-slice-final: flow-slice-eco
+	$(call slice_stage,final,$(SLICE_BACK),eco,$(SLICE_ECO_RESULTS)/6_final.gds)
+
+.PHONY: flow-slice-cts flow-slice-grt flow-slice-route flow-slice-eco flow-slice-final
 
 # Hand-off views: abstract, timing model for each corner, netlist, SPEF, GDS
 
 SLICE_VIEWS := $(SLICE_BUILD)/views
 SLICE_VIEW_FILES := $(ROOT)/flow/dcc_slice/write_views.tcl $(ROOT)/flow/common/abstract.tcl $(SLICE_SDC)
 SLICE_views_RUN = mkdir -p $(SLICE_VIEWS) && for corner in ss tt ff; do \
-  $(SLICE_BACK_ORFS) RUN_SCRIPT=$(ROOT)/flow/dcc_slice/write_views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
+  $(SLICE_ECO_ORFS) RUN_SCRIPT=$(ROOT)/flow/dcc_slice/write_views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
     VIEW_CORNER=$$corner VIEW_DIR=$(SLICE_VIEWS) run || exit 1; done
 
 flow-slice-views: flow-slice-final
@@ -153,7 +170,7 @@ flow-slice-views: flow-slice-final
 # Small picture of the routed slice for the README, from the flow's own
 # final image
 flow-slice-routed-image: flow-slice-final
-	@convert $(SLICE_REPORTS)/final_all.webp.png -resize 640x -colors 128 $(ROOT)/doc/images/dcc_slice_routed.png
+	@convert $(SLICE_ECO)/reports/final_all.webp.png -resize 640x -colors 128 $(ROOT)/doc/images/dcc_slice_routed.png
 	@echo "flow: wrote doc/images/dcc_slice_routed.png"
 
 .PHONY: flow-slice-routed-image

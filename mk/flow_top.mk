@@ -12,11 +12,12 @@ TOP_SLICE_LEF := $(TOP_VIEWS)/dcc_slice.lef
 
 # The slice's timing views and GDS are read once the slice flow has written
 # them. Until then the slice ports are untimed and no GDS can be written.
+# The GDS is the hand-off copy, which follows the slice's ECO stage.
 TOP_SLICE_RESULTS := $(BUILD)/dcc_slice/results
 TOP_SLICE_VIEWS := $(BUILD)/dcc_slice/views
 TOP_SLICE_SLOW_LIB := $(wildcard $(TOP_SLICE_VIEWS)/dcc_slice_ss.lib)
 TOP_SLICE_FAST_LIB := $(wildcard $(TOP_SLICE_VIEWS)/dcc_slice_ff.lib)
-TOP_SLICE_GDS := $(TOP_SLICE_RESULTS)/6_final.gds
+TOP_SLICE_GDS := $(TOP_SLICE_VIEWS)/dcc_slice.gds
 TOP_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ROOT)/designs/phobos_dcc.json"))["files"]))')
 TOP_RTL ?= $(addprefix $(ROOT)/,$(TOP_FILES))
 
@@ -24,11 +25,14 @@ TOP_RTL ?= $(addprefix $(ROOT)/,$(TOP_FILES))
 # no scan twin.
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
 
+# Thread count, pinned so that runs repeat exactly
+TOP_CORES ?= 8
+
 TOP_ORFS = cd $(TOP_BUILD) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(ROOT)/flow/phobos_dcc/config.mk PROJECT_ROOT=$(ROOT) \
   WORK_HOME=$(TOP_BUILD) RESULTS_DIR=$(TOP_RESULTS) REPORTS_DIR=$(TOP_REPORTS) \
   LOG_DIR=$(TOP_LOGS) OBJECTS_DIR=$(TOP_BUILD)/objects \
-  NUM_CORES=4 TOP_RTL="$(TOP_RTL)" SLICE_LEF=$(TOP_SLICE_LEF) DONT_USE_CELLS="$(TOP_DONT_USE)" \
+  NUM_CORES=$(TOP_CORES) TOP_RTL="$(TOP_RTL)" SLICE_LEF=$(TOP_SLICE_LEF) DONT_USE_CELLS="$(TOP_DONT_USE)" \
   SLICE_SLOW_LIB=$(TOP_SLICE_SLOW_LIB) SLICE_FAST_LIB=$(TOP_SLICE_FAST_LIB)
 
 TOP_COMMON := $(ROOT)/flow/phobos_dcc/config.mk $(wildcard $(ROOT)/flow/common/*.tcl)

@@ -3,12 +3,12 @@
 FLOW_HOME ?= /opt/orfs/flow
 LEVELS_BUILD := $(BUILD)/levels
 LEVELS_TOP_NETLIST ?= $(BUILD)/phobos_dcc/results/6_final.v
-LEVELS_SLICE_NETLIST ?= $(BUILD)/dcc_slice/results/6_final.v
+LEVELS_SLICE_NETLIST ?= $(BUILD)/dcc_slice/views/dcc_slice.v
 LEVELS_TOP_SPEF ?= $(BUILD)/phobos_dcc/results/6_final.spef
-LEVELS_SLICE_SPEF ?= $(BUILD)/dcc_slice/results/6_final.spef
+LEVELS_SLICE_SPEF ?= $(BUILD)/dcc_slice/views/dcc_slice.spef
 LEVELS_SPEF ?= 1
 LEVELS_CLOCKS ?= propagated
-LEVELS_ODBS ?= $(BUILD)/dcc_slice/results/6_final.odb $(BUILD)/phobos_dcc/results/6_final.odb
+LEVELS_ODBS ?= $(BUILD)/dcc_slice/eco/results/6_final.odb $(BUILD)/phobos_dcc/results/6_final.odb
 
 LEVELS_ENV = FLOW_HOME=$(FLOW_HOME) LEVELS_OUT=$(LEVELS_BUILD) LEVELS_CLOCKS=$(LEVELS_CLOCKS) \
   LEVELS_TOP_NETLIST=$(LEVELS_TOP_NETLIST) LEVELS_SLICE_NETLIST=$(LEVELS_SLICE_NETLIST) \

@@ -1,7 +1,7 @@
 # Scan shift simulation through every chain
 
 SCAN_BUILD := $(BUILD)/scan
-SCAN_SLICE_NETLIST ?= $(BUILD)/dcc_slice/results/6_final.v
+SCAN_SLICE_NETLIST ?= $(BUILD)/dcc_slice/views/dcc_slice.v
 SCAN_TOP_NETLIST ?= $(BUILD)/phobos_dcc/results/6_final.v
 SCAN_KIT ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SCAN_ARGS ?=

@@ -4,8 +4,8 @@ design = "designs/dcc_slice.json"
 
 [files]
 synth = "build/dcc_slice/results/1_2_yosys.v"
-odb = "build/dcc_slice/results/6_final.odb"
-gds = "build/dcc_slice/results/6_final.gds"
+odb = "build/dcc_slice/eco/results/6_final.odb"
+gds = "build/dcc_slice/eco/results/6_final.gds"
 
 # Modes: the constraints pick clocks and case analysis from SIGNOFF_MODE
 [[mode]]

@@ -20,7 +20,7 @@ sdc = ["constraints/phobos_dcc.sdc", "constraints/phobos_dcc_scan.sdc"]
 [[macro]]
 name = "dcc_slice"
 lef = "build/phobos_dcc/views/dcc_slice.lef"
-gds = "build/dcc_slice/results/6_final.gds"
+gds = "build/dcc_slice/views/dcc_slice.gds"
 lib = { slow = "build/dcc_slice/views/dcc_slice_ss.lib", typical = "build/dcc_slice/views/dcc_slice_tt.lib", fast = "build/dcc_slice/views/dcc_slice_ff.lib" }
 
 # SRAMs of the top and of the slices, with the project's own behavioural models
