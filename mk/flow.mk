@@ -10,9 +10,7 @@ SLICE_CORES ?= 8
 SLICE_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ROOT)/designs/dcc_slice.json"))["files"]))')
 SLICE_RTL ?= $(addprefix $(ROOT)/,$(SLICE_FILES))
 
-# The platform overwrites DONT_USE_CELLS, so it is given here. DFFHQx4 has
-# no scan twin.
-SLICE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
+SLICE_DONT_USE = $(DONT_USE_FRONT)
 
 SLICE_ORFS = cd $(SLICE_BUILD) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(ROOT)/flow/dcc_slice/config.mk PROJECT_ROOT=$(ROOT) \
@@ -95,15 +93,7 @@ flow-slice-image:
 
 # Clock tree and timing repair
 
-# Hold repair may use the kit's delay cells (HB1xp67 to HB4xp67) from the
-# clock tree on. The platform bars every xp cell, and with BUFx2 alone
-# slice run 10 needed 7,064 hold buffers at the clock tree stage: each port
-# input needs about 45 ps at FF, because its input delay launches at the
-# reference register's early arrival and is captured at the port register's
-# late one, 5% OCV apart. HB4xp67 gives about 34 ps in 1.4 times the area
-# of a BUFx2, which gives 13 ps.
-SLICE_BACK_DONT_USE := *x1p*_ASAP7* *xp2_ASAP7* *xp25_ASAP7* *xp33_ASAP7* *xp5_ASAP7* *xp75_ASAP7* \
-  *I31xp67_ASAP7* INVxp67_ASAP7* N*2xp67_ASAP7* SDF* ICG* DFFHQx4_*
+SLICE_BACK_DONT_USE = $(DONT_USE_BACK)
 
 # From the clock tree on, ORFS reads backend.mk, which adds the later stages'
 # settings to config.mk.

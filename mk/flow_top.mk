@@ -21,9 +21,7 @@ TOP_SLICE_GDS := $(TOP_SLICE_VIEWS)/dcc_slice.gds
 TOP_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ROOT)/designs/phobos_dcc.json"))["files"]))')
 TOP_RTL ?= $(addprefix $(ROOT)/,$(TOP_FILES))
 
-# The platform overwrites DONT_USE_CELLS, so it is given here. DFFHQx4 has
-# no scan twin.
-TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
+TOP_DONT_USE = $(DONT_USE_FRONT)
 
 # Thread count, pinned so that runs repeat exactly
 TOP_CORES ?= 8
@@ -148,10 +146,7 @@ flow-top-dplace: flow-top-gp
 
 # From the clock tree on, ORFS reads backend.mk, which adds the later stages'
 # settings to config.mk.
-# Hold repair may use the kit's delay cells from the clock tree on, as in
-# the slice flow.
-TOP_BACK_DONT_USE := *x1p*_ASAP7* *xp2_ASAP7* *xp25_ASAP7* *xp33_ASAP7* *xp5_ASAP7* *xp75_ASAP7* \
-  *I31xp67_ASAP7* INVxp67_ASAP7* N*2xp67_ASAP7* SDF* ICG* DFFHQx4_*
+TOP_BACK_DONT_USE = $(DONT_USE_BACK)
 TOP_BACK_ORFS = $(subst DONT_USE_CELLS="$(TOP_DONT_USE)",DONT_USE_CELLS="$(TOP_BACK_DONT_USE)",\
   $(subst flow/phobos_dcc/config.mk,flow/phobos_dcc/backend.mk,$(TOP_ORFS))) SLICE_GDS=$(TOP_SLICE_GDS)
 TOP_BACK := $(ROOT)/flow/phobos_dcc/backend.mk $(ROOT)/flow/phobos_dcc/report_stage.tcl $(TOP_COMMON)
