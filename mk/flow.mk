@@ -118,9 +118,8 @@ flow-slice-grt: flow-slice-cts
 flow-slice-route: flow-slice-grt
 	$(call slice_stage,route,$(SLICE_BACK),grt,$(SLICE_RESULTS)/5_route.odb)
 
-# ECO on the routed database: net names, slew, setup and hold repair on
-# extracted parasitics, detailed route of the touched nets. The stages from
-# here on keep their results, reports and logs in a folder of their own.
+# ECO on the routed database: net names. The stages from here on keep their
+# results, reports and logs in a folder of their own.
 
 SLICE_ECO := $(SLICE_BUILD)/eco
 SLICE_ECO_RESULTS := $(SLICE_ECO)/results
@@ -132,7 +131,7 @@ SLICE_eco_RUN = mkdir -p $(SLICE_ECO_RESULTS) $(SLICE_ECO)/reports $(SLICE_ECO)/
     ECO_RESULTS=$(SLICE_ECO_RESULTS) run
 
 flow-slice-eco: flow-slice-route
-	$(call slice_stage,eco,$(SLICE_BACK) $(addprefix $(ROOT)/flow/dcc_slice/,eco.tcl pre_grt.tcl),route,\
+	$(call slice_stage,eco,$(SLICE_BACK) $(ROOT)/flow/dcc_slice/eco.tcl,route,\
   $(SLICE_ECO_RESULTS)/5_route.odb)
 
 # Metal fill, extraction, final report and GDS of the ECO database
