@@ -14,3 +14,4 @@ top_route_3,detailed route (stopped at iteration 4),-250.9,-2875,,12.2,grt 0 / d
 slice-10,clock tree (diagnosis),11.0,0.0,,9.2,,,,9a47f37
 top_4,global route (early slice abstract; slice ports untimed),10.8,0.0,,10.0,grt 0,,,252e3d8
 slice-11,GDS and views (routed; sign-off timing groups only),-53.6,-432.5,,7.6,grt 0 / drt 0,,13206,252e3d8
+slice-12,ECO and full sign-off (run 11 layout; nets renamed),-53.6,-432.5,,5.0,grt 0 / drt 0,0,13206,128a9c2
