@@ -109,8 +109,10 @@ README for the commit).
        height derived from both counts at 75% track use (70 um).
      - The specification's spine derivation. Pin placement and global route of
        the top in the first full pass, with no overflow.
-     - placed top routes globally with no overflow (top run 2d, from 41,658
-       in run 1b); the routed top is not built yet
+     - the top with the slice's views routes globally with no overflow (top
+       run 5: M2 51%, M4 55%, M6 38%); its detailed route stalls at 178
+       violations, all where west RB pins on M4 meet the grid's M2-to-M5
+       via stacks at the die edge (runs/top_route_5.rst)
    * - R9
      - The slice's M6-free band is fed only through M5 from the north. With
        8 mW in the band, a stock 0.12-um strap drops 31 mV (4.4% of 0.7 V),
@@ -121,10 +123,9 @@ README for the commit).
        in all, as the specification derives. Three times the stock width still
        drops 10.4 mV in the strap alone.
      - The slice's sign-off IR check and the specification's derivation.
-     - open: routed slice run 06 had 0.36-um band straps, not the 0.792 um
-       derived here, and they shorted VDD to VSS; sign-off read 1.55% on VDD
-       at the port edge. The grid now draws 0.792-um M5 straps over the
-       whole slice; no routed run has used it yet
+     - passes: sign-off of slice run 12, with 0.792-um M5 straps over the
+       whole slice, reads 0.75% on VDD and 0.95% on VSS (run 06, with
+       0.36-um band straps: 1.55%)
    * - S1
      - A raw read waits for 32 free staging words. Later compressed reads of
        the same slice need only 4 and are issued first, but the decoder can't

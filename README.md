@@ -10,14 +10,15 @@ built in ASAP7 for 1.0 GHz at the slow corner.
 
 ![Routed slice](doc/images/dcc_slice_routed.png)
 
-The routed slice (run 11): encode staging A and B and decode staging along
-the north edge, the palette SRAM below decode staging, the pins on the south
-edge facing the spine, and M6 straps (light blue) only outside the port band,
-which is left to the top's buses.
+The routed slice (runs 11 and 12): encode staging A and B and decode staging
+along the north edge, the palette SRAM below decode staging, the pins on the
+south edge facing the spine, and M6 straps (light blue) only outside the
+port band, which is left to the top's buses.
 
 **Status: not signed off.** The slice is routed to GDS with its hand-off
-views, and its full `signoff` run has failures (below). The top is not yet
-routed, so no top sign-off, flat timing or budget table on final data exists.
+views, and its full `signoff` run fails only on setup at SS and on slew
+(below). The top is being routed for the first time on the slice's views;
+no top sign-off, flat timing or budget table on final data exists yet.
 Every open item is listed below and in `signoff/pending`.
 
 **RTL freeze.** The RTL is frozen at commit c69df0c. Its one change after
@@ -26,72 +27,59 @@ state alone, because top run 3 timed `l2_rsp_valid` into those gates at -115
 to -150 ps. `signoff --only lock,design,bench,coverage,mutants` of the top
 passes on that commit.
 
-**Slice route.** Slice run 09 (commit ec86351) stalled in detailed routing
-at the response pins, where 7,064 hold buffers crowded the port edge. Run 10
-found the cause: every port input needs 45 to 50 ps at FF between pin and
-register, and with BUFx2 alone the repair strung four or five behind each
-pin. From the clock tree on, hold repair now uses the kit's delay cells, and
-run 11 (commit 252e3d8) needs 4,272 hold buffers, one a pin. Its detailed
-route ended clean after iteration 14, and its GDS and views were written.
-Sign-off of its timing groups alone reads setup -53.6 ps at SS into decode
-staging and 173 pins over the slew limit, and its routing check finds
-no short; the full run is still to come
-(runs/slice-11.rst). The routed figures below are still those of run 06.
+**Slice route.** Slice run 11 (commit 252e3d8) routed clean after 14
+iterations of detailed routing, with the kit's delay cells for hold repair
+(runs/slice-11.rst). Its full sign-off then stopped in six groups on one
+error: the clock trim after the tree names its delay cells and their output
+nets alike, which Verilog readers refuse. Run 12 adds an ECO stage on the
+routed database that renames those 89 nets and leaves the routing as it
+is, and the full sign-off of that database passes 23 groups
+(runs/slice-12.rst). A repair of the setup and slew misses was tried in the
+same stage, but detailed routing on the loaded database routed every net
+again, so it would cost a full detailed route and was taken out.
 
 ## Targets and measured results
 
 Figures are from the runs named; `runs/runs.csv` lists every run. Slice run
-06 is the routed slice of commit a6dedfd (grid script before commit 823ac3d);
-its sign-off run read that layout. Every figure on a path through an SRAM
-rests on the kit's typical-only Liberty view and is an estimate.
+12 is the routed slice of commit 128a9c2 (the layout of run 11 with its
+nets renamed), and its sign-off run read that database. Every figure on a
+path through an SRAM rests on the kit's typical-only Liberty view and is an
+estimate.
 
 | target (specification) | measured | source |
 |---|---|---|
-| core clock 1.0 GHz at SS 0.63 V 100 C, 30 ps setup uncertainty, 5% OCV | slice: setup +9.5 ps in func and +779 ps in shift at SS, met at every corner; top: not routed | slice `signoff` (run 06) |
-| hold at FF, 8 ps uncertainty | slice: -0.69 ps at one input (`rsp_data[505]`), 1 of 16,560 endpoints | slice `signoff` (run 06) |
+| core clock 1.0 GHz at SS 0.63 V 100 C, 30 ps setup uncertainty, 5% OCV | slice: setup -53.6 ps at SS in func (26 of 16,564 endpoints, into decode staging), +91.4 ps at TT, +150.6 ps at FF, +789 ps in shift; top: not routed | slice `signoff` (run 12) |
+| hold at FF, 8 ps uncertainty | slice: +5.0 ps at FF, +12.2 ps at TT, +18.1 ps at SS, both modes | slice `signoff` (run 12) |
 | flat timing, both levels, every mode and corner | not run on final data (no routed top); `make flat-timing` exists | open |
 | port budgets and rebudget table | not produced on final data; `make budget-table` exists | open |
 | encode rate at most 40 cycles a tile | 33.00 (worst slice, sustained workload) | `signoff` bench, `+test=workload` |
 | decode latency at most 12 cycles | 10 in the workload, at most 11 over latency seeds 1 to 40 | `signoff` bench, `+test=latency` |
-| slice about 27,000 cells, top 14,000 | slice 51,828 synthesized, 60,603 routed; top 19,035 synthesized | runs/slice-06.rst, runs/top_floorplan_1.rst |
+| slice about 27,000 cells, top 14,000 | slice 51,828 synthesized, 57,684 routed; top 19,035 synthesized | runs/slice-12.rst, runs/top_floorplan_1.rst |
 | slice aspect at most 1.3, starting utilization 54% | 1.28 (169.7 x 132.9 um, 22,554 um2), 54.2% | `make check-targets` |
-| top plain channels at most 10 um | 7.9 um; die 347.3 x 335.6 um (116,564 um2) from the first floorplan | runs/top_floorplan_1.rst |
+| top plain channels at most 10 um | 7.985 um; die 347.4 x 335.9 um (116,697 um2) | runs/top_route_5.rst |
 | slice M1 to M6, a third of M6 left to the top | met: no slice M6 in the lower 44.3 um of 132.9 um | `make check-targets`, slice `signoff` routing |
-| SLVT at most 32% of cells per level | slice 17.2% routed; top 25.2% synthesized | `make level-figures` (run 06) |
-| skew 100 ps across the hierarchy (40 ps inside the slice) | slice 71 ps at its registers, mean arrival 321 ps at SS and 184 ps at FF; across both levels not measured | slice `signoff` (run 06) |
-| static IR drop 2.5% (1.0% slice, 1.5% top) | slice 1.55% VDD, 1.32% VSS at 35.5 mW, with the band's straps shorted (see below); top not measured | slice `signoff` (run 06) |
-| full scan, 100 MHz shift | slice chains 2,572, 2,575, 2,573 on clk and 152 on ring_clk shift through the routed netlist | `make scan-shift-slice` (run 06) |
-| top global route without overflow (review R8) | 0 overflow on the placed top (from 41,658); not yet routed in detail | runs/top_route_1.rst |
-| testbench, coverage, mutants | bench, coverage and mutants pass at both levels | slice `signoff` (run 06), CI |
+| SLVT at most 32% of cells per level | slice 18.0% routed (run 12); top 15.5% at global route (top run 5) | `make level-figures`, runs/top_route_5.rst |
+| skew 100 ps across the hierarchy (40 ps inside the slice) | slice 71 ps at its registers (run 06), not measured again; across both levels not measured | slice `signoff` (run 06) |
+| static IR drop 2.5% (1.0% slice, 1.5% top) | slice 0.75% VDD, 0.95% VSS at 35.3 mW; top not measured | slice `signoff` (run 12) |
+| full scan, 100 MHz shift | slice chains 2,572, 2,575, 2,573 on clk and 152 on ring_clk shift through the routed netlist | `make scan-shift-slice` (run 12) |
+| top global route without overflow (review R8) | 0 overflow with the slice's views (M2 50.7%, M4 54.8%, M6 37.7%) | runs/top_route_5.rst |
+| testbench, coverage, mutants | bench, coverage and mutants pass at both levels | slice `signoff` (run 12), CI |
 | protocol models | message model 3.8 M states, pipeline model 1.5 M states, no error | `make model` |
 
-Slice sign-off (run 06 layout, commit a6dedfd with the crossing list of
-commit 0030915) failed on these items, each with its cause:
+Slice sign-off (run 12) is open on two groups, each with its cause:
 
-- `routing` and `lvs` shorts: VDD to VSS on M5 at (1.380, 22.805) um. The
-  band's widened M5 straps grew into each other, since pdngen draws each pair
-  VSS west of VDD. The grid now draws every M5 strap at the full width with
-  pdngen itself; not yet in a routed run.
-- `ir`: 1.55% on VDD and 1.32% on VSS at the port edge, against 1.0%, with
-  0.36-um band straps (and the short above). The specification derives
-  0.792-um straps for 0.91%; the grid now draws them over the whole slice.
-- `electrical`: 95 scan-enable pins in the request unit reach 0.38 ns of
-  slew at SS against 0.32 ns. The repair after global route now keeps a 20%
-  margin.
-- `slack`: hold at FF misses by 0.69 ps at one input.
-- `crossings`: two ring-node crossings were not listed. The list is mended,
-  and `signoff --only crossings` on the same layout passes.
-- `gatesim`: started with every flop at one, each run sees `ring_out_valid`
-  high at the fourth `ring_clk` edge of the ring reset. The reset reaches the
-  ring output through more registers than the testbench allows for, and the
-  interface states no assertion latency.
-- `drc`: 24 markers of M5.AUX.3 (M5 may not bend) where the band's wide M5
-  straps joined the narrow ones. The full-width straps have no joint.
-- `record`: no row in `runs/signoff.csv` yet.
+- `slack`: setup at SS in `func` misses by 53.6 ps into decode staging's
+  `wd_in`, through two HB4xp67 buffers that the hold repair put ahead of
+  the SRAM pins, and by 11.3 ps at the output `rb_rdata_data[67]`.
+- `electrical`: 173 pins over the 0.32-ns slew limit at SS (71 at TT, 81
+  at FF), all on five nets (one BUFx24 with 142 loads in the merge loop and
+  four NOR2x1 with 24 to 36 loads in the packer). The global route estimate
+  put them under the repair's 20% margin, and extraction did not.
 
-Passed in the same run: lock, design, bench, coverage, mutants, rtl, size,
-structure, equiv, placement, macros, grid, power (35.5 mW), parasitics,
-corners, clocks, sdc, constrained and exceptions.
+Passed in the same run: lock, placement, size, structure, design, grid,
+lvs, equiv, parasitics, corners, crossings, power (35.3 mW), routing, ir,
+bench, coverage, macros, gatesim, exceptions, constrained, clocks, sdc, drc,
+mutants and rtl.
 
 Mutants that survive, each with the reason found (no test can separate
 them from the specification as it stands):
