@@ -109,10 +109,9 @@ README for the commit).
        height derived from both counts at 75% track use (70 um).
      - The specification's spine derivation. Pin placement and global route of
        the top in the first full pass, with no overflow.
-     - the top with the slice's views routes globally with no overflow (top
-       run 5: M2 51%, M4 55%, M6 38%); its detailed route stalls at 178
-       violations, all where west RB pins on M4 meet the grid's M2-to-M5
-       via stacks at the die edge (runs/top_route_5.rst)
+     - passes: the top with the slice's views routes globally with no
+       overflow (top run 5: M2 51%, M4 55%, M6 38%) and in detail with no
+       violation after iteration 28
    * - R9
      - The slice's M6-free band is fed only through M5 from the north. With
        8 mW in the band, a stock 0.12-um strap drops 31 mV (4.4% of 0.7 V),

@@ -67,9 +67,10 @@ They wait for the rebudget after the first flat run.
 Detailed routing
 ----------------
 
-Detailed routing at 8 threads (about 12 GB) took 32 minutes for its first
-iteration and then converged quickly, but stalled at 178 violations from
-iteration 10 on:
+Detailed routing at 8 threads (peak 14.6 GB) took 1 h 51 min and ended
+clean after iteration 28, with 863,880 um of wire and 360,579 vias. The
+first iteration took 32 minutes; from iteration 10 on, each took one to
+two minutes:
 
 ========= ==========
 iteration violations
@@ -80,12 +81,16 @@ iteration violations
 3         219
 4         188
 5 to 9    186
-10        178
+10 to 19  178 to 172
+20        16
+21 to 27  9 to 4
+28        0
 ========= ==========
 
-All 178 lie at the west edge of the die, at x 0.44 to 0.54 um and y 130 to
-205 um, where the RB pins of the spine's west end enter on M4. Each is a
-short (90) or a spacing violation (84) between a pin's wire and VDD on M4::
+From iteration 4 to 19 every violation lay at the west edge of the die, at
+x 0.44 to 0.54 um and y 130 to 205 um, where the RB pins of the spine's
+west end enter on M4. Each was a short (90) or a spacing violation (84)
+between a pin's wire and VDD on M4::
 
    violation type: Short
            srcs: net:rb1_cmd_data[11] net:VDD
@@ -93,8 +98,8 @@ short (90) or a spacing violation (84) between a pin's wire and VDD on M4::
 
 The west pins are 0.48 um deep. The grid's first M5 strap pair starts at
 x 0.300 um, and the M2-to-M5 via stacks on every row put M4 pads under it,
-inside the pins' reach. The router cannot move either, so the violations
-stay. The fix is in the grid: start the M5 straps clear of the pin depth on
-the west edge (an offset of 2.7 um, as for M7, leaves 2.2 um), or leave
-the via stacks out of the pins' rows there. It needs the top to be rebuilt
-from its floorplan, and this run goes on to GDS and sign-off with them.
+inside the pins' reach. The router found other ways out of those pins only
+from iteration 20, and they cost 16 iterations. Starting the M5 straps
+clear of the pin depth on the west edge (an offset of 2.7 um, as for M7,
+leaves 2.2 um) would remove the conflict; it needs the top to be rebuilt
+from its floorplan, and is left for the next top run.

@@ -62,7 +62,7 @@ estimate.
 | skew 100 ps across the hierarchy (40 ps inside the slice) | slice 71 ps at its registers (run 06), not measured again; across both levels not measured | slice `signoff` (run 06) |
 | static IR drop 2.5% (1.0% slice, 1.5% top) | slice 0.75% VDD, 0.95% VSS at 35.3 mW; top not measured | slice `signoff` (run 12) |
 | full scan, 100 MHz shift | slice chains 2,572, 2,575, 2,573 on clk and 152 on ring_clk shift through the routed netlist | `make scan-shift-slice` (run 12) |
-| top global route without overflow (review R8) | 0 overflow with the slice's views (M2 50.7%, M4 54.8%, M6 37.7%) | runs/top_route_5.rst |
+| top global route without overflow (review R8) | 0 overflow with the slice's views (M2 50.7%, M4 54.8%, M6 37.7%); detailed route clean after iteration 28 | runs/top_route_5.rst |
 | testbench, coverage, mutants | bench, coverage and mutants pass at both levels | slice `signoff` (run 12), CI |
 | protocol models | message model 3.8 M states, pipeline model 1.5 M states, no error | `make model` |
 
