@@ -131,7 +131,7 @@ SLICE_eco_RUN = mkdir -p $(SLICE_ECO_RESULTS) $(SLICE_ECO)/reports $(SLICE_ECO)/
     ECO_RESULTS=$(SLICE_ECO_RESULTS) run
 
 flow-slice-eco: flow-slice-route
-	$(call slice_stage,eco,$(SLICE_BACK) $(ROOT)/flow/dcc_slice/eco.tcl,route,\
+	$(call slice_stage,eco,$(SLICE_BACK) $(ROOT)/flow/dcc_slice/eco.tcl $(ROOT)/flow/eco/rename_nets.tcl,route,\
   $(SLICE_ECO_RESULTS)/5_route.odb)
 
 # Metal fill, extraction, final report and GDS of the ECO database

@@ -176,7 +176,8 @@ TOP_final_RUN = $(TOP_BACK_ORFS) do-finish && $(TOP_BACK_ORFS) do-gds
 
 flow-top-final: flow-top-route
 	@test -f $(TOP_SLICE_GDS) || { echo "flow: no slice GDS at $(TOP_SLICE_GDS)"; exit 1; }
-	$(call top_stage,final,$(ROOT)/flow/phobos_dcc/pre_final_report.tcl $(ROOT)/flow/phobos_dcc/final_figures.tcl \
+	$(call top_stage,final,$(ROOT)/flow/phobos_dcc/pre_final_report.tcl $(ROOT)/flow/eco/rename_nets.tcl \
+  $(ROOT)/flow/phobos_dcc/final_figures.tcl \
   $(ROOT)/flow/phobos_dcc/bumps.tcl $(TOP_SLICE_GDS) $(TOP_BACK),route,$(TOP_RESULTS)/6_final.gds)
 
 .PHONY: flow-top-dplace flow-top-cts flow-top-grt flow-top-route flow-top-final

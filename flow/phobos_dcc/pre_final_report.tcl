@@ -7,3 +7,9 @@ global_connect
 # at zero, which stops the IR analysis (PSM-0021).
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+
+# Rename the clock branch's nets
+# The slices' clock branch and the trunk's delay chains give their cells
+# and output nets one name.
+source $::env(PROJECT_ROOT)/flow/eco/rename_nets.tcl
+rename_shared_nets

@@ -112,8 +112,9 @@ per tile rather than as the sustained rate (listed in `signoff/pending`).
 | `make model` | both Murphi models (rumur; outside CI, about 3 minutes) |
 | `make model-test`, `make cases` | reference model tests; regenerate the case files and compare |
 | `make flow-slice-dplace` | slice synthesis, floorplan, placement, repair and detailed placement in `build/dcc_slice/` |
-| `make flow-slice-views` | the slice through clock tree, routing, GDS and its hand-off views (LEF, Liberty for SS, TT and FF, netlist, SPEF, SDC) in `build/dcc_slice/views/` |
+| `make flow-slice-views` | the slice through clock tree, routing, the ECO stage on the routed database, GDS and its hand-off views (LEF, Liberty for SS, TT and FF, netlist, SPEF, SDC) in `build/dcc_slice/views/` |
 | `make flow-top-place` | top synthesis with the slice as a block, floorplan and placement in `build/phobos_dcc/` |
+| `make flow-top-final` | the top through clock tree, routing and GDS with the slice's GDS merged in all four places |
 | `make check-targets` | the slice's floorplan and scan targets on the placed database |
 | `make scan-shift` | shift simulation through every chain of the final netlists, both levels |
 | `make flat-timing`, `make budget-table`, `make clock-skew` | flat timing of both levels' final netlists with each slice's SPEF, the slices' port-group table, and clock arrival spread across the hierarchy |
