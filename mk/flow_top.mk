@@ -182,6 +182,14 @@ flow-top-final: flow-top-route
 
 .PHONY: flow-top-dplace flow-top-cts flow-top-grt flow-top-route flow-top-final
 
+# Small picture of the routed top for the README, from the flow's own
+# final image
+flow-top-routed-image: flow-top-final
+	@convert $(TOP_REPORTS)/final_all.webp.png -resize 640x -colors 128 $(ROOT)/doc/images/phobos_dcc_routed.png
+	@echo "flow: wrote doc/images/phobos_dcc_routed.png"
+
+.PHONY: flow-top-routed-image
+
 # Feed points of the supply bumps for the sign-off configuration, from the
 # floorplan's grid
 flow-top-bumps: flow-top-floorplan

@@ -40,6 +40,40 @@ model = ["macros/fakeram7_64x256.sv"]
 name = "fakeram7_128x64"
 model = ["macros/fakeram7_128x64.sv"]
 
+# Ports that the interface fixes or leaves unused
+[[allow]]
+what = "unread_input"
+names = [
+  "rb*_wdata_data[24]", "rb*_wdata_data[25]", "rb*_wdata_data[26]", "rb*_wdata_data[27]", "rb*_wdata_data[28]", "rb*_wdata_data[29]", "rb*_wdata_data[30]", "rb*_wdata_data[31]",
+  "rb*_wdata_data[56]", "rb*_wdata_data[57]", "rb*_wdata_data[58]", "rb*_wdata_data[59]", "rb*_wdata_data[60]", "rb*_wdata_data[61]", "rb*_wdata_data[62]", "rb*_wdata_data[63]",
+  "rb*_wdata_data[88]", "rb*_wdata_data[89]", "rb*_wdata_data[90]", "rb*_wdata_data[91]", "rb*_wdata_data[92]", "rb*_wdata_data[93]", "rb*_wdata_data[94]", "rb*_wdata_data[95]",
+  "rb*_wdata_data[120]", "rb*_wdata_data[121]", "rb*_wdata_data[122]", "rb*_wdata_data[123]", "rb*_wdata_data[124]", "rb*_wdata_data[125]", "rb*_wdata_data[126]", "rb*_wdata_data[127]",
+  "rb*_wdata_data[152]", "rb*_wdata_data[153]", "rb*_wdata_data[154]", "rb*_wdata_data[155]", "rb*_wdata_data[156]", "rb*_wdata_data[157]", "rb*_wdata_data[158]", "rb*_wdata_data[159]",
+  "rb*_wdata_data[184]", "rb*_wdata_data[185]", "rb*_wdata_data[186]", "rb*_wdata_data[187]", "rb*_wdata_data[188]", "rb*_wdata_data[189]", "rb*_wdata_data[190]", "rb*_wdata_data[191]",
+  "rb*_wdata_data[216]", "rb*_wdata_data[217]", "rb*_wdata_data[218]", "rb*_wdata_data[219]", "rb*_wdata_data[220]", "rb*_wdata_data[221]", "rb*_wdata_data[222]", "rb*_wdata_data[223]",
+  "rb*_wdata_data[248]", "rb*_wdata_data[249]", "rb*_wdata_data[250]", "rb*_wdata_data[251]", "rb*_wdata_data[252]", "rb*_wdata_data[253]", "rb*_wdata_data[254]", "rb*_wdata_data[255]",
+]
+reason = "a sample is a 24-bit depth in a 32-bit container, and the interface ignores bits 31:24 of each container on writes"
+
+[[allow]]
+what = "constant_output"
+names = [
+  "rb*_rdata_data[24]", "rb*_rdata_data[25]", "rb*_rdata_data[26]", "rb*_rdata_data[27]", "rb*_rdata_data[28]", "rb*_rdata_data[29]", "rb*_rdata_data[30]", "rb*_rdata_data[31]",
+  "rb*_rdata_data[56]", "rb*_rdata_data[57]", "rb*_rdata_data[58]", "rb*_rdata_data[59]", "rb*_rdata_data[60]", "rb*_rdata_data[61]", "rb*_rdata_data[62]", "rb*_rdata_data[63]",
+  "rb*_rdata_data[88]", "rb*_rdata_data[89]", "rb*_rdata_data[90]", "rb*_rdata_data[91]", "rb*_rdata_data[92]", "rb*_rdata_data[93]", "rb*_rdata_data[94]", "rb*_rdata_data[95]",
+  "rb*_rdata_data[120]", "rb*_rdata_data[121]", "rb*_rdata_data[122]", "rb*_rdata_data[123]", "rb*_rdata_data[124]", "rb*_rdata_data[125]", "rb*_rdata_data[126]", "rb*_rdata_data[127]",
+  "rb*_rdata_data[152]", "rb*_rdata_data[153]", "rb*_rdata_data[154]", "rb*_rdata_data[155]", "rb*_rdata_data[156]", "rb*_rdata_data[157]", "rb*_rdata_data[158]", "rb*_rdata_data[159]",
+  "rb*_rdata_data[184]", "rb*_rdata_data[185]", "rb*_rdata_data[186]", "rb*_rdata_data[187]", "rb*_rdata_data[188]", "rb*_rdata_data[189]", "rb*_rdata_data[190]", "rb*_rdata_data[191]",
+  "rb*_rdata_data[216]", "rb*_rdata_data[217]", "rb*_rdata_data[218]", "rb*_rdata_data[219]", "rb*_rdata_data[220]", "rb*_rdata_data[221]", "rb*_rdata_data[222]", "rb*_rdata_data[223]",
+  "rb*_rdata_data[248]", "rb*_rdata_data[249]", "rb*_rdata_data[250]", "rb*_rdata_data[251]", "rb*_rdata_data[252]", "rb*_rdata_data[253]", "rb*_rdata_data[254]", "rb*_rdata_data[255]",
+]
+reason = "a sample is a 24-bit depth in a 32-bit container, and the interface reads bits 31:24 of each container as zero"
+
+[[allow]]
+what = "constant_output"
+names = ["l2_req_addr[0]", "l2_req_addr[1]", "l2_req_addr[2]", "l2_req_addr[3]", "l2_req_addr[4]", "l2_req_addr[5]"]
+reason = "every L2 request addresses a whole 512-bit beat or a 1 KiB tile, so its byte offset within a beat is zero"
+
 # Scan chains are stitched after global placement
 [[inserted]]
 hold = { scan_en = 0 }
@@ -69,8 +103,13 @@ reason = "four-phase request of the ring node, from ring_clk into clk"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_node.core_acknowledge", "u_meta_cache.init_done"]
-reason = "acknowledge and metadata-initialized level of the ring node, from clk into ring_clk"
+from = ["u_ring_node.core_acknowledge", "u_ring_node.ready_shown"]
+reason = "acknowledge and core-ready level of the ring node, from clk into ring_clk; the top's core is ready once the metadata is initialized"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.u_core_ready_sync.q"]
+reason = "the ring side's view of core-ready, returned into clk so that the core side knows the ring has seen it"
 
 [[crossing]]
 scheme = "qualified"
