@@ -103,3 +103,107 @@ from iteration 20, and they cost 16 iterations. Starting the M5 straps
 clear of the pin depth on the west edge (an offset of 2.7 um, as for M7,
 leaves 2.2 um) would remove the conflict; it needs the top to be rebuilt
 from its floorplan, and is left for the next top run.
+
+Finish and names
+----------------
+
+The first final netlist could not be read by Icarus (``'slice_clock' has
+already been declared``), and its final report lost the parasitics of the
+slices' clock branch (``pin u_slice_se_clock:8 not found``) and read hold
+at -45.2 ps at FF. The clock branch and the trunk's delay chains give 15
+cells and their output nets one name, as the slice's clock trim does. The
+top's pre-final hook now renames those nets with the slice ECO's procedure
+(commit 31ae4f0), and the final report then reads::
+
+   slow  setup WNS   -196.7 ps  TNS  -149426.5 ps
+   slow  hold  WNS     12.9 ps  TNS        0.0 ps
+   fast  setup WNS     -0.0 ps  TNS       -0.0 ps
+   fast  hold  WNS     -0.3 ps  TNS       -0.3 ps
+
+The setup figures again hold the scan-enable paths that no mode has.
+
+Sign-off
+--------
+
+``signoff run signoff/phobos_dcc.toml -j 8 --record`` on the final
+database of commit 31ae4f0. The groups that failed, with what they found:
+
+=========== ===================================================================
+group       finding
+=========== ===================================================================
+structure   262 constant outputs and 256 unread inputs: bits 31:24 of every RB
+            sample and the byte offset of ``l2_req_addr``; listed in cf2e6be
+            and passing in ``--only structure,crossings``
+crossings   the ring node's core-ready level and its returned view unlisted;
+            listed in cf2e6be and passing in the same run
+slack       setup -32.0 ps at SS from ``l2_rsp_data[389]`` into the response
+            buffer (19 endpoints, TNS -226 ps), output -1.2 ps at
+            ``rb2_rdata_data[83]``, hold -0.3 ps at FF at one response register
+electrical  76 pins over the 0.32-ns slew limit at SS (worst 0.450 ns)
+clocks      clock slew 81.3 ps at TT against 60 ps at 7 metadata registers
+equiv       ``u_slice_nw/scan_in[3:0]`` changed since synthesis by the scan
+            stitching, which ``[[inserted]]`` cannot list
+rtl         652 of 5,715 registers' next states differ from the RTL's
+            (``u_link.free_words`` and on), 16 RTL registers without partner
+routing     201 shorts of west RB pins to the grid's via-stack pads on M4
+lvs         the same overlap, seen as two shorted groups of rb0 pins
+ir          3.05% on VDD and 2.24% on VSS at the clear-value SRAM, against 1.5%
+=========== ===================================================================
+
+lock, placement, size, grid, design, parasitics, corners, bench, macros,
+gatesim, power, coverage, mutants, exceptions, constrained and sdc passed.
+
+Flat timing
+-----------
+
+``make flat-timing`` read both final netlists, the top's SPEF and the
+slice's SPEF for each of the four instances:
+
+====== ====== ========== ========= ==========
+mode   corner setup (ps) hold (ps) violating
+====== ====== ========== ========= ==========
+func   SS     -199.7     +12.9     237
+func   FF     +43.6      -1.2      9
+shift  SS     +146.8     +12.9     0
+shift  FF     +439.7     -1.2      9
+====== ====== ========== ========= ==========
+
+Every setup miss at SS is an RB input of an east slice into its ingest pin
+registers (``rb2_cmd_data[15]`` into ``u_slice_ne`` at -199.7 ps,
+``rb3_cmd_valid`` into ``u_slice_se`` at -195.3 ps). This is the risk that
+the plan's budget notes name, and the rebudget's first input. The top's
+sign-off, which times the slices through their Liberty views, reads its
+worst setup elsewhere (-32.0 ps), so at these pins the views and the flat
+run differ by up to about 170 ps. The cause of that difference is not yet
+found, and until it is, the flat figures are the ones to close against. The hold
+misses are scan inputs inside each slice's request unit, 6 ps worse than
+in the slice's own sign-off (+5.0 ps), as the flat reading of a block is
+expected to be.
+
+Budget table
+------------
+
+``make budget-table`` gives the worst setup slack at SS of each port group
+of the four instances in the flat run, against the slice's current budget
+(the before column of the rebudget):
+
+=============== ========= ======= ======= ======= =======
+group           budget    NW      NE      SW      SE
+=============== ========= ======= ======= ======= =======
+rb_inputs       650 ps    +137.9  -199.7  +155.4  -195.3
+rb_rdata_ready  550 ps    +96.2   +7.3    +109.4  +54.9
+rb_outputs      650 ps    +180.1  -22.7   +158.4  -6.4
+req_outputs     550 ps    +413.8  +435.4  +377.3  +454.9
+req_ready       450 ps    +185.9  +125.9  +183.9  +175.6
+rsp_inputs      350 ps    -32.0   +253.2  -42.2   +252.6
+rsp_ready       550 ps    +467.4  +470.8  +472.1  +478.7
+rst_n           500 ps    +453.8  +421.8  +440.2  +409.3
+=============== ========= ======= ======= ======= =======
+
+The east slices' RB inputs reach their pins up to 729 ps after launch,
+against the 650-ps budget, and miss by up to 199.7 ps in all. The west
+slices' response inputs reach theirs up to 553 ps after launch, against
+350 ps, and miss by up to 42.2 ps. The two groups miss in opposite pairs
+of instances, so the rebudget has to take time from groups with room
+(req_outputs and rsp_ready have over 370 ps in every instance) or the top
+has to drive the long wires harder.

@@ -15,11 +15,14 @@ along the north edge, the palette SRAM below decode staging, the pins on the
 south edge facing the spine, and M6 straps (light blue) only outside the
 port band, which is left to the top's buses.
 
-**Status: not signed off.** The slice is routed to GDS with its hand-off
-views, and its full `signoff` run fails only on setup at SS and on slew
-(below). The top is being routed for the first time on the slice's views;
-no top sign-off, flat timing or budget table on final data exists yet.
-Every open item is listed below and in `signoff/pending`.
+**Status: not signed off.** Both levels are routed to GDS on the current
+flow, and both have had a full `signoff` run. The slice (run 12) fails only
+on setup at SS and on slew. The top (run 5, with the slice's views and GDS
+in all four places) routes clean in detail, and its sign-off fails on
+timing, slew, IR drop, the equivalence and register checks, and on shorts
+between its west RB pins and the grid (below). The first flat timing run
+misses setup at SS by 199.7 ps at the east slices' RB inputs, which is the
+rebudget's input. Every open item is listed below and in `signoff/pending`.
 
 **RTL freeze.** The RTL is frozen at commit c69df0c. Its one change after
 commit d931e6a enables the response buffer's entry clock gates from the entry
@@ -48,9 +51,9 @@ estimate.
 
 | target (specification) | measured | source |
 |---|---|---|
-| core clock 1.0 GHz at SS 0.63 V 100 C, 30 ps setup uncertainty, 5% OCV | slice: setup -53.6 ps at SS in func (26 of 16,564 endpoints, into decode staging), +91.4 ps at TT, +150.6 ps at FF, +789 ps in shift; top: not routed | slice `signoff` (run 12) |
-| hold at FF, 8 ps uncertainty | slice: +5.0 ps at FF, +12.2 ps at TT, +18.1 ps at SS, both modes | slice `signoff` (run 12) |
-| flat timing, both levels, every mode and corner | not run on final data (no routed top); `make flat-timing` exists | open |
+| core clock 1.0 GHz at SS 0.63 V 100 C, 30 ps setup uncertainty, 5% OCV | slice: setup -53.6 ps at SS in func (26 of 16,564 endpoints, into decode staging), +91.4 ps at TT, +150.6 ps at FF, +789 ps in shift; top: -32.0 ps at SS in func (19 endpoints, `l2_rsp_data` into the response buffer), slices timed by their views | slice `signoff` (run 12), top `signoff` (top run 5) |
+| hold at FF, 8 ps uncertainty | slice: +5.0 ps at FF, +12.2 ps at TT, +18.1 ps at SS, both modes; top: -0.3 ps at FF at one register | slice `signoff` (run 12), top `signoff` (top run 5) |
+| flat timing, both levels, every mode and corner | func: setup -199.7 ps at SS (237 endpoints, RB inputs of the east slices), hold -1.2 ps at FF (9 scan inputs in the slices); shift: +146.8 ps setup at SS, hold -1.2 ps at FF | `make flat-timing` (top run 5, slice run 12) |
 | port budgets and rebudget table | not produced on final data; `make budget-table` exists | open |
 | encode rate at most 40 cycles a tile | 33.00 (worst slice, sustained workload) | `signoff` bench, `+test=workload` |
 | decode latency at most 12 cycles | 10 in the workload, at most 11 over latency seeds 1 to 40 | `signoff` bench, `+test=latency` |
@@ -60,7 +63,7 @@ estimate.
 | slice M1 to M6, a third of M6 left to the top | met: no slice M6 in the lower 44.3 um of 132.9 um | `make check-targets`, slice `signoff` routing |
 | SLVT at most 32% of cells per level | slice 18.0% routed (run 12); top 15.5% at global route (top run 5) | `make level-figures`, runs/top_route_5.rst |
 | skew 100 ps across the hierarchy (40 ps inside the slice) | slice 71 ps at its registers (run 06), not measured again; across both levels not measured | slice `signoff` (run 06) |
-| static IR drop 2.5% (1.0% slice, 1.5% top) | slice 0.75% VDD, 0.95% VSS at 35.3 mW; top not measured | slice `signoff` (run 12) |
+| static IR drop 2.5% (1.0% slice, 1.5% top) | slice 0.75% VDD, 0.95% VSS at 35.3 mW; top 3.05% VDD, 2.24% VSS at the clear-value SRAM | slice `signoff` (run 12), top `signoff` (top run 5) |
 | full scan, 100 MHz shift | slice chains 2,572, 2,575, 2,573 on clk and 152 on ring_clk shift through the routed netlist | `make scan-shift-slice` (run 12) |
 | top global route without overflow (review R8) | 0 overflow with the slice's views (M2 50.7%, M4 54.8%, M6 37.7%); detailed route clean after iteration 28 | runs/top_route_5.rst |
 | testbench, coverage, mutants | bench, coverage and mutants pass at both levels | slice `signoff` (run 12), CI |
@@ -80,6 +83,27 @@ Passed in the same run: lock, placement, size, structure, design, grid,
 lvs, equiv, parasitics, corners, crossings, power (35.3 mW), routing, ir,
 bench, coverage, macros, gatesim, exceptions, constrained, clocks, sdc, drc,
 mutants and rtl.
+
+Top sign-off (top run 5, commit 31ae4f0) failed on these items:
+
+- `slack`: the setup and hold figures above, and output setup -1.2 ps at
+  `rb2_rdata_data[83]`.
+- `electrical` and `clocks`: 76 pins over the slew limit at SS (worst
+  0.450 ns), and clock slew at TT of 81.3 ps against 60 ps at seven
+  metadata registers.
+- `routing` and `lvs`: 201 shorts where the west RB pins, 0.48 um deep on
+  M4, overlap the M4 pads of the grid's via stacks under its first M5
+  straps at x 0.300 um. The router's own check is clean. The grid has to
+  start its M5 straps clear of the pins, which needs a new top floorplan.
+- `ir`: 3.05% on VDD and 2.24% on VSS at the clear-value SRAM against the
+  top's 1.5%.
+- `rtl`: 652 of 5,715 registers' next states differ from the RTL's, not yet
+  diagnosed.
+- `equiv`: the top's scan stitching rewires `u_slice_nw/scan_in`, which the
+  command's `[[inserted]]` list cannot name (a `tool:` row; the top's scan
+  shift simulation stands in).
+- `structure` and `crossings`: unused RB bytes and two ring-node crossings,
+  listed since (commit cf2e6be) and passing in a run of those two groups.
 
 Mutants that survive, each with the reason found (no test can separate
 them from the specification as it stands):
