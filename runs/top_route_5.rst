@@ -148,10 +148,24 @@ rtl         652 of 5,715 registers' next states differ from the RTL's
 routing     201 shorts of west RB pins to the grid's via-stack pads on M4
 lvs         the same overlap, seen as two shorted groups of rb0 pins
 ir          3.05% on VDD and 2.24% on VSS at the clear-value SRAM, against 1.5%
+drc         M4.AUX.3 and M4.S.1 at the west pins (440), V6.S.1-2-3 in the
+            grid's stacked vias from M5 to M8 (5,013)
+levels      the slice's own sign-off has not passed
 =========== ===================================================================
 
 lock, placement, size, grid, design, parasitics, corners, bench, macros,
-gatesim, power, coverage, mutants, exceptions, constrained and sdc passed.
+gatesim, power (22.5 mW for the top's own logic and SRAMs), coverage,
+mutants, exceptions, constrained, sdc and goals passed.
+
+Clock skew
+----------
+
+``make clock-skew`` reads the clock arrival at every register and SRAM of
+both levels in the flat run. ``clk`` spreads 99.8 ps at SS (473.5 to
+573.3 ps) and 87.6 ps at FF, within the 100 ps, and ``ring_clk`` 41.6 ps
+and 45.2 ps. The top's own SRAMs are the latest (up to 573.3 ps at SS), and
+each slice's registers spread 55.7 ps at SS, above the 40 ps that the
+specification leaves the slice.
 
 Flat timing
 -----------

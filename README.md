@@ -54,7 +54,7 @@ estimate.
 | core clock 1.0 GHz at SS 0.63 V 100 C, 30 ps setup uncertainty, 5% OCV | slice: setup -53.6 ps at SS in func (26 of 16,564 endpoints, into decode staging), +91.4 ps at TT, +150.6 ps at FF, +789 ps in shift; top: -32.0 ps at SS in func (19 endpoints, `l2_rsp_data` into the response buffer), slices timed by their views | slice `signoff` (run 12), top `signoff` (top run 5) |
 | hold at FF, 8 ps uncertainty | slice: +5.0 ps at FF, +12.2 ps at TT, +18.1 ps at SS, both modes; top: -0.3 ps at FF at one register | slice `signoff` (run 12), top `signoff` (top run 5) |
 | flat timing, both levels, every mode and corner | func: setup -199.7 ps at SS (237 endpoints, RB inputs of the east slices), hold -1.2 ps at FF (9 scan inputs in the slices); shift: +146.8 ps setup at SS, hold -1.2 ps at FF | `make flat-timing` (top run 5, slice run 12) |
-| port budgets and rebudget table | not produced on final data; `make budget-table` exists | open |
+| port budgets and rebudget table | before column: east slices' RB inputs -199.7 and -195.3 ps, west slices' responses -32.0 and -42.2 ps at SS; rebudget not done | `make budget-table` (top run 5, slice run 12) |
 | encode rate at most 40 cycles a tile | 33.00 (worst slice, sustained workload) | `signoff` bench, `+test=workload` |
 | decode latency at most 12 cycles | 10 in the workload, at most 11 over latency seeds 1 to 40 | `signoff` bench, `+test=latency` |
 | slice about 27,000 cells, top 14,000 | slice 51,828 synthesized, 57,684 routed; top 19,035 synthesized | runs/slice-12.rst, runs/top_floorplan_1.rst |
@@ -62,7 +62,7 @@ estimate.
 | top plain channels at most 10 um | 7.985 um; die 347.4 x 335.9 um (116,697 um2) | runs/top_route_5.rst |
 | slice M1 to M6, a third of M6 left to the top | met: no slice M6 in the lower 44.3 um of 132.9 um | `make check-targets`, slice `signoff` routing |
 | SLVT at most 32% of cells per level | slice 18.0% routed (run 12); top 15.5% at global route (top run 5) | `make level-figures`, runs/top_route_5.rst |
-| skew 100 ps across the hierarchy (40 ps inside the slice) | slice 71 ps at its registers (run 06), not measured again; across both levels not measured | slice `signoff` (run 06) |
+| skew 100 ps across the hierarchy (40 ps inside the slice) | 99.8 ps at SS and 87.6 ps at FF over every register and SRAM of both levels; each slice's registers spread 55.7 ps at SS | `make clock-skew` (top run 5, slice run 12) |
 | static IR drop 2.5% (1.0% slice, 1.5% top) | slice 0.75% VDD, 0.95% VSS at 35.3 mW; top 3.05% VDD, 2.24% VSS at the clear-value SRAM | slice `signoff` (run 12), top `signoff` (top run 5) |
 | full scan, 100 MHz shift | slice chains 2,572, 2,575, 2,573 on clk and 152 on ring_clk shift through the routed netlist | `make scan-shift-slice` (run 12) |
 | top global route without overflow (review R8) | 0 overflow with the slice's views (M2 50.7%, M4 54.8%, M6 37.7%); detailed route clean after iteration 28 | runs/top_route_5.rst |
@@ -95,8 +95,12 @@ Top sign-off (top run 5, commit 31ae4f0) failed on these items:
   M4, overlap the M4 pads of the grid's via stacks under its first M5
   straps at x 0.300 um. The router's own check is clean. The grid has to
   start its M5 straps clear of the pins, which needs a new top floorplan.
+- `drc`: the same overlap at the west pins (M4.AUX.3 and M4.S.1, 440
+  markers), and 5,013 markers of V6 spacing in the grid's stacked vias
+  from M5 to M8, which need a wider cut pitch.
 - `ir`: 3.05% on VDD and 2.24% on VSS at the clear-value SRAM against the
   top's 1.5%.
+- `levels`: the slice's own sign-off has not passed.
 - `rtl`: 652 of 5,715 registers' next states differ from the RTL's, not yet
   diagnosed.
 - `equiv`: the top's scan stitching rewires `u_slice_nw/scan_in`, which the
