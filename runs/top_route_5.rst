@@ -221,3 +221,11 @@ slices' response inputs reach theirs up to 553 ps after launch, against
 of instances, so the rebudget has to take time from groups with room
 (req_outputs and rsp_ready have over 370 ps in every instance) or the top
 has to drive the long wires harder.
+
+Scan shift
+----------
+
+``make scan-shift-top`` shifts through every chain of the final top
+netlist with the slice's final netlist in all four places (4,705 s in
+Icarus). All four chains pass: 12,138, 12,148 and 12,140 flops on ``clk``
+and 791 on ``ring_clk``, each through its part of the four slices.

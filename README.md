@@ -64,7 +64,7 @@ estimate.
 | SLVT at most 32% of cells per level | slice 18.0% routed (run 12); top 15.5% at global route (top run 5) | `make level-figures`, runs/top_route_5.rst |
 | skew 100 ps across the hierarchy (40 ps inside the slice) | 99.8 ps at SS and 87.6 ps at FF over every register and SRAM of both levels; each slice's registers spread 55.7 ps at SS | `make clock-skew` (top run 5, slice run 12) |
 | static IR drop 2.5% (1.0% slice, 1.5% top) | slice 0.75% VDD, 0.95% VSS at 35.3 mW; top 3.05% VDD, 2.24% VSS at the clear-value SRAM | slice `signoff` (run 12), top `signoff` (top run 5) |
-| full scan, 100 MHz shift | slice chains 2,572, 2,575, 2,573 on clk and 152 on ring_clk shift through the routed netlist | `make scan-shift-slice` (run 12) |
+| full scan, 100 MHz shift | slice chains 2,572, 2,575, 2,573 on clk and 152 on ring_clk; top chains, through all four slices, 12,138, 12,148, 12,140 on clk and 791 on ring_clk; all shift through the final netlists | `make scan-shift` (top run 5, slice run 12) |
 | top global route without overflow (review R8) | 0 overflow with the slice's views (M2 50.7%, M4 54.8%, M6 37.7%); detailed route clean after iteration 28 | runs/top_route_5.rst |
 | testbench, coverage, mutants | bench, coverage and mutants pass at both levels | slice `signoff` (run 12), CI |
 | protocol models | message model 3.8 M states, pipeline model 1.5 M states, no error | `make model` |
