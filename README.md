@@ -57,11 +57,11 @@ estimate.
 | port budgets and rebudget table | before column: east slices' RB inputs -199.7 and -195.3 ps, west slices' responses -32.0 and -42.2 ps at SS; rebudget not done | `make budget-table` (top run 5, slice run 12) |
 | encode rate at most 40 cycles a tile | 33.00 (worst slice, sustained workload) | `signoff` bench, `+test=workload` |
 | decode latency at most 12 cycles | 10 in the workload, at most 11 over latency seeds 1 to 40 | `signoff` bench, `+test=latency` |
-| slice about 27,000 cells, top 14,000 | slice 51,828 synthesized, 57,684 routed; top 19,035 synthesized | runs/slice-12.rst, runs/top_floorplan_1.rst |
+| slice about 27,000 cells, top 14,000 | slice 51,828 synthesized, 57,684 routed; top 19,048 synthesized, 27,839 routed | `signoff` figures, `make level-figures` (run 12, top run 5) |
 | slice aspect at most 1.3, starting utilization 54% | 1.28 (169.7 x 132.9 um, 22,554 um2), 54.2% | `make check-targets` |
 | top plain channels at most 10 um | 7.985 um; die 347.4 x 335.9 um (116,697 um2) | runs/top_route_5.rst |
 | slice M1 to M6, a third of M6 left to the top | met: no slice M6 in the lower 44.3 um of 132.9 um | `make check-targets`, slice `signoff` routing |
-| SLVT at most 32% of cells per level | slice 18.0% routed (run 12); top 15.5% at global route (top run 5) | `make level-figures`, runs/top_route_5.rst |
+| SLVT at most 32% of cells per level | slice 18.0% of 57,684 cells (run 12); top 15.5% of 27,839 cells (top run 5) | `make level-figures` |
 | skew 100 ps across the hierarchy (40 ps inside the slice) | 99.8 ps at SS and 87.6 ps at FF over every register and SRAM of both levels; each slice's registers spread 55.7 ps at SS | `make clock-skew` (top run 5, slice run 12) |
 | static IR drop 2.5% (1.0% slice, 1.5% top) | slice 0.75% VDD, 0.95% VSS at 35.3 mW; top 3.05% VDD, 2.24% VSS at the clear-value SRAM | slice `signoff` (run 12), top `signoff` (top run 5) |
 | full scan, 100 MHz shift | slice chains 2,572, 2,575, 2,573 on clk and 152 on ring_clk; top chains, through all four slices, 12,138, 12,148, 12,140 on clk and 791 on ring_clk; all shift through the final netlists | `make scan-shift` (top run 5, slice run 12) |
