@@ -117,6 +117,16 @@ passes through all four chains of the ECO netlist (2,572, 2,575, 2,573 and
 152 flops), and the level figures give 57,684 standard cells with 18.0%
 SLVT.
 
+A second full run on the rebuilt ECO database (the same renames, after
+the rename moved into a shared procedure in commit 31ae4f0) passed 24
+groups and failed rtl, with 2,629 of 7,946 registers' next states and two
+outputs (``req_credit``) reported as differing from the RTL. That run
+shared the machine with the top's sign-off, flat timing and a scan
+simulation. ``signoff run --only rtl`` on the same database then passed
+(7 of 7 items, 455 s), as the first full run had. Why the check failed
+once is not known, and it is listed here as a weakness of the run, not of
+the design.
+
 What is still open
 ------------------
 
