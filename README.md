@@ -13,7 +13,9 @@ built in ASAP7 for 1.0 GHz at the slow corner.
 The routed slice (runs 11 and 12): encode staging A and B and decode staging
 along the north edge, the palette SRAM below decode staging, the pins on the
 south edge facing the spine, and M6 straps (light blue) only outside the
-port band, which is left to the top's buses.
+port band, which is left to the top's buses. The routed top, with its M8
+and M9 supply mesh over the four slices, is in
+`doc/images/phobos_dcc_routed.png`.
 
 **Status: not signed off.** Both levels are routed to GDS on the current
 flow, and both have had a full `signoff` run. The slice (run 12) fails only
@@ -45,9 +47,10 @@ again, so it would cost a full detailed route and was taken out.
 
 Figures are from the runs named; `runs/runs.csv` lists every run. Slice run
 12 is the routed slice of commit 128a9c2 (the layout of run 11 with its
-nets renamed), and its sign-off run read that database. Every figure on a
-path through an SRAM rests on the kit's typical-only Liberty view and is an
-estimate.
+nets renamed), and its sign-off run read that database. Top run 5 is the
+routed top of commit 31ae4f0 on that slice's views and GDS, and the flat
+runs read both final netlists. Every figure on a path through an SRAM
+rests on the kit's typical-only Liberty view and is an estimate.
 
 | target (specification) | measured | source |
 |---|---|---|
