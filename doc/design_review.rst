@@ -111,7 +111,9 @@ README for the commit).
        the top in the first full pass, with no overflow.
      - passes: the top with the slice's views routes globally with no
        overflow (top run 5: M2 51%, M4 55%, M6 38%) and in detail with no
-       violation after iteration 28
+       router violation after iteration 28; sign-off finds the west pins
+       overlapping the grid's via pads on M4, a grid fault listed in
+       ``signoff/pending``
    * - R9
      - The slice's M6-free band is fed only through M5 from the north. With
        8 mW in the band, a stock 0.12-um strap drops 31 mV (4.4% of 0.7 V),
