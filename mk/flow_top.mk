@@ -164,7 +164,7 @@ TOP_grt_RUN = $(TOP_BACK_ORFS) do-5_1_grt && \
 TOP_route_RUN = $(TOP_BACK_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 flow-top-grt: flow-top-cts
-	$(call top_stage,grt,$(TOP_BACK),cts,$(TOP_RESULTS)/5_1_grt.odb)
+	$(call top_stage,grt,$(ROOT)/flow/phobos_dcc/post_global_route.tcl $(TOP_BACK),cts,$(TOP_RESULTS)/5_1_grt.odb)
 	@grep -A12 "Final congestion report" $(TOP_LOGS)/5_1_grt.log
 
 flow-top-route: flow-top-grt

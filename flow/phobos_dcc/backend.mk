@@ -30,6 +30,7 @@ export CLOCK_BALANCE_PS = 10
 # slice, whose scan-enable pins came out of extraction over the limit
 # without it.
 export SLEW_MARGIN = 20
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/post_global_route.tcl
 export DETAILED_ROUTE_END_ITERATION = 40
 
 # Finish

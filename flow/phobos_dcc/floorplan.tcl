@@ -84,4 +84,13 @@ place_on_track $bank0 $sram_x [expr {$spine_middle - $bank_height / 2}] MY
 set sram_x [expr {$sram_x + $bank_width + $pin_channel}]
 place_on_track $bank1 $sram_x [expr {$spine_middle - $bank_height / 2}] MY
 set sram_x [expr {$sram_x + $bank_width + $pin_channel}]
-place_on_track $clear $sram_x [expr {$spine_middle - $clear_height / 2}] MY
+
+# Lay the clear-value SRAM across one M8 strap of each supply. It is only
+# 6 um high, so with one M8 strap over it the other rail's current ran along
+# the 0.12-um M5 straps to the next M8 strap, which gave top run 5 its worst
+# IR drop. The M8 straps of the top grid alternate VDD and VSS every 5.4 um
+# from the die's bottom edge, and a macro from 0.3 um below one of them
+# overlaps it and the next by 1.1 um each.
+set m8_step 5.4
+set clear_y [expr {$m8_step * round(($spine_middle - $clear_height / 2 + 0.3) / $m8_step) - 0.3}]
+place_on_track $clear $sram_x $clear_y MY

@@ -16,3 +16,15 @@ if {$top_mode eq "flow"} {
   set_false_path -setup -from [get_clocks clk] -through [get_ports {scan_en scan_mode}] -to [get_clocks ring_clk]
   set_false_path -setup -from [get_clocks ring_clk] -through [get_ports {scan_en scan_mode}] -to [get_clocks clk]
 }
+
+# Scan enables inside the core clock in the flow
+
+# Give scan_en and scan_mode ten core cycles of setup on clk, the period of the
+# 100-MHz shift clocks, and keep hold at the launch edge. Both are held
+# constant in func, and sign-off times them in shift at 10 ns without this
+# exception. At one core cycle, repair chased about 2,200 scan-enable pins
+# that no mode times at 1 GHz, ahead of the real functional paths.
+if {$top_mode eq "flow"} {
+  set_multicycle_path -setup 10 -from [get_clocks clk] -through [get_ports {scan_en scan_mode}] -to [get_clocks clk]
+  set_multicycle_path -hold 9 -from [get_clocks clk] -through [get_ports {scan_en scan_mode}] -to [get_clocks clk]
+}

@@ -23,7 +23,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
+# The first M5 strap pair starts 1.9 um into the die, clear of the west and
+# east edge pins on M4, whose 0.48-um shapes the M4 pads of the M2 to M5
+# stacks under a pair at 0.3 um overlapped (top run 5: 201 shorts). Each
+# pair also stays 0.45 um from the M7 straps, which the M5 to M8 stacks pass.
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 5.4
 add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 3.4 -pitch 10.8 -offset 5.4
@@ -32,8 +36,9 @@ add_pdn_connect -grid top -layers {M2 M5}
 
 # Keep each stacked via from M5 to M8 four cuts long. Across the whole M8
 # strap its M6 and M7 pads would cut every third M6 track of the spine at
-# each M5 strap.
-add_pdn_connect -grid top -layers {M5 M8} -max_rows 4
+# each M5 strap. The stock arrays put the V6 cuts 34 nm apart where the
+# rules ask for 45, hence the pitch.
+add_pdn_connect -grid top -layers {M5 M8} -max_rows 4 -cut_pitch 0.08
 add_pdn_connect -grid top -layers {M7 M8}
 
 # The stock via arrays between M8 and M9 break the layout rules, so their
@@ -49,7 +54,14 @@ add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # Join the SRAMs
 
-# Their supply pins are M4 stripes under the top grid's M5 straps.
+# Their supply pins are M4 stripes, 0.096 um wide, which the 5.4-um M5
+# pitch left up to 5 um long between vias, and the SRAMs were the top's
+# worst IR drop in run 5 (21.4 mV at the clear-value SRAM). M5 straps at a
+# fifth of the pitch over each SRAM bring every point within 0.6 um of a
+# via, and reach the M8
+# straps above it directly.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram7_256x32 fakeram7_64x28} \
   -orient {R0 MY R180 MX} -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M8} -max_rows 4 -cut_pitch 0.08

@@ -65,7 +65,7 @@ proc clock_buffer {name x y} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
   set inst [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
@@ -119,10 +119,10 @@ for {set step 0} {$step < 60} {incr step} {
       if {[$iterm isInputSignal] && [$iterm getInst] ne $slice_entry} { lappend loads [$iterm getName] }
     }
     insert_buffer -net [$port_net getName] -load_pins $loads -buffer_cell $delay_cell \
-      -location $chain_location -buffer_name clock_delay -net_name clock_delay
+      -location $chain_location -buffer_name clock_delay -net_name clock_delay_net
   } else {
-    insert_buffer -net slice_clock_entry -buffer_cell $delay_cell \
-      -location $chain_location -buffer_name slice_clock_delay -net_name slice_clock_delay
+    insert_buffer -net [[$slice_entry findITerm Y] getNet] getName] -buffer_cell $delay_cell \
+      -location $chain_location -buffer_name slice_clock_delay -net_name slice_clock_delay_net
   }
   estimate_parasitics -placement
 }
