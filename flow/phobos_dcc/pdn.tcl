@@ -58,8 +58,7 @@ add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch {0.34 0.08}
 # pitch left up to 5 um long between vias, and the SRAMs were the top's
 # worst IR drop in run 5 (21.4 mV at the clear-value SRAM). M5 straps at a
 # fifth of the pitch over each SRAM bring every point within 0.6 um of a
-# via, and reach the M8
-# straps above it directly.
+# via, and reach the M8 straps above it directly.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram7_256x32 fakeram7_64x28} \
   -orient {R0 MY R180 MX} -halo {1.0 1.0 1.0 1.0}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
