@@ -47,8 +47,7 @@ same stage and then taken out. On extracted parasitics it found::
 
    eco: routed, setup -53.6 ps (TNS -1335.0 ps), hold -0.4 ps, 173 slew violations
 
-The 173 slew violations lie on five nets, whose global route estimate had
-been under the repair's 20% margin:
+The 173 slew violations lie on five nets:
 
 =================== ====== ========= ================
 net                 loads  HPWL      driver
@@ -132,8 +131,21 @@ What is still open
 
 * setup -53.6 ps at SS into decode staging's ``wd_in`` through two HB4xp67
   hold buffers, and output setup -11.3 ps at ``rb_rdata_data[67]``
-* the five slew nets above, which the global route repair needs to see
-  with a larger margin or a fanout limit
+* the five slew nets above. A later reading of this run's own global route
+  report shows that the four packer nets were already over the limit there
+  (87 pins, worst ``u_packer/_08361_/B`` 346.5 ps against 320 ps), and the
+  repair left them. Only the BUFx24 net was inside the margin at global
+  route (249.1 ps) and grew to 353.9 ps after extraction. At global route,
+  in a trial from this run's clock tree database, a second slew repair after
+  the timing repair changed nothing, and a flow fanout limit of 24 inserted
+  4,915 buffers and took setup to -87.3 ps, so neither is taken.
+  Resizing the NOR2x1 drivers and splitting the BUFx24 net, as the ECO
+  trial above did, is the change shown to clear them.
+* the setup miss into ``wd_in[91]`` is +11.4 ps at global route. Against
+  sign-off, the global route estimate places the SRAM's clock 51 ps late
+  and the launch clock 25 ps late, and the data 36 ps early. Hold repair
+  keeps a buffer while the design's worst setup slack stays above the
+  10-ps setup margin, so the two hold buffers were accepted at +11 ps.
 * the clock trim's ``insert_buffer`` call still names cells and nets alike;
   the ECO renames them, and the tree script itself is left as the routed
   database was built

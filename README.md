@@ -79,8 +79,10 @@ Slice sign-off (run 12) is open on two groups, each with its cause:
   the SRAM pins, and by 11.3 ps at the output `rb_rdata_data[67]`.
 - `electrical`: 173 pins over the 0.32-ns slew limit at SS (71 at TT, 81
   at FF), all on five nets (one BUFx24 with 142 loads in the merge loop and
-  four NOR2x1 with 24 to 36 loads in the packer). The global route estimate
-  put them under the repair's 20% margin, and extraction did not.
+  four NOR2x1 with 24 to 36 loads in the packer). The four packer nets
+  were already over the limit at global route and the repair left them;
+  the BUFx24 net was inside the 20% margin there and grew by 42% in
+  extraction (runs/slice-12.rst).
 
 Passed in the same run: lock, placement, size, structure, design, grid,
 lvs, equiv, parasitics, corners, crossings, power (35.3 mW), routing, ir,
