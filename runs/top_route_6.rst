@@ -117,4 +117,39 @@ slew. Both change the slice's views, so they wait for the next slice run.
 Sign-off
 --------
 
-(pending)
+The full sign-off run (``signoff run signoff/phobos_dcc.toml -j 8``) ended::
+
+   SIGNOFF FAIL phobos_dcc (not signed off): 19 passed; failed: routing, drc, lvs;
+   open: equiv, rtl, ir, slack, clocks, electrical, levels
+
+Routing, DRC and LVS fail only because their pending rows from run 5 found
+nothing left to fail (``nothing fails under the pending row ...: remove the
+row``), so the rows are removed: the grid change cleared the shorts, the
+M4 markers and the V6 spacing markers.
+
+================ ======================================== ===================================
+item             top run 5                                top run 6
+================ ======================================== ===================================
+setup, SS func   -32.0 ps, 19 endpoints (l2_rsp_data)     -30.0 ps, 52 endpoints (east RB inputs)
+hold, FF         -0.3 ps                                  met
+slew, SS         76 pins (worst 0.450 ns)                 9 pins (worst 0.363 ns)
+clock slew, TT   81.3 ps, 7 pins                          89.8 ps, 7 pins
+routing shorts   201                                      0
+LVS              2 shorted groups                         clean
+DRC beyond stock 5,453 markers                            0
+IR drop          3.05% VDD at the clear-value SRAM        4.08% VDD at u_slice_se
+rtl              652 registers unproved                   registers pass; 4 scan pins of u_slice_nw
+================ ======================================== ===================================
+
+The IR figure now includes the slices' own power at the top, and its worst
+point is inside a slice's footprint, no longer at the SRAMs.
+
+Flat timing (``make flat-timing`` on this run's netlist and slice run 12):
+func SS setup -206.1 ps over 219 endpoints and hold -2.0 ps over 4,
+func FF hold -1.6 ps over 7, shift SS hold -2.0 ps, shift FF hold -1.6 ps,
+setup met elsewhere; the RB slew above is
+the cause of the setup figure. The top's scan shift simulation passed on
+all four chains through this run's netlist.
+
+Not run on this database: budget table, skew across the hierarchy and the
+level figures.

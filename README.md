@@ -19,12 +19,15 @@ and M9 supply mesh over the four slices, is in
 
 **Status: not signed off.** Both levels are routed to GDS on the current
 flow, and both have had a full `signoff` run. The slice (run 12) fails only
-on setup at SS and on slew. The top (run 5, with the slice's views and GDS
-in all four places) routes clean in detail, and its sign-off fails on
-timing, slew, IR drop, the equivalence and register checks, and on shorts
-between its west RB pins and the grid (below). The first flat timing run
-misses setup at SS by 199.7 ps at the east slices' RB inputs, which is the
-rebudget's input. Every open item is listed below and in `signoff/pending`.
+on setup at SS and on slew. The top (run 6, with the slice's views and GDS
+in all four places) is clean in routing, DRC and LVS, and its sign-off is
+open on setup at the east slices' RB inputs (-30.0 ps), slew, clock slew,
+IR drop, the slice's verdict and the scan pins of one slice
+(runs/top_route_6.rst). Flat timing misses setup at SS by 206.1 ps at the
+same RB inputs, because the top's wires reach the east slices at up to
+0.7 ns of slew, which the slice's views neither limit nor time. Every open
+item is listed in `signoff/pending`; the figures in the table below are
+those of top run 5 unless run 6 is named.
 
 **RTL freeze.** The RTL is frozen at commit c69df0c. Its one change after
 commit d931e6a enables the response buffer's entry clock gates from the entry
