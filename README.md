@@ -92,30 +92,23 @@ lvs, equiv, parasitics, corners, crossings, power (35.3 mW), routing, ir,
 bench, coverage, macros, gatesim, exceptions, constrained, clocks, sdc, drc,
 mutants and rtl.
 
-Top sign-off (top run 5, commit 31ae4f0) failed on these items:
+Top sign-off (top run 6, commit f3ba2f1) is open on these items, and
+passes 19 groups. Routing, DRC and LVS are clean; they failed in that run
+only on the pending rows of run 5, which are removed since.
 
-- `slack`: the setup and hold figures above, and output setup -1.2 ps at
-  `rb2_rdata_data[83]`.
-- `electrical` and `clocks`: 76 pins over the slew limit at SS (worst
-  0.450 ns), and clock slew at TT of 81.3 ps against 60 ps at seven
-  metadata registers.
-- `routing` and `lvs`: 201 shorts where the west RB pins, 0.48 um deep on
-  M4, overlap the M4 pads of the grid's via stacks under its first M5
-  straps at x 0.300 um. The router's own check is clean. The grid has to
-  start its M5 straps clear of the pins, which needs a new top floorplan.
-- `drc`: the same overlap at the west pins (M4.AUX.3 and M4.S.1, 440
-  markers), and 5,013 markers of V6 spacing in the grid's stacked vias
-  from M5 to M8, which need a wider cut pitch.
-- `ir`: 3.05% on VDD and 2.24% on VSS at the clear-value SRAM against the
-  top's 1.5%.
+- `slack`: setup at SS in `func` misses by 30.0 ps at 52 RB inputs of the
+  east slices (TNS -467 ps). Hold and output setup are met.
+- `electrical` and `clocks`: 9 pins over the slew limit at SS (worst
+  0.363 ns), 2 at TT and 1 at FF, and clock slew at TT of 89.8 ps against
+  60 ps at seven metadata registers.
+- `ir`: 4.08% on VDD and 2.96% on VSS inside the slices' footprints
+  against the top's 1.5%. The check adds the specification's SRAM power
+  to the kit's SRAM Liberty power, which the pending row explains.
 - `levels`: the slice's own sign-off has not passed.
-- `rtl`: 652 of 5,715 registers' next states differ from the RTL's, not yet
-  diagnosed.
-- `equiv`: the top's scan stitching rewires `u_slice_nw/scan_in`, which the
-  command's `[[inserted]]` list cannot name (a `tool:` row; the top's scan
-  shift simulation stands in).
-- `structure` and `crossings`: unused RB bytes and two ring-node crossings,
-  listed since (commit cf2e6be) and passing in a run of those two groups.
+- `rtl` and `equiv`: every register matches the RTL. The top's scan
+  stitching rewires `u_slice_nw/scan_in`, which the command's
+  `[[inserted]]` list cannot name (`tool:` rows; the top's scan shift
+  simulation stands in).
 
 Mutants that survive, each with the reason found (no test can separate
 them from the specification as it stands):
