@@ -118,8 +118,9 @@ flow-slice-grt: flow-slice-cts
 flow-slice-route: flow-slice-grt
 	$(call slice_stage,route,$(SLICE_BACK),grt,$(SLICE_RESULTS)/5_route.odb)
 
-# ECO on the routed database: net names. The stages from here on keep their
-# results, reports and logs in a folder of their own.
+# ECO on the routed database: net names, SLVT swaps and the repair of the
+# last slew nets. The stages from here on keep their results, reports and
+# logs in a folder of their own.
 
 SLICE_ECO := $(SLICE_BUILD)/eco
 SLICE_ECO_RESULTS := $(SLICE_ECO)/results
@@ -131,7 +132,8 @@ SLICE_eco_RUN = mkdir -p $(SLICE_ECO_RESULTS) $(SLICE_ECO)/reports $(SLICE_ECO)/
     ECO_RESULTS=$(SLICE_ECO_RESULTS) run
 
 flow-slice-eco: flow-slice-route
-	$(call slice_stage,eco,$(SLICE_BACK) $(ROOT)/flow/dcc_slice/eco.tcl $(ROOT)/flow/eco/rename_nets.tcl,route,\
+	$(call slice_stage,eco,$(SLICE_BACK) $(SLICE_SDC) $(addprefix $(ROOT)/flow/,dcc_slice/eco.tcl \
+  eco/rename_nets.tcl eco/repair.tcl),route,\
   $(SLICE_ECO_RESULTS)/5_route.odb)
 
 # Metal fill, extraction, final report and GDS of the ECO database

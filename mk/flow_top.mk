@@ -83,11 +83,14 @@ endif
 
 # Synthesis
 
+# The slice views are inputs from here on, so that a new timing view runs
+# the repair of the wires to the slice pins again.
+
 TOP_synth_RUN = $(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth && \
   $(TOP_ORFS) RUN_SCRIPT=$(ROOT)/flow/phobos_dcc/report_synth.tcl RUN_LOG_NAME_STEM=1_3_report run
 
 flow-top-synth: flow-top-abstract
-	$(call top_stage,synth,$(TOP_RTL) $(TOP_SDC) $(TOP_COMMON) $(TOP_SLICE_LEF) \
+	$(call top_stage,synth,$(TOP_RTL) $(TOP_SDC) $(TOP_COMMON) $(TOP_SLICE_LEF) $(TOP_SLICE_SLOW_LIB) $(TOP_SLICE_FAST_LIB) \
   $(addprefix $(ROOT)/flow/phobos_dcc/,synth_canonicalize.tcl report_synth.tcl),abstract,$(TOP_RESULTS)/1_synth.odb)
 
 # Floorplan, macros, taps, grid

@@ -10,6 +10,13 @@ export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+
+# Register clusters of at most 20 sinks within 25 um. With the tree
+# builder's own choice (30 sinks within 50 um) a leaf of run 6 drove 66 fF,
+# and its far registers in the metadata cache saw 89.8 ps of clock slew at
+# TT against sign-off's 60-ps limit for clock edges.
+export CTS_CLUSTER_SIZE = 20
+export CTS_CLUSTER_DIAMETER = 25
 export SETUP_SLACK_MARGIN = 10
 
 # Hold is repaired with 10 ps to spare, as in the slice. At 20 ps every

@@ -1,0 +1,133 @@
+# Threshold voltage swaps on a routed database
+
+proc eco_report {label} {
+  puts [format "eco: %s, setup %.1f ps (TNS %.1f ps), hold %.1f ps, %d slew violations" $label \
+    [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] \
+    [sta::max_slew_violation_count]]
+}
+
+# Return the SLVT variant of an LVT or RVT cell, or an empty string.
+proc eco_slvt_twin {master_name} {
+  if {![regexp {^(.+_ASAP7_75t_)(R|L)$} $master_name -> base vt]} { return "" }
+  if {[[ord::get_db] findMaster ${base}SL] eq "NULL"} { return "" }
+  return ${base}SL
+}
+
+# Return 1 if two masters have the same size and the same pin shapes.
+proc eco_same_footprint {name_a name_b} {
+  set db [ord::get_db]
+  set master_a [$db findMaster $name_a]
+  set master_b [$db findMaster $name_b]
+  if {[$master_a getWidth] != [$master_b getWidth] || [$master_a getHeight] != [$master_b getHeight]} { return 0 }
+  foreach term_a [$master_a getMTerms] {
+    set term_b [$master_b findMTerm [$term_a getName]]
+    if {$term_b eq "NULL"} { return 0 }
+    set shapes {}
+    foreach term [list $term_a $term_b] {
+      set boxes {}
+      foreach mpin [$term getMPins] {
+        foreach box [$mpin getGeometry] {
+          lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+      lappend shapes [lsort $boxes]
+    }
+    if {[lindex $shapes 0] ne [lindex $shapes 1]} { return 0 }
+  }
+  return 1
+}
+
+# Swap one instance to SLVT if its layout stays the same; return 1 if swapped.
+set ::eco_swapped [dict create]
+proc eco_swap {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL" || [dict exists $::eco_swapped $name]} { return 0 }
+  set master [[$inst getMaster] getName]
+  if {[string match HB* $master] || [string match *DFF* $master] || [string match SDF* $master]
+      || [string match ICG* $master]} { return 0 }
+  set twin [eco_slvt_twin $master]
+  if {$twin eq "" || ![eco_same_footprint $master $twin]} { return 0 }
+  replace_cell $name $twin
+  dict set ::eco_swapped $name $master
+  return 1
+}
+
+# Return the nets with a pin over its slew limit.
+proc eco_slew_nets {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -format end -max_count 100000
+  set text [sta::redirect_string_end]
+  set nets {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} continue
+    set pin [get_pins -quiet $pin_name]
+    if {![llength $pin]} { error "eco: slew report names $pin_name, which is not a pin" }
+    set net [get_full_name [get_nets -of_objects $pin]]
+    if {$net ni $nets} { lappend nets $net }
+  }
+  return $nets
+}
+
+proc eco_net_driver {net_name} {
+  set driver [get_pins -quiet -of_objects [get_nets $net_name] -filter "direction == output"]
+  if {[llength $driver] != 1} { error "eco: net $net_name has [llength $driver] drivers" }
+  return [get_full_name [get_cells -of_objects $driver]]
+}
+
+proc eco_swap_slew_drivers {} {
+  set count 0
+  foreach net_name [eco_slew_nets] {
+    incr count [eco_swap [eco_net_driver $net_name]]
+  }
+  return $count
+}
+
+# Swap the cells of every path under the margin, pass by pass.
+proc eco_swap_setup_paths {margin paths passes} {
+  set total 0
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    set count 0
+    foreach path [find_timing_paths -path_delay max -group_path_count $paths -endpoint_path_count 1 -slack_max $margin] {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port]} continue
+        incr count [eco_swap [get_full_name [get_cells -of_objects $pin]]]
+      }
+    }
+    puts "eco: setup swap pass $pass swapped $count cells"
+    incr total $count
+    if {$count == 0} break
+  }
+  return $total
+}
+
+# Take back the swaps on hold paths under the margin.
+proc eco_restore_hold {margin} {
+  set total 0
+  while 1 {
+    set count 0
+    foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port]} continue
+        set name [get_full_name [get_cells -of_objects $pin]]
+        if {![dict exists $::eco_swapped $name]} continue
+        replace_cell $name [dict get $::eco_swapped $name]
+        dict unset ::eco_swapped $name
+        incr count
+      }
+    }
+    incr total $count
+    if {$count == 0} break
+  }
+  return $total
+}
+
+proc eco_write_swaps {file_name} {
+  set out [open $file_name w]
+  dict for {name master} $::eco_swapped {
+    puts $out "$name $master [[[[ord::get_db_block] findInst $name] getMaster] getName]"
+  }
+  close $out
+  puts "eco: [dict size $::eco_swapped] SLVT swaps listed in [file tail $file_name]"
+}
