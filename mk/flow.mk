@@ -128,12 +128,14 @@ SLICE_ECO_ORFS = $(subst RESULTS_DIR=$(SLICE_RESULTS),RESULTS_DIR=$(SLICE_ECO_RE
   $(subst REPORTS_DIR=$(SLICE_REPORTS),REPORTS_DIR=$(SLICE_ECO)/reports,\
   $(subst LOG_DIR=$(SLICE_LOGS),LOG_DIR=$(SLICE_ECO)/logs,$(SLICE_BACK_ORFS))))
 SLICE_eco_RUN = mkdir -p $(SLICE_ECO_RESULTS) $(SLICE_ECO)/reports $(SLICE_ECO)/logs && \
-  $(SLICE_BACK_ORFS) RUN_SCRIPT=$(ROOT)/flow/dcc_slice/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+  $(SLICE_BACK_ORFS) RUN_SCRIPT=$(ROOT)/flow/dcc_slice/eco_swaps.tcl RUN_LOG_NAME_STEM=5_4_eco_swaps \
+    ECO_RESULTS=$(SLICE_ECO_RESULTS) run && \
+  $(SLICE_BACK_ORFS) RUN_SCRIPT=$(ROOT)/flow/dcc_slice/eco.tcl RUN_LOG_NAME_STEM=5_5_eco \
     ECO_RESULTS=$(SLICE_ECO_RESULTS) run
 
 flow-slice-eco: flow-slice-route
-	$(call slice_stage,eco,$(SLICE_BACK) $(SLICE_SDC) $(addprefix $(ROOT)/flow/,dcc_slice/eco.tcl \
-  eco/rename_nets.tcl eco/repair.tcl),route,\
+	$(call slice_stage,eco,$(SLICE_BACK) $(SLICE_SDC) $(addprefix $(ROOT)/flow/,dcc_slice/eco_swaps.tcl \
+  dcc_slice/eco.tcl eco/rename_nets.tcl eco/repair.tcl),route,\
   $(SLICE_ECO_RESULTS)/5_route.odb)
 
 # Metal fill, extraction, final report and GDS of the ECO database

@@ -131,3 +131,24 @@ proc eco_write_swaps {file_name} {
   close $out
   puts "eco: [dict size $::eco_swapped] SLVT swaps listed in [file tail $file_name]"
 }
+
+# Apply a list written by eco_write_swaps, checking each line against the
+# database.
+proc eco_apply_swaps {file_name} {
+  set block [ord::get_db_block]
+  set in [open $file_name]
+  set count 0
+  foreach line [split [read $in] "\n"] {
+    if {$line eq ""} continue
+    lassign $line name from to
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "eco: $name in [file tail $file_name] is not in the database" }
+    if {[[$inst getMaster] getName] ne $from} { error "eco: $name is [[$inst getMaster] getName], not $from" }
+    if {$to ne [eco_slvt_twin $from] || ![eco_same_footprint $from $to]} { error "eco: $from to $to is not a swap of one layout" }
+    replace_cell $name $to
+    incr count
+  }
+  close $in
+  puts "eco: applied $count SLVT swaps from [file tail $file_name]"
+}
+
