@@ -15,5 +15,6 @@ slice-10,clock tree (diagnosis),11.0,0.0,,9.2,,,,9a47f37
 top_4,global route (early slice abstract; slice ports untimed),10.8,0.0,,10.0,grt 0,,,252e3d8
 slice-11,GDS and views (routed; sign-off timing groups only),-53.6,-432.5,,7.6,grt 0 / drt 0,,13206,252e3d8
 slice-12,ECO and full sign-off (run 11 layout; nets renamed),-53.6,-432.5,,5.0,grt 0 / drt 0,0,13206,128a9c2
+slice-13,ECO (128 SLVT swaps) and full sign-off (run 11 layout),10.4,0.0,,5.0,grt 0 / drt 0,0,13206,49ed19f
 top_5,GDS and full sign-off (slice views of run 12),-32.0,-226,,-0.3,grt 0 / drt 0,0,,31ae4f0
 top_6,GDS and full sign-off (slice views of run 12),-30.0,-467,,5.9,grt 0 / drt 0,0,,f3ba2f1
