@@ -9,8 +9,8 @@ dcc_slice,exceptions,8
 dcc_slice,hold_slack_ns,0.004991
 dcc_slice,max_delays_ns,1
 dcc_slice,period_ns,1
-dcc_slice,power_mw,35.2842
-dcc_slice,setup_slack_ns,-0.053606
+dcc_slice,power_mw,35.2878
+dcc_slice,setup_slack_ns,0.010408
 dcc_slice,synth_cells,51828
 dcc_slice,timed_endpoints,34710
 dcc_slice,wire_length_um,481212
