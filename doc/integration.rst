@@ -138,21 +138,29 @@ port          width use
 
 Each chain passes the top's own registers and then the slices in the order NW,
 SW, SE, NE. Shift both clocks at 100 MHz with ``scan_en`` and ``scan_mode``
-high, and hold both low in functional mode. In the routed slice (run 06) the chains hold 2,572, 2,575 and 2,573 flops on
-``clk`` and 152 on ``ring_clk``. Chains 1 and 2 invert, chains 0 and 3 do
-not. The subsystem's chain lengths follow once the top is routed.
+high, and hold both low in functional mode. In the routed slice (run 13) the
+chains hold 2,572, 2,575 and 2,573 flops on ``clk`` and 152 on ``ring_clk``.
+Chains 1 and 2 invert, chains 0 and 3 do not.
 
 
 Hand-off views
 --------------
 
 The hand-off views below are built from the final routed database. The
-subsystem's are not built yet, since the top is not routed. The slice's are
-built by ``make flow-slice-views`` into ``build/dcc_slice/views/``: its
-abstract (M6 left open over the port band), one timing model for each of SS,
-TT and FF (each written with that corner alone loaded, and without a driver on
-the clock pins), netlist, SPEF, GDS and constraints. The subsystem's views
-will be:
+slice's are built by ``make flow-slice-views`` into
+``build/dcc_slice/views/``: its abstract (M6 left open over the port band),
+one timing model for each of SS, TT and FF (each written with that corner
+alone loaded, and without a driver on the clock pins), netlist, SPEF, GDS and
+constraints.
+
+Every data input of the slice's timing model carries a ``max_transition`` of
+150 ps. Its setup arcs are taken at a 150-ps input slew and its hold arcs at
+20 ps, so the model holds for any edge between the two. Keep the slew at the
+slice pins within 150 ps. Your repair will do that from the model, and a
+longer edge makes the flat timing worse than the model (top run 6 delivered
+up to 0.7 ns at the east slices and missed flat setup by 206 ps there).
+
+The flow does not build the subsystem's own views yet. They will be:
 
 =================== ==========================================================
 view                content
@@ -172,10 +180,7 @@ handed over with the block, for a flat timing check across both levels.
 Not yet measured
 ----------------
 
-The slice is routed (run 06) and the subsystem is not. The outline (slice
-169.7 x 132.9 um, top 347.3 x 335.6 um) and the top's cell count (19,035 of
-its own at synthesis) come from placed runs, and the slice's 60,603 cells
-from the routed one. The subsystem's power and IR drop, clock insertion delay
-and skew, and the port timing of the routed block are not measured yet. The
-SRAMs have only a typical Liberty view in the kit, so every timing figure
-through them stays an estimate after the runs as well.
+Both levels are routed to GDS and have had full sign-off runs. Neither is
+signed off yet, and each open item is listed with its figure. The subsystem's own timing model
+and abstract are not written yet. The SRAMs have only a typical Liberty view
+in the kit, so every timing figure through them stays an estimate.

@@ -44,7 +44,10 @@ routed database that renames those 89 nets and leaves the routing as it
 is, and the full sign-off of that database passes 23 groups
 (runs/slice-12.rst). A repair of the setup and slew misses was tried in the
 same stage, but detailed routing on the loaded database routed every net
-again, so it would cost a full detailed route and was taken out.
+again, so it would cost a full detailed route and was taken out. Run 13
+swaps 128 cells to their SLVT variants, which share the layout, on the
+routed database: setup at SS goes from -53.6 to +10.4 ps and two of the
+five slew nets clear, with no wire moved (runs/slice-13.rst).
 
 ## Targets and measured results
 
@@ -75,22 +78,19 @@ rests on the kit's typical-only Liberty view and is an estimate.
 | testbench, coverage, mutants | bench, coverage and mutants pass at both levels | slice `signoff` (run 12), CI |
 | protocol models | message model 3.8 M states, pipeline model 1.5 M states, no error | `make model` |
 
-Slice sign-off (run 12) is open on two groups, each with its cause:
+Slice sign-off (run 13, commit 49ed19f) is open on one group:
 
-- `slack`: setup at SS in `func` misses by 53.6 ps into decode staging's
-  `wd_in`, through two HB4xp67 buffers that the hold repair put ahead of
-  the SRAM pins, and by 11.3 ps at the output `rb_rdata_data[67]`.
-- `electrical`: 173 pins over the 0.32-ns slew limit at SS (71 at TT, 81
-  at FF), all on five nets (one BUFx24 with 142 loads in the merge loop and
-  four NOR2x1 with 24 to 36 loads in the packer). The four packer nets
-  were already over the limit at global route and the repair left them;
-  the BUFx24 net was inside the 20% margin there and grew by 42% in
-  extraction (runs/slice-12.rst).
+- `electrical`: 111 pins over the 0.32-ns slew limit at SS (71 at TT, 81
+  at FF), on three nets (one BUFx24 with 142 loads in the merge loop and
+  two NOR2x1 with 36 and 27 loads in the packer). Their drivers are SLVT
+  already, and a larger driver or a clone moves metal, which the ECO on
+  the routed database could not route locally (runs/slice-13.rst).
 
 Passed in the same run: lock, placement, size, structure, design, grid,
 lvs, equiv, parasitics, corners, crossings, power (35.3 mW), routing, ir,
 bench, coverage, macros, gatesim, exceptions, constrained, clocks, sdc, drc,
-mutants and rtl.
+mutants and rtl. Setup at SS in `func` is +10.4 ps and hold at FF +5.0 ps;
+the slack group failed only on its pending row, which is removed.
 
 Top sign-off (top run 6, commit f3ba2f1) is open on these items, and
 passes 19 groups. Routing, DRC and LVS are clean; they failed in that run
