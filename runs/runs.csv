@@ -18,3 +18,4 @@ slice-12,ECO and full sign-off (run 11 layout; nets renamed),-53.6,-432.5,,5.0,g
 slice-13,ECO (128 SLVT swaps) and full sign-off (run 11 layout),10.4,0.0,,5.0,grt 0 / drt 0,0,13206,49ed19f
 top_5,GDS and full sign-off (slice views of run 12),-32.0,-226,,-0.3,grt 0 / drt 0,0,,31ae4f0
 top_6,GDS and full sign-off (slice views of run 12),-30.0,-467,,5.9,grt 0 / drt 0,0,,f3ba2f1
+top_7,GDS and full sign-off (slice views of run 13),-61.3,-84,,1.0,grt 0 / drt 0,0,,49ed19f

@@ -18,16 +18,17 @@ and M9 supply mesh over the four slices, is in
 `doc/images/phobos_dcc_routed.png`.
 
 **Status: not signed off.** Both levels are routed to GDS on the current
-flow, and both have had a full `signoff` run. The slice (run 12) fails only
-on setup at SS and on slew. The top (run 6, with the slice's views and GDS
-in all four places) is clean in routing, DRC and LVS, and its sign-off is
-open on setup at the east slices' RB inputs (-30.0 ps), slew, clock slew,
-IR drop, the slice's verdict and the scan pins of one slice
-(runs/top_route_6.rst). Flat timing misses setup at SS by 206.1 ps at the
-same RB inputs, because the top's wires reach the east slices at up to
-0.7 ns of slew, which the slice's views neither limit nor time. Every open
-item is listed in `signoff/pending`; the figures in the table below are
-those of top run 5 unless run 6 is named.
+flow, and both have had a full `signoff` run. The slice (run 13) closes
+timing in every mode and corner and fails only on slew at three nets. The
+top (run 7, with the slice's views and GDS in all four places) is clean in
+routing, DRC and LVS, and its sign-off is open on setup at the east
+slices' RB ports (-61.3 ps), slew, clock slew, IR drop, four undecided
+registers, the slice's verdict and the scan pins of one slice
+(runs/top_route_7.rst). Flat timing across both levels misses setup at SS
+by 45.1 ps at four endpoints (run 6: 206.1 ps at 219), now that the slice's
+views limit and time the slew at their pins. The rebudget of the RB ports
+is the next step. Every open item is listed in `signoff/pending`; the
+figures in the table below name their runs.
 
 **RTL freeze.** The RTL is frozen at commit c69df0c. Its one change after
 commit d931e6a enables the response buffer's entry clock gates from the entry
@@ -60,22 +61,22 @@ rests on the kit's typical-only Liberty view and is an estimate.
 
 | target (specification) | measured | source |
 |---|---|---|
-| core clock 1.0 GHz at SS 0.63 V 100 C, 30 ps setup uncertainty, 5% OCV | slice: setup -53.6 ps at SS in func (26 of 16,564 endpoints, into decode staging), +91.4 ps at TT, +150.6 ps at FF, +789 ps in shift; top: -32.0 ps at SS in func (19 endpoints, `l2_rsp_data` into the response buffer), slices timed by their views | slice `signoff` (run 12), top `signoff` (top run 5) |
-| hold at FF, 8 ps uncertainty | slice: +5.0 ps at FF, +12.2 ps at TT, +18.1 ps at SS, both modes; top: -0.3 ps at FF at one register | slice `signoff` (run 12), top `signoff` (top run 5) |
-| flat timing, both levels, every mode and corner | func: setup -199.7 ps at SS (237 endpoints, RB inputs of the east slices), hold -1.2 ps at FF (9 scan inputs in the slices); shift: +146.8 ps setup at SS, hold -1.2 ps at FF | `make flat-timing` (top run 5, slice run 12) |
-| port budgets and rebudget table | before column: east slices' RB inputs -199.7 and -195.3 ps, west slices' responses -32.0 and -42.2 ps at SS; rebudget not done | `make budget-table` (top run 5, slice run 12) |
+| core clock 1.0 GHz at SS 0.63 V 100 C, 30 ps setup uncertainty, 5% OCV | slice: setup +10.4 ps at SS in func, +119.8 ps at TT, +162.6 ps at FF, +789 ps in shift; top: -61.3 ps at SS in func (8 of 14,800 endpoints, RB inputs of `u_slice_ne`) and -15.2 ps at one RB output, slices timed by their views | slice `signoff` (run 13), top `signoff` (top run 7) |
+| hold at FF, 8 ps uncertainty | slice: +5.0 ps at FF, +12.2 ps at TT, +18.1 ps at SS, both modes; top: +1.0 ps at FF, +18.0 ps at SS | slice `signoff` (run 13), top `signoff` (top run 7) |
+| flat timing, both levels, every mode and corner | func: setup -45.1 ps at SS (4 endpoints, RB outputs and one RB input of `u_slice_ne`), hold -1.1 ps at FF (3 scan paths inside the slices), hold +6.7 ps at SS; shift: +91.0 ps setup at SS, hold -1.1 ps at FF | `make flat-timing` (top run 7, slice run 13) |
+| port budgets and rebudget table | before column: `u_slice_ne` RB inputs -7.7 ps (732.7 ps used outside of 650) and RB outputs -45.1 ps (698.6 of 650) at SS, every other group positive; rebudget not done | `make budget-table` (top run 7, slice run 13) |
 | encode rate at most 40 cycles a tile | 33.00 (worst slice, sustained workload) | `signoff` bench, `+test=workload` |
 | decode latency at most 12 cycles | 10 in the workload, at most 11 over latency seeds 1 to 40 | `signoff` bench, `+test=latency` |
-| slice about 27,000 cells, top 14,000 | slice 51,828 synthesized, 57,684 routed; top 19,048 synthesized, 27,839 routed | `signoff` figures, `make level-figures` (run 12, top run 5) |
+| slice about 27,000 cells, top 14,000 | slice 51,828 synthesized, 57,684 routed; top 29,780 routed | `signoff` figures, `make level-figures` (run 13, top run 7) |
 | slice aspect at most 1.3, starting utilization 54% | 1.28 (169.7 x 132.9 um, 22,554 um2), 54.2% | `make check-targets` |
 | top plain channels at most 10 um | 7.985 um; die 347.4 x 335.9 um (116,697 um2) | runs/top_route_5.rst |
 | slice M1 to M6, a third of M6 left to the top | met: no slice M6 in the lower 44.3 um of 132.9 um | `make check-targets`, slice `signoff` routing |
-| SLVT at most 32% of cells per level | slice 18.0% of 57,684 cells (run 12); top 15.5% of 27,839 cells (top run 5) | `make level-figures` |
-| skew 100 ps across the hierarchy (40 ps inside the slice) | 99.8 ps at SS and 87.6 ps at FF over every register and SRAM of both levels; each slice's registers spread 55.7 ps at SS | `make clock-skew` (top run 5, slice run 12) |
-| static IR drop 2.5% (1.0% slice, 1.5% top) | slice 0.75% VDD, 0.95% VSS at 35.3 mW; top 3.05% VDD, 2.24% VSS at the clear-value SRAM | slice `signoff` (run 12), top `signoff` (top run 5) |
+| SLVT at most 32% of cells per level | slice 18.2% of 57,684 cells (run 13); top 14.5% of 29,780 cells (top run 7) | `make level-figures` |
+| skew 100 ps across the hierarchy (40 ps inside the slice) | 117.3 ps at SS and 85.4 ps at FF over every register and SRAM of both levels; each slice's registers spread 55.7 ps at SS | `make clock-skew` (top run 7, slice run 13) |
+| static IR drop 2.5% (1.0% slice, 1.5% top) | slice 0.95% (6.7 mV) on the worse rail at 35.3 mW; top 4.08% VDD and 2.97% VSS inside the slices' footprints | slice `signoff` (run 13), top `signoff` (top run 7) |
 | full scan, 100 MHz shift | slice chains 2,572, 2,575, 2,573 on clk and 152 on ring_clk; top chains, through all four slices, 12,138, 12,148, 12,140 on clk and 791 on ring_clk; all shift through the final netlists | `make scan-shift` (top run 5, slice run 12) |
-| top global route without overflow (review R8) | 0 overflow with the slice's views (M2 50.7%, M4 54.8%, M6 37.7%); detailed route clean after iteration 28 | runs/top_route_5.rst |
-| testbench, coverage, mutants | bench, coverage and mutants pass at both levels | slice `signoff` (run 12), CI |
+| top global route without overflow (review R8) | 0 overflow with the slice's views (M2 52.3%, M4 55.3%, M6 35.7%); detailed route clean after 13 iterations | runs/top_route_7.rst |
+| testbench, coverage, mutants | bench, coverage and mutants pass at both levels | slice `signoff` (run 13), top `signoff` (top run 7), CI |
 | protocol models | message model 3.8 M states, pipeline model 1.5 M states, no error | `make model` |
 
 Slice sign-off (run 13, commit 49ed19f) is open on one group:
