@@ -110,10 +110,10 @@ README for the commit).
      - The specification's spine derivation. Pin placement and global route of
        the top in the first full pass, with no overflow.
      - passes: the top with the slice's views routes globally with no
-       overflow (top run 5: M2 51%, M4 55%, M6 38%) and in detail with no
-       router violation after iteration 28; sign-off finds the west pins
-       overlapping the grid's via pads on M4, a grid fault listed in
-       ``signoff/pending``
+       overflow (top run 7: M2 52%, M4 55%, M6 36%) and in detail with no
+       router violation after 13 iterations, and its sign-off finds routing,
+       DRC and LVS clean (top run 5's overlap of the west pins with the
+       grid's M4 via pads was fixed in run 6)
    * - R9
      - The slice's M6-free band is fed only through M5 from the north. With
        8 mW in the band, a stock 0.12-um strap drops 31 mV (4.4% of 0.7 V),
@@ -126,7 +126,7 @@ README for the commit).
      - The slice's sign-off IR check and the specification's derivation.
      - passes: sign-off of slice run 12, with 0.792-um M5 straps over the
        whole slice, reads 0.75% on VDD and 0.95% on VSS (run 06, with
-       0.36-um band straps: 1.55%)
+       0.36-um band straps: 1.55%), and run 13 reads 0.95% on the worse rail
    * - S1
      - A raw read waits for 32 free staging words. Later compressed reads of
        the same slice need only 4 and are issued first, but the decoder can't

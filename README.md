@@ -74,7 +74,7 @@ rests on the kit's typical-only Liberty view and is an estimate.
 | SLVT at most 32% of cells per level | slice 18.2% of 57,684 cells (run 13); top 14.5% of 29,780 cells (top run 7) | `make level-figures` |
 | skew 100 ps across the hierarchy (40 ps inside the slice) | 117.3 ps at SS and 85.4 ps at FF over every register and SRAM of both levels; each slice's registers spread 55.7 ps at SS | `make clock-skew` (top run 7, slice run 13) |
 | static IR drop 2.5% (1.0% slice, 1.5% top) | slice 0.95% (6.7 mV) on the worse rail at 35.3 mW; top 4.08% VDD and 2.97% VSS inside the slices' footprints | slice `signoff` (run 13), top `signoff` (top run 7) |
-| full scan, 100 MHz shift | slice chains 2,572, 2,575, 2,573 on clk and 152 on ring_clk; top chains, through all four slices, 12,138, 12,148, 12,140 on clk and 791 on ring_clk; all shift through the final netlists | `make scan-shift` (top run 5, slice run 12) |
+| full scan, 100 MHz shift | slice chains 2,572, 2,575, 2,573 on clk and 152 on ring_clk; top chains, through all four slices, 12,135, 12,146, 12,139 on clk and 791 on ring_clk; all shift through the final netlists | `make scan-shift` (top run 7, slice run 13) |
 | top global route without overflow (review R8) | 0 overflow with the slice's views (M2 52.3%, M4 55.3%, M6 35.7%); detailed route clean after 13 iterations | runs/top_route_7.rst |
 | testbench, coverage, mutants | bench, coverage and mutants pass at both levels | slice `signoff` (run 13), top `signoff` (top run 7), CI |
 | protocol models | message model 3.8 M states, pipeline model 1.5 M states, no error | `make model` |
