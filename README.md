@@ -93,23 +93,31 @@ bench, coverage, macros, gatesim, exceptions, constrained, clocks, sdc, drc,
 mutants and rtl. Setup at SS in `func` is +10.4 ps and hold at FF +5.0 ps;
 the slack group failed only on its pending row, which is removed.
 
-Top sign-off (top run 6, commit f3ba2f1) is open on these items, and
-passes 19 groups. Routing, DRC and LVS are clean; they failed in that run
-only on the pending rows of run 5, which are removed since.
+Top sign-off (top run 7, commit 49ed19f) passes 22 groups, among them
+routing, DRC, LVS, gatesim, coverage and mutants, and is open on these:
 
-- `slack`: setup at SS in `func` misses by 30.0 ps at 52 RB inputs of the
-  east slices (TNS -467 ps). Hold and output setup are met.
-- `electrical` and `clocks`: 9 pins over the slew limit at SS (worst
-  0.363 ns), 2 at TT and 1 at FF, and clock slew at TT of 89.8 ps against
-  60 ps at seven metadata registers.
-- `ir`: 4.08% on VDD and 2.96% on VSS inside the slices' footprints
+- `slack`: setup at SS in `func` misses by 61.3 ps at 8 RB inputs of
+  `u_slice_ne` (TNS -84 ps), and by 15.2 ps at one RB output. The slice's
+  model times its RB inputs at 150 ps of slew, and after extraction the
+  top's registers reach the clock about 57 ps after the slices' registers.
+  Hold is met (+1.0 ps at FF).
+- `electrical`: 17 pins over the slew limit at SS (worst 0.406 ns, at the
+  inputs of port buffers), and two slice pins over their 150-ps limit at
+  TT and FF.
+- `clocks`: clock slew at TT of 125.3 ps against 60 ps at 11 metadata
+  registers, on a register leaf that the clock tree stage also gave the
+  two metadata SRAMs' clock pins.
+- `ir`: 4.08% on VDD and 2.97% on VSS inside the slices' footprints
   against the top's 1.5%. The check adds the specification's SRAM power
   to the kit's SRAM Liberty power, which the pending row explains.
 - `levels`: the slice's own sign-off has not passed.
-- `rtl` and `equiv`: every register matches the RTL. The top's scan
-  stitching rewires `u_slice_nw/scan_in`, which the command's
-  `[[inserted]]` list cannot name (`tool:` rows; the top's scan shift
-  simulation stands in).
+- `rtl`: four registers of the ring node are reported as undecided (the
+  check ends in an error), where run 6 proved every register; the cause is
+  not found.
+- `equiv` and `rtl` macros: the top's scan stitching rewires
+  `u_slice_nw/scan_in`, which the command's `[[inserted]]` list cannot
+  name (`tool:` rows, tried again in run 7; the top's scan shift simulation
+  stands in).
 
 Mutants that survive, each with the reason found (no test can separate
 them from the specification as it stands):
