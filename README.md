@@ -10,7 +10,7 @@ built in ASAP7 for 1.0 GHz at the slow corner.
 
 ![Routed slice](doc/images/dcc_slice_routed.png)
 
-The routed slice (runs 11 and 12): encode staging A and B and decode staging
+The routed slice (runs 11 to 13): encode staging A and B and decode staging
 along the north edge, the palette SRAM below decode staging, the pins on the
 south edge facing the spine, and M6 straps (light blue) only outside the
 port band, which is left to the top's buses. The routed top, with its M8
