@@ -19,6 +19,7 @@ proc eco_same_footprint {name_a name_b} {
   set master_a [$db findMaster $name_a]
   set master_b [$db findMaster $name_b]
   if {[$master_a getWidth] != [$master_b getWidth] || [$master_a getHeight] != [$master_b getHeight]} { return 0 }
+  if {[llength [$master_a getMTerms]] != [llength [$master_b getMTerms]]} { return 0 }
   foreach term_a [$master_a getMTerms] {
     set term_b [$master_b findMTerm [$term_a getName]]
     if {$term_b eq "NULL"} { return 0 }
@@ -151,4 +152,3 @@ proc eco_apply_swaps {file_name} {
   close $in
   puts "eco: applied $count SLVT swaps from [file tail $file_name]"
 }
-
