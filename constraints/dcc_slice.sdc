@@ -50,10 +50,14 @@ set ring_outside [at_mean_arrival ring_clk]
 # inputs to the outputs (about 676 and 756 ps). The outputs take 756 ps
 # plus 25. The inputs take 740 ps, less than the worst context plus 25,
 # because the hold delay that an input needs at FF takes 80 ps at SS, and
-# 760 ps left the slice no room for it.
+# 760 ps left the slice no room for it. Their minimum is the top's input
+# buffer at FF: the top's RB ports have a 0-ps minimum and reach the slice
+# pins through that buffer and the wire to the slice. At 0 ps, slice run 14
+# read -8.6 ps of hold at FF at global route on an RB input, where the
+# repair had no setup room left for another delay cell.
 set rb_inputs [get_ports {rb_cmd_valid rb_cmd_data[*] rb_wdata_valid rb_wdata_data[*]}]
 set_input_delay {*}$core_outside -max 740 $rb_inputs
-set_input_delay {*}$core_outside -min 0 $rb_inputs
+set_input_delay {*}$core_outside -min 10 $rb_inputs
 
 # The read-data ready drives the enables of the output and skid registers
 # directly, so it is given 100 ps less than the other RB ports for its fan-out

@@ -6,7 +6,9 @@ SLICE_STAMPS := $(SLICE_BUILD)/stamps
 SLICE_RESULTS := $(SLICE_BUILD)/results
 SLICE_REPORTS := $(SLICE_BUILD)/reports
 SLICE_LOGS := $(SLICE_BUILD)/logs
-SLICE_CORES ?= 14
+# Thread count, pinned so that runs repeat exactly; 11 leaves four cores to
+# a top run beside it.
+SLICE_CORES ?= 11
 SLICE_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ROOT)/designs/dcc_slice.json"))["files"]))')
 SLICE_RTL ?= $(addprefix $(ROOT)/,$(SLICE_FILES))
 
@@ -60,7 +62,8 @@ flow-slice-floorplan: flow-slice-synth
 
 # Global placement, pins, scan chains
 
-SLICE_PLACE_FILES := $(addprefix $(ROOT)/flow/dcc_slice/,pins.tcl scan.tcl post_global_place_skip_io.tcl check_place.tcl)
+SLICE_PLACE_FILES := $(addprefix $(ROOT)/flow/dcc_slice/,pins.tcl scan.tcl post_global_place_skip_io.tcl pre_global_place.tcl \
+  post_global_place.tcl check_place.tcl)
 SLICE_place_RUN = $(SLICE_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 flow-slice-place: flow-slice-floorplan

@@ -86,7 +86,7 @@ load_ff = 4
 
 [[timing.port]]
 name = "rb_*"
-input_ns = [0.0, 0.74]
+input_ns = [0.01, 0.74]
 output_ns = [0.0, 0.78]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4

@@ -60,7 +60,8 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SLICE_FLOW)/post_global_place_skip_io.t
 export PRE_IO_PLACEMENT_TCL = $(SLICE_FLOW)/pins.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5 M3
-export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/connect_supplies.tcl
+export PRE_GLOBAL_PLACE_TCL = $(SLICE_FLOW)/pre_global_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW)/post_global_place.tcl
 export POST_RESIZE_TCL = $(COMMON_FLOW)/connect_supplies.tcl
 
 # Repair

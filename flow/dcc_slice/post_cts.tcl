@@ -18,8 +18,12 @@ source $::env(PROJECT_ROOT)/flow/dcc_slice/flow.sdc
 estimate_parasitics -placement
 report_clock_skew
 
-# Repair setup and hold
+# Repair setup and hold, and legalize with a site free on either side of
+# each clock tree cell and clock gate. Their wide pins stood abutted in the
+# decoder's clock hub in slice run 14, where detailed routing did not finish.
 repair_timing_helper
+set_placement_padding -masters {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+  CKINVDCx20_ASAP7_75t_SL ICGx1_ASAP7_75t_R} -left 1 -right 1
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
