@@ -767,7 +767,9 @@ runs from the east end to the west slices' pins, 250 to 325 ps.
        up. Derived again from the flat run (see below): 732.7 ps used at
        ``u_slice_ne``, and about 676 ps once the top's registers are
        balanced to the slices. This leaves 230 ps inside the slice, where
-       the input's hold delay for FF takes about 80 ps at SS.
+       the input's hold delay for FF takes about 80 ps at SS. The minimum
+       is 10 ps, the top's input buffer at FF, since an RB port reaches the
+       slice pins through that buffer alone.
    * - ``rb_`` outputs
      - 780 ps
      - First 650 ps, as the inputs. Derived again: 698.6 ps used at
@@ -824,7 +826,9 @@ take the worse of the two cases plus 25 ps. The RB inputs take 740 ps, 7.3
 ps above the worst context measured and about 64 ps above it once the top is
 balanced. A larger budget leaves the slice no room at SS for the delay cell
 that each input needs for hold at FF: at 760 ps the repair left the
-``rb_wdata_data`` inputs 47 ps short of hold at FF (slice run 14). The
+``rb_wdata_data`` inputs 47 ps short of hold at FF (slice run 14). At 740
+ps and a 0-ps minimum, global route still read an RB input 8.6 ps short of
+hold at FF, so the inputs have a 10-ps minimum from slice run 15 on. The
 other groups used less than their first budgets.
 
 IR drop
