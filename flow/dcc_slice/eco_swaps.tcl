@@ -43,6 +43,12 @@ eco_report "after $swaps setup swaps"
 set restored [eco_restore_hold $::env(HOLD_SLACK_MARGIN)]
 eco_report "after $restored swaps taken back for hold"
 
+# Slow the data cells of the hold misses left
+# Slice run 15 read RB inputs short of hold at FF at global route, where the
+# repair had no setup room left for another delay cell.
+set slowed [eco_swap_hold_paths $::env(SETUP_SLACK_MARGIN) 4]
+eco_report "after $slowed hold swaps"
+
 # Leave the nets still over the slew limit
 # Their drivers are SLVT already and need a larger cell or a clone, which
 # moves metal. Detailed routing of such a change on the loaded database does

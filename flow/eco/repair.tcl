@@ -124,13 +124,72 @@ proc eco_restore_hold {margin} {
   return $total
 }
 
+# Return the next slower variant of an SLVT or LVT cell, or an empty string.
+proc eco_slower_twin {master_name} {
+  if {![regexp {^(.+_ASAP7_75t_)(SL|L)$} $master_name -> base vt]} { return "" }
+  set slower [expr {$vt eq "SL" ? "L" : "R"}]
+  if {[[ord::get_db] findMaster ${base}${slower}] eq "NULL"} { return "" }
+  return ${base}${slower}
+}
+
+# Return the worst setup slack of the paths through an instance's outputs.
+proc eco_setup_slack_through {name} {
+  set worst 1e30
+  foreach pin [get_pins -quiet $name/* -filter "direction == output"] {
+    foreach path [find_timing_paths -path_delay max -through $pin -group_path_count 1] {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+  }
+  return $worst
+}
+
+# Slow the data cells of hold paths under zero slack by one threshold
+# voltage step, keeping each swap only while setup through the cell stays
+# over the margin. A swap keeps the layout, so it needs no routing; delay
+# cells, registers and clock gates are left as they are.
+proc eco_swap_hold_paths {setup_margin passes} {
+  set block [ord::get_db_block]
+  set total 0
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    set count 0
+    foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port]} continue
+        set name [get_full_name [get_cells -of_objects $pin]]
+        set inst [$block findInst $name]
+        set master [[$inst getMaster] getName]
+        if {[string match HB* $master] || [string match *DFF* $master] || [string match SDF* $master]
+            || [string match ICG* $master]} continue
+        set twin [eco_slower_twin $master]
+        if {$twin eq "" || ![eco_same_footprint $master $twin]} continue
+        replace_cell $name $twin
+        if {[eco_setup_slack_through $name] < $setup_margin} {
+          replace_cell $name $master
+          continue
+        }
+        if {![dict exists $::eco_swapped $name]} {
+          dict set ::eco_swapped $name $master
+        } elseif {[dict get $::eco_swapped $name] eq $twin} {
+          dict unset ::eco_swapped $name
+        }
+        incr count
+      }
+    }
+    puts "eco: hold swap pass $pass slowed $count cells"
+    incr total $count
+    if {$count == 0} break
+  }
+  return $total
+}
+
 proc eco_write_swaps {file_name} {
   set out [open $file_name w]
   dict for {name master} $::eco_swapped {
     puts $out "$name $master [[[[ord::get_db_block] findInst $name] getMaster] getName]"
   }
   close $out
-  puts "eco: [dict size $::eco_swapped] SLVT swaps listed in [file tail $file_name]"
+  puts "eco: [dict size $::eco_swapped] threshold voltage swaps listed in [file tail $file_name]"
 }
 
 # Apply a list written by eco_write_swaps, checking each line against the
@@ -145,10 +204,13 @@ proc eco_apply_swaps {file_name} {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} { error "eco: $name in [file tail $file_name] is not in the database" }
     if {[[$inst getMaster] getName] ne $from} { error "eco: $name is [[$inst getMaster] getName], not $from" }
-    if {$to ne [eco_slvt_twin $from] || ![eco_same_footprint $from $to]} { error "eco: $from to $to is not a swap of one layout" }
+    set faster [eco_slvt_twin $from]
+    set slower [eco_slower_twin $from]
+    set slowest [eco_slower_twin $slower]
+    if {$to ni [list $faster $slower $slowest] || ![eco_same_footprint $from $to]} { error "eco: $from to $to is not a swap of one layout" }
     replace_cell $name $to
     incr count
   }
   close $in
-  puts "eco: applied $count SLVT swaps from [file tail $file_name]"
+  puts "eco: applied $count threshold voltage swaps from [file tail $file_name]"
 }
