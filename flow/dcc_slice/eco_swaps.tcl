@@ -31,6 +31,7 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(ECO_RESULTS)/5_4_eco_routed.spef
 read_spef $::env(ECO_RESULTS)/5_4_eco_routed.spef
 eco_report "routed"
+set hold_before [eco_hold_slacks $::env(HOLD_SLACK_MARGIN)]
 
 # Swap slew drivers and late paths to SLVT
 # The kit's threshold voltage variants share their layout, so a swap keeps
@@ -40,7 +41,7 @@ set swaps [eco_swap_slew_drivers]
 eco_report "after $swaps slew driver swaps"
 set swaps [eco_swap_setup_paths $::env(SETUP_SLACK_MARGIN) 400 6]
 eco_report "after $swaps setup swaps"
-set restored [eco_restore_hold $::env(HOLD_SLACK_MARGIN)]
+set restored [eco_restore_hold $::env(HOLD_SLACK_MARGIN) $hold_before]
 eco_report "after $restored swaps taken back for hold"
 
 # Slow the data cells of the hold misses left

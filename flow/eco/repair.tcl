@@ -102,12 +102,26 @@ proc eco_swap_setup_paths {margin paths passes} {
   return $total
 }
 
-# Take back the swaps on hold paths under the margin.
-proc eco_restore_hold {margin} {
+# Return the hold slack of each endpoint under the margin.
+proc eco_hold_slacks {margin} {
+  set slacks [dict create]
+  foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin] {
+    dict set slacks [get_full_name [get_property $path endpoint]] [get_property $path slack]
+  }
+  return $slacks
+}
+
+# Take back the swaps on hold paths under the margin whose slack the swaps
+# made worse than before (before: a dict from eco_hold_slacks). Endpoints
+# that were under the margin already and are no worse keep their swaps,
+# since taking those back gains no hold.
+proc eco_restore_hold {margin before} {
   set total 0
   while 1 {
     set count 0
     foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
+      set endpoint [get_full_name [get_property $path endpoint]]
+      if {[dict exists $before $endpoint] && [get_property $path slack] >= [dict get $before $endpoint] - 0.1} continue
       foreach point [get_property $path points] {
         set pin [get_property $point pin]
         if {[get_property $pin is_port]} continue
