@@ -21,3 +21,5 @@ top_6,GDS and full sign-off (slice views of run 12),-30.0,-467,,5.9,grt 0 / drt 
 top_7,GDS and full sign-off (slice views of run 13),-61.3,-84,,1.0,grt 0 / drt 0,0,,49ed19f
 slice-14,detailed route stopped at iteration 26 with 11 violations (rebudget: RB in 740 / out 780 / response 620 ps; figures at global route),10.4,0.0,,-8.6,grt 0 / drt 11,,13218,2989b03
 top_trial_1,global route (early slice views from slice run 14 clock tree; clock balance after global route),10.6,0.0,,10.0,grt 0,,,2ddafc7
+slice-15,ECO; GDS and full sign-off (clock hub blockage; RB input minimum 10 ps),3.0,0.0,3.0,-8.0,grt 0 / drt 0,0,13322,aba61b6
+top_trial_2,detailed route and final report (early slice views from slice run 14 clock tree; new grid),14.7,0.0,,0.7,grt 0 / drt 0,,,6cfcde8

@@ -166,29 +166,34 @@ proc eco_swap_hold_paths {setup_margin passes} {
   set total 0
   for {set pass 0} {$pass < $passes} {incr pass} {
     set count 0
+    # a later search frees the paths of this one, so keep the cell names
+    set names {}
     foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
       foreach point [get_property $path points] {
         set pin [get_property $point pin]
         if {[get_property $pin is_port]} continue
         set name [get_full_name [get_cells -of_objects $pin]]
-        set inst [$block findInst $name]
-        set master [[$inst getMaster] getName]
-        if {[string match HB* $master] || [string match *DFF* $master] || [string match SDF* $master]
-            || [string match ICG* $master]} continue
-        set twin [eco_slower_twin $master]
-        if {$twin eq "" || ![eco_same_footprint $master $twin]} continue
-        replace_cell $name $twin
-        if {[eco_setup_slack_through $name] < $setup_margin} {
-          replace_cell $name $master
-          continue
-        }
-        if {![dict exists $::eco_swapped $name]} {
-          dict set ::eco_swapped $name $master
-        } elseif {[dict get $::eco_swapped $name] eq $twin} {
-          dict unset ::eco_swapped $name
-        }
-        incr count
+        if {$name ni $names} { lappend names $name }
       }
+    }
+    foreach name $names {
+      set inst [$block findInst $name]
+      set master [[$inst getMaster] getName]
+      if {[string match HB* $master] || [string match *DFF* $master] || [string match SDF* $master]
+          || [string match ICG* $master]} continue
+      set twin [eco_slower_twin $master]
+      if {$twin eq "" || ![eco_same_footprint $master $twin]} continue
+      replace_cell $name $twin
+      if {[eco_setup_slack_through $name] < $setup_margin} {
+        replace_cell $name $master
+        continue
+      }
+      if {![dict exists $::eco_swapped $name]} {
+        dict set ::eco_swapped $name $master
+      } elseif {[dict get $::eco_swapped $name] eq $twin} {
+        dict unset ::eco_swapped $name
+      }
+      incr count
     }
     puts "eco: hold swap pass $pass slowed $count cells"
     incr total $count
