@@ -10,40 +10,37 @@ built in ASAP7 for 1.0 GHz at the slow corner.
 
 ![Routed slice](doc/images/dcc_slice_routed.png)
 
-The routed slice (runs 11 to 13): encode staging A and B and decode staging
+The routed slice (run 15): encode staging A and B and decode staging
 along the north edge, the palette SRAM below decode staging, the pins on the
 south edge facing the spine, and M6 straps (light blue) only outside the
 port band, which is left to the top's buses. The routed top, with its M8
 and M9 supply mesh over the four slices, is in
 `doc/images/phobos_dcc_routed.png`.
 
-**Status: not signed off.** Both levels are routed to GDS on the current
-flow, and both have had a full `signoff` run. The slice (run 13) closes
-timing in every mode and corner and fails only on slew at three nets. The
-top (run 7, with the slice's views and GDS in all four places) is clean in
-routing, DRC and LVS, and its sign-off is open on setup at the east
-slices' RB ports (-61.3 ps), slew, clock slew, IR drop, four undecided
-registers, the slice's verdict and the scan pins of one slice
-(runs/top_route_7.rst). Flat timing across both levels misses setup at SS
-by 45.1 ps at four endpoints (run 6: 206.1 ps at 219), now that the slice's
-views limit and time the slew at their pins. Every open item is listed in
-`signoff/pending`; the figures in the table below name their runs.
+**Status: not signed off.** The slice of run 15 (commit aba61b6), built on
+the rebudgeted constraints, is routed to GDS and its full `signoff` run
+passes 25 groups. It misses only hold at FF at one of 16,560 endpoints, the
+RB input `rb_wdata_valid` into `u_ingest/data_pin_valid` (-8.0 ps), whose
+register is clocked 64 ps after the registers' mean by a slow leaf net of
+the clock tree; setup is met (+3.0 ps at SS) and the slew misses of run 13
+are gone (runs/slice-15.rst). The top on these views is top run 8 (see
+below). Top run 7, on slice run 13, was clean in routing, DRC and LVS and
+open on setup at the east slices' RB ports, slew, clock slew, IR drop and
+four undecided registers (runs/top_route_7.rst). Every open item is listed
+in `signoff/pending`; the figures in the table below name their runs.
 
-**Rebudget.** The slice constraints now carry the budgets derived again
-from that flat run: 740 ps for the RB inputs, 780 ps for the RB outputs and
-620 ps for the response inputs, with a 40-ps minimum on the latter
-(specification, Timing). Slice run 14 rebuilds the slice on them
-(runs/slice-14.rst). It reaches global route with no overflow, setup
-+10.4 ps at SS, no slew violator and one RB input 8.6 ps short of hold at
-FF. Its detailed route held at 11 violations in one decoder box from
-iteration 22 to 26 and was stopped, so it has no ECO stage, views or
-sign-off yet.
-The top has not been rebuilt on it, so the budget table has no after
-column. For that top run, the top now balances its registers to the slice
-registers' mean insertion again after global route, gives each SRAM a
-clock buffer of its own, and has a stronger grid over the slices. A trial
-top on early slice views took these to global route only
-(runs/top_trial_1.rst).
+**Rebudget.** The slice constraints carry the budgets derived again from
+the flat run of top run 7: 740 ps for the RB inputs (minimum 10 ps), 780 ps
+for the RB outputs and 620 ps for the response inputs (minimum 40 ps)
+(specification, Timing). Slice run 14 on them stopped in detailed routing at
+11 violations in the decoder's clock hub. Run 15 thins that hub out during
+global placement, and routes clean after 19 iterations. For the top, the
+top balances its registers to the slice registers' mean insertion again
+after global route, gives each SRAM a clock buffer of its own, has a
+stronger grid over the slices, and moves far input port buffers to their
+pins. A trial top on early slice views took these through detailed route:
+setup +14.7 ps at SS, hold +0.7 ps at FF and 1.24% and 1.31% of IR drop in
+the flow's own analysis (runs/top_trial_2.rst).
 
 **RTL freeze.** The RTL is frozen at commit c69df0c. Its one change after
 commit d931e6a enables the response buffer's entry clock gates from the entry
@@ -68,45 +65,47 @@ five slew nets clear, with no wire moved (runs/slice-13.rst).
 ## Targets and measured results
 
 Figures are from the runs named; `runs/runs.csv` lists every run. Slice run
-12 is the routed slice of commit 128a9c2 (the layout of run 11 with its
-nets renamed), and its sign-off run read that database. Top run 5 is the
-routed top of commit 31ae4f0 on that slice's views and GDS, and the flat
-runs read both final netlists. Every figure on a path through an SRAM
-rests on the kit's typical-only Liberty view and is an estimate.
+15 is the routed slice of commit aba61b6, and its sign-off run read that
+database. Top run 7 is the routed top of commit 49ed19f on slice run 13's
+views and GDS, and its flat runs read both final netlists. Every figure on a
+path through an SRAM rests on the kit's typical-only Liberty view and is an
+estimate.
 
 | target (specification) | measured | source |
 |---|---|---|
-| core clock 1.0 GHz at SS 0.63 V 100 C, 30 ps setup uncertainty, 5% OCV | slice: setup +10.4 ps at SS in func, +119.8 ps at TT, +162.6 ps at FF, +789 ps in shift; top: -61.3 ps at SS in func (8 of 14,800 endpoints, RB inputs of `u_slice_ne`) and -15.2 ps at one RB output, slices timed by their views | slice `signoff` (run 13), top `signoff` (top run 7) |
-| hold at FF, 8 ps uncertainty | slice: +5.0 ps at FF, +12.2 ps at TT, +18.1 ps at SS, both modes; top: +1.0 ps at FF, +18.0 ps at SS | slice `signoff` (run 13), top `signoff` (top run 7) |
+| core clock 1.0 GHz at SS 0.63 V 100 C, 30 ps setup uncertainty, 5% OCV | slice: setup +3.0 ps at SS in func, +64.2 ps at TT, +95.0 ps at FF, +759.8 ps in shift; top: -61.3 ps at SS in func (8 of 14,800 endpoints, RB inputs of `u_slice_ne`) and -15.2 ps at one RB output, slices timed by their views | slice `signoff` (run 15), top `signoff` (top run 7) |
+| hold at FF, 8 ps uncertainty | slice: -8.0 ps at FF at one RB input register (1 of 16,560 endpoints), +8.7 ps at TT, +5.2 ps at SS, both modes; top: +1.0 ps at FF, +18.0 ps at SS | slice `signoff` (run 15), top `signoff` (top run 7) |
 | flat timing, both levels, every mode and corner | func: setup -45.1 ps at SS (4 endpoints, RB outputs and one RB input of `u_slice_ne`), hold -1.1 ps at FF (3 scan paths inside the slices), hold +6.7 ps at SS; shift: +91.0 ps setup at SS, hold -1.1 ps at FF | `make flat-timing` (top run 7, slice run 13) |
 | port budgets and rebudget table | before column: `u_slice_ne` RB inputs -7.7 ps (732.7 ps used outside of 650) and RB outputs -45.1 ps (698.6 of 650) at SS, every other group positive; new budgets RB in 740 ps, RB out 780 ps, response in 620 ps; no after column until the top is rebuilt on slice run 14 | `make budget-table` (top run 7, slice run 13), slice constraints |
 | encode rate at most 40 cycles a tile | 33.00 (worst slice, sustained workload) | `signoff` bench, `+test=workload` |
 | decode latency at most 12 cycles | 10 in the workload, at most 11 over latency seeds 1 to 40 | `signoff` bench, `+test=latency` |
-| slice about 27,000 cells, top 14,000 | slice 51,828 synthesized, 57,684 routed; top 29,780 routed | `signoff` figures, `make level-figures` (run 13, top run 7) |
+| slice about 27,000 cells, top 14,000 | slice 51,828 synthesized, 61,210 routed (run 15); top 29,780 routed (top run 7) | `signoff` figures, `make level-figures` |
 | slice aspect at most 1.3, starting utilization 54% | 1.28 (169.7 x 132.9 um, 22,554 um2), 54.2% | `make check-targets` |
 | top plain channels at most 10 um | 7.985 um; die 347.4 x 335.9 um (116,697 um2) | runs/top_route_5.rst |
 | slice M1 to M6, a third of M6 left to the top | met: no slice M6 in the lower 44.3 um of 132.9 um | `make check-targets`, slice `signoff` routing |
 | SLVT at most 32% of cells per level | slice 18.2% of 57,684 cells (run 13); top 14.5% of 29,780 cells (top run 7) | `make level-figures` |
 | skew 100 ps across the hierarchy (40 ps inside the slice) | 117.3 ps at SS and 85.4 ps at FF over every register and SRAM of both levels; each slice's registers spread 55.7 ps at SS | `make clock-skew` (top run 7, slice run 13) |
-| static IR drop 2.5% (1.0% slice, 1.5% top) | slice 0.95% (6.7 mV) on the worse rail at 35.3 mW; top 4.08% VDD and 2.97% VSS inside the slices' footprints; the new top grid reads 1.44% VDD and 1.14% VSS in OpenROAD's analysis of a trial floorplan (estimate, not sign-off) | slice `signoff` (run 13), top `signoff` (top run 7), runs/top_trial_1.rst |
+| static IR drop 2.5% (1.0% slice, 1.5% top) | slice 0.96% (6.7 mV) on the worse rail at 35.5 mW (run 15); top 4.08% VDD and 2.97% VSS inside the slices' footprints; the new top grid reads 1.44% VDD and 1.14% VSS in OpenROAD's analysis of a trial floorplan (estimate, not sign-off) | slice `signoff` (run 15), top `signoff` (top run 7), runs/top_trial_1.rst |
 | full scan, 100 MHz shift | slice chains 2,572, 2,575, 2,573 on clk and 152 on ring_clk; top chains, through all four slices, 12,135, 12,146, 12,139 on clk and 791 on ring_clk; all shift through the final netlists | `make scan-shift` (top run 7, slice run 13) |
 | top global route without overflow (review R8) | 0 overflow with the slice's views (M2 52.3%, M4 55.3%, M6 35.7%); detailed route clean after 13 iterations | runs/top_route_7.rst |
 | testbench, coverage, mutants | bench, coverage and mutants pass at both levels | slice `signoff` (run 13), top `signoff` (top run 7), CI |
 | protocol models | message model 3.8 M states, pipeline model 1.5 M states, no error | `make model` |
 
-Slice sign-off (run 13, commit 49ed19f) is open on one group:
+Slice sign-off (run 15, commit aba61b6) is open on one group:
 
-- `electrical`: 111 pins over the 0.32-ns slew limit at SS (71 at TT, 81
-  at FF), on three nets (one BUFx24 with 142 loads in the merge loop and
-  two NOR2x1 with 36 and 27 loads in the packer). Their drivers are SLVT
-  already, and a larger driver or a clone moves metal, which the ECO on
-  the routed database could not route locally (runs/slice-13.rst).
+- `slack`: hold at FF misses by 8.0 ps at `u_ingest/data_pin_valid`, from
+  the RB input `rb_wdata_valid`, in both modes. The register's clock leaf
+  buffer is 80 ps behind its driver on a net whose vertical wires global
+  route put on M3, and setup at SS leaves the path 15 ps, less than one
+  delay cell takes (runs/slice-15.rst).
 
 Passed in the same run: lock, placement, size, structure, design, grid,
-lvs, equiv, parasitics, corners, crossings, power (35.3 mW), routing, ir,
-bench, coverage, macros, gatesim, exceptions, constrained, clocks, sdc, drc,
-mutants and rtl. Setup at SS in `func` is +10.4 ps and hold at FF +5.0 ps;
-the slack group failed only on its pending row, which is removed.
+lvs, equiv, parasitics, corners, crossings, power (35.5 mW),
+routing, ir, bench, coverage, macros, gatesim, exceptions, constrained,
+clocks, sdc, drc, mutants and rtl. Electrical was reported failed only
+because its pending row for run 13's slew nets had nothing left to cover.
+The row is removed, and a run of the slack and electrical groups alone then
+read electrical passed and slack open on its new pending row.
 
 Top sign-off (top run 7, commit 49ed19f) passes 22 groups, among them
 routing, DRC, LVS, gatesim, coverage and mutants, and is open on these:
