@@ -144,3 +144,8 @@ wire length         481,212 um     491,309 um
 placed cells        57,684         61,210
 utilization         \-             60.9%
 =================== ============== ==============
+
+With the pending row of run 13's slew nets removed and the hold miss
+listed, a second full run of the same database ended::
+
+   SIGNOFF OPEN dcc_slice (not signed off): 26 passed; open: slack

@@ -19,7 +19,7 @@ and M9 supply mesh over the four slices, is in
 
 **Status: not signed off.** The slice of run 15 (commit aba61b6), built on
 the rebudgeted constraints, is routed to GDS and its full `signoff` run
-passes 25 groups. It misses only hold at FF at one of 16,560 endpoints, the
+is OPEN with 26 groups passed. It misses only hold at FF at one of 16,560 endpoints, the
 RB input `rb_wdata_valid` into `u_ingest/data_pin_valid` (-8.0 ps), whose
 register is clocked 64 ps after the registers' mean by a slow leaf net of
 the clock tree; setup is met (+3.0 ps at SS) and the slew misses of run 13
@@ -104,8 +104,9 @@ lvs, equiv, parasitics, corners, crossings, power (35.5 mW),
 routing, ir, bench, coverage, macros, gatesim, exceptions, constrained,
 clocks, sdc, drc, mutants and rtl. Electrical was reported failed only
 because its pending row for run 13's slew nets had nothing left to cover.
-The row is removed, and a run of the slack and electrical groups alone then
-read electrical passed and slack open on its new pending row.
+With that row removed and the hold miss listed, a second full run of the
+same database gave SIGNOFF OPEN: 26 groups passed, electrical among them,
+and slack open on its pending row.
 
 Top sign-off (top run 7, commit 49ed19f) passes 22 groups, among them
 routing, DRC, LVS, gatesim, coverage and mutants, and is open on these:
