@@ -23,10 +23,14 @@ is OPEN with 26 groups passed. It misses only hold at FF at one of 16,560 endpoi
 RB input `rb_wdata_valid` into `u_ingest/data_pin_valid` (-8.0 ps), whose
 register is clocked 64 ps after the registers' mean by a slow leaf net of
 the clock tree; setup is met (+3.0 ps at SS) and the slew misses of run 13
-are gone (runs/slice-15.rst). The top on these views is top run 8 (see
-below). Top run 7, on slice run 13, was clean in routing, DRC and LVS and
-open on setup at the east slices' RB ports, slew, clock slew, IR drop and
-four undecided registers (runs/top_route_7.rst). Every open item is listed
+are gone (runs/slice-15.rst). Top run 8 on these views routes clean, meets setup
+into and out of the slices, and passes clocks, LVS and routing. Its
+sign-off fails on the M9 width rule of the new grid (63 markers) and is
+open on 27 hold misses at L2 inputs (-7.1 ps at FF), one L2 output (-6.0
+ps), six slew pins, IR drop of 1.507% against 1.5% and the slice's verdict.
+Flat timing across both levels meets setup in every mode and misses hold at
+FF by 1.8 ps on 7 scan paths, and the budget table's after column is
+positive everywhere (runs/top_route_8.rst). Every open item is listed
 in `signoff/pending`; the figures in the table below name their runs.
 
 **Rebudget.** The slice constraints carry the budgets derived again from
@@ -66,29 +70,29 @@ five slew nets clear, with no wire moved (runs/slice-13.rst).
 
 Figures are from the runs named; `runs/runs.csv` lists every run. Slice run
 15 is the routed slice of commit aba61b6, and its sign-off run read that
-database. Top run 7 is the routed top of commit 49ed19f on slice run 13's
+database. Top run 8 is the routed top of the same commit on that slice's
 views and GDS, and its flat runs read both final netlists. Every figure on a
 path through an SRAM rests on the kit's typical-only Liberty view and is an
 estimate.
 
 | target (specification) | measured | source |
 |---|---|---|
-| core clock 1.0 GHz at SS 0.63 V 100 C, 30 ps setup uncertainty, 5% OCV | slice: setup +3.0 ps at SS in func, +64.2 ps at TT, +95.0 ps at FF, +759.8 ps in shift; top: -61.3 ps at SS in func (8 of 14,800 endpoints, RB inputs of `u_slice_ne`) and -15.2 ps at one RB output, slices timed by their views | slice `signoff` (run 15), top `signoff` (top run 7) |
-| hold at FF, 8 ps uncertainty | slice: -8.0 ps at FF at one RB input register (1 of 16,560 endpoints), +8.7 ps at TT, +5.2 ps at SS, both modes; top: +1.0 ps at FF, +18.0 ps at SS | slice `signoff` (run 15), top `signoff` (top run 7) |
-| flat timing, both levels, every mode and corner | func: setup -45.1 ps at SS (4 endpoints, RB outputs and one RB input of `u_slice_ne`), hold -1.1 ps at FF (3 scan paths inside the slices), hold +6.7 ps at SS; shift: +91.0 ps setup at SS, hold -1.1 ps at FF | `make flat-timing` (top run 7, slice run 13) |
-| port budgets and rebudget table | before column: `u_slice_ne` RB inputs -7.7 ps (732.7 ps used outside of 650) and RB outputs -45.1 ps (698.6 of 650) at SS, every other group positive; new budgets RB in 740 ps, RB out 780 ps, response in 620 ps; no after column until the top is rebuilt on slice run 14 | `make budget-table` (top run 7, slice run 13), slice constraints |
+| core clock 1.0 GHz at SS 0.63 V 100 C, 30 ps setup uncertainty, 5% OCV | slice: setup +3.0 ps at SS in func, +64.2 ps at TT, +95.0 ps at FF, +759.8 ps in shift; top: -6.0 ps at SS in func at one L2 output (`l2_req_addr[32]`), +119.1 ps at TT, +186.3 ps at FF, slices timed by their views | slice `signoff` (run 15), top `signoff` (top run 8) |
+| hold at FF, 8 ps uncertainty | slice: -8.0 ps at FF at one RB input register (1 of 16,560 endpoints), +8.7 ps at TT, +5.2 ps at SS, both modes; top: -7.1 ps at FF at 27 L2 response inputs, -2.9 ps at TT and -0.1 ps at SS at one of them | slice `signoff` (run 15), top `signoff` (top run 8) |
+| flat timing, both levels, every mode and corner | func and shift at SS met (setup +0.5 ps, hold +11.8 ps); hold at FF -1.8 ps in both modes over 7 scan paths inside `u_slice_nw`; setup at FF met (top run 7: setup -45.1 ps at SS) | `make flat-timing` (top run 8, slice run 15) |
+| port budgets and rebudget table | before (top run 7, slice run 13, old budgets): `u_slice_ne` RB inputs -7.7 ps and RB outputs -45.1 ps at SS; after (top run 8, slice run 15, budgets RB in 740 ps, RB out 780 ps, response in 620 ps): every group positive in setup and hold in all four instances, the least `rb_rdata_ready` at `u_slice_se` (+0.5 ps) | `make budget-table`, runs/top_route_8.rst |
 | encode rate at most 40 cycles a tile | 33.00 (worst slice, sustained workload) | `signoff` bench, `+test=workload` |
 | decode latency at most 12 cycles | 10 in the workload, at most 11 over latency seeds 1 to 40 | `signoff` bench, `+test=latency` |
-| slice about 27,000 cells, top 14,000 | slice 51,828 synthesized, 61,210 routed (run 15); top 29,780 routed (top run 7) | `signoff` figures, `make level-figures` |
+| slice about 27,000 cells, top 14,000 | slice 51,828 synthesized, 61,210 routed (run 15); top 35,376 routed (top run 8) | `signoff` figures, `make level-figures` |
 | slice aspect at most 1.3, starting utilization 54% | 1.28 (169.7 x 132.9 um, 22,554 um2), 54.2% | `make check-targets` |
 | top plain channels at most 10 um | 7.985 um; die 347.4 x 335.9 um (116,697 um2) | runs/top_route_5.rst |
 | slice M1 to M6, a third of M6 left to the top | met: no slice M6 in the lower 44.3 um of 132.9 um | `make check-targets`, slice `signoff` routing |
-| SLVT at most 32% of cells per level | slice 18.2% of 57,684 cells (run 13); top 14.5% of 29,780 cells (top run 7) | `make level-figures` |
-| skew 100 ps across the hierarchy (40 ps inside the slice) | 117.3 ps at SS and 85.4 ps at FF over every register and SRAM of both levels; each slice's registers spread 55.7 ps at SS | `make clock-skew` (top run 7, slice run 13) |
-| static IR drop 2.5% (1.0% slice, 1.5% top) | slice 0.96% (6.7 mV) on the worse rail at 35.5 mW (run 15); top 4.08% VDD and 2.97% VSS inside the slices' footprints; the new top grid reads 1.44% VDD and 1.14% VSS in OpenROAD's analysis of a trial floorplan (estimate, not sign-off) | slice `signoff` (run 15), top `signoff` (top run 7), runs/top_trial_1.rst |
+| SLVT at most 32% of cells per level | slice 17.3% of 61,210 cells (run 15); top 11.5% of 35,376 cells (top run 8) | `make level-figures` |
+| skew 100 ps across the hierarchy (40 ps inside the slice) | 117.6 ps at SS and 136.0 ps at FF over every register and SRAM of both levels; the four slices' register means differ by 49 ps, and each slice's registers spread 50.2 ps at SS | `make clock-skew` (top run 8, slice run 15) |
+| static IR drop 2.5% (1.0% slice, 1.5% top) | slice 0.96% (6.7 mV) on the worse rail at 35.5 mW (run 15); top 1.507% (10.6 mV) on VDD at `u_slice_sw` and VSS within 1.5%, on M9 straps that break the M9 width rule (top run 8; top run 7: 4.08% and 2.97%) | slice `signoff` (run 15), top `signoff` (top run 8) |
 | full scan, 100 MHz shift | slice chains 2,572, 2,575, 2,573 on clk and 152 on ring_clk; top chains, through all four slices, 12,135, 12,146, 12,139 on clk and 791 on ring_clk; all shift through the final netlists | `make scan-shift` (top run 7, slice run 13) |
-| top global route without overflow (review R8) | 0 overflow with the slice's views (M2 52.3%, M4 55.3%, M6 35.7%); detailed route clean after 13 iterations | runs/top_route_7.rst |
-| testbench, coverage, mutants | bench, coverage and mutants pass at both levels | slice `signoff` (run 13), top `signoff` (top run 7), CI |
+| top global route without overflow (review R8) | 0 overflow with the slice's views (M2 53.7%, M4 55.6%, M6 35.4%); detailed route clean after 14 iterations | runs/top_route_8.rst |
+| testbench, coverage and mutants | bench, coverage and mutants pass at both levels (top: 97.4% of lines, 97.2% of branches) | slice `signoff` (run 15), top `signoff` (top run 8), CI |
 | protocol models | message model 3.8 M states, pipeline model 1.5 M states, no error | `make model` |
 
 Slice sign-off (run 15, commit aba61b6) is open on one group:
@@ -108,30 +112,26 @@ With that row removed and the hold miss listed, a second full run of the
 same database gave SIGNOFF OPEN: 26 groups passed, electrical among them,
 and slack open on its pending row.
 
-Top sign-off (top run 7, commit 49ed19f) passes 22 groups, among them
-routing, DRC, LVS, gatesim, coverage and mutants, and is open on these:
+Top sign-off (top run 8, commit aba61b6, on slice run 15's views and GDS)
+passes 21 groups, among them routing, LVS, clocks, gatesim, coverage and
+mutants, and is open or failed on these (runs/top_route_8.rst):
 
-- `slack`: setup at SS in `func` misses by 61.3 ps at 8 RB inputs of
-  `u_slice_ne` (TNS -84 ps), and by 15.2 ps at one RB output. The slice's
-  model times its RB inputs at 150 ps of slew, and after extraction the
-  top's registers reach the clock about 57 ps after the slices' registers.
-  Hold is met (+1.0 ps at FF).
-- `electrical`: 17 pins over the slew limit at SS (worst 0.406 ns, at the
-  inputs of port buffers), and two slice pins over their 150-ps limit at
-  TT and FF.
-- `clocks`: clock slew at TT of 125.3 ps against 60 ps at 11 metadata
-  registers, on a register leaf that the clock tree stage also gave the
-  two metadata SRAMs' clock pins.
-- `ir`: 4.08% on VDD and 2.97% on VSS inside the slices' footprints
-  against the top's 1.5%. The check adds the specification's SRAM power
-  to the kit's SRAM Liberty power, which the pending row explains.
-- `levels`: the slice's own sign-off has not passed.
-- `rtl`: four registers of the ring node are reported as undecided (the
-  check ends in an error), where run 6 proved every register; the cause is
-  not found.
+- `slack`: hold at FF misses by 7.1 ps at 27 L2 response inputs into
+  `u_response`, and setup at SS by 6.0 ps at one L2 output.
+- `electrical`: 6 data pins over the slew limit at SS (worst 0.355 ns),
+  behind input port buffers that the placement now moves to their pins.
+- `ir`: 1.507% on VDD against 1.5%; VSS passes. The check adds the
+  specification's SRAM power to the kit's SRAM Liberty power, which the
+  pending row explains.
+- `drc`: 63 markers of the M9 width rule (at most 2.0 um) on the 4.4-um M9
+  straps of the new grid, which must be split.
+- `clocks`: passes; it failed only on its pending row, which is removed.
+- `levels`: the slice's own sign-off is OPEN.
+- `rtl`: four registers of the ring node are reported as undecided, as in
+  top run 7.
 - `equiv` and `rtl` macros: the top's scan stitching rewires
   `u_slice_nw/scan_in`, which the command's `[[inserted]]` list cannot
-  name (`tool:` rows, tried again in run 7; the top's scan shift simulation
+  name (`tool:` rows, tried again in run 8; the top's scan shift simulation
   stands in).
 
 Mutants that survive, each with the reason found (no test can separate
