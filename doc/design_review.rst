@@ -113,7 +113,9 @@ README for the commit).
        overflow (top run 7: M2 52%, M4 55%, M6 36%) and in detail with no
        router violation after 13 iterations, and its sign-off finds routing,
        DRC and LVS clean (top run 5's overlap of the west pins with the
-       grid's M4 via pads was fixed in run 6)
+       grid's M4 via pads was fixed in run 6). Top run 8 on slice run 15
+       again routes globally with no overflow (M2 54%, M4 56%, M6 35%) and in
+       detail after 14 iterations, with routing and LVS clean.
    * - R9
      - The slice's M6-free band is fed only through M5 from the north. With
        8 mW in the band, a stock 0.12-um strap drops 31 mV (4.4% of 0.7 V),
@@ -126,7 +128,8 @@ README for the commit).
      - The slice's sign-off IR check and the specification's derivation.
      - passes: sign-off of slice run 12, with 0.792-um M5 straps over the
        whole slice, reads 0.75% on VDD and 0.95% on VSS (run 06, with
-       0.36-um band straps: 1.55%), and run 13 reads 0.95% on the worse rail
+       0.36-um band straps: 1.55%), run 13 reads 0.95% on the worse rail,
+       and run 15 reads 0.96% (6.7 mV)
    * - S1
      - A raw read waits for 32 free staging words. Later compressed reads of
        the same slice need only 4 and are issued first, but the decoder can't
