@@ -90,7 +90,7 @@ estimate.
 | SLVT at most 32% of cells per level | slice 17.3% of 61,210 cells (run 15); top 11.5% of 35,376 cells (top run 8) | `make level-figures` |
 | skew 100 ps across the hierarchy (40 ps inside the slice) | 117.6 ps at SS and 136.0 ps at FF over every register and SRAM of both levels; the four slices' register means differ by 49 ps, and each slice's registers spread 50.2 ps at SS | `make clock-skew` (top run 8, slice run 15) |
 | static IR drop 2.5% (1.0% slice, 1.5% top) | slice 0.96% (6.7 mV) on the worse rail at 35.5 mW (run 15); top 1.507% (10.6 mV) on VDD at `u_slice_sw` and VSS within 1.5%, on M9 straps that break the M9 width rule (top run 8; top run 7: 4.08% and 2.97%) | slice `signoff` (run 15), top `signoff` (top run 8) |
-| full scan, 100 MHz shift | slice chains 2,572, 2,575, 2,573 on clk and 152 on ring_clk; top chains, through all four slices, 12,135, 12,146, 12,139 on clk and 791 on ring_clk; all shift through the final netlists | `make scan-shift` (top run 7, slice run 13) |
+| full scan, 100 MHz shift | slice chains 2,572, 2,575, 2,573 on clk and 152 on ring_clk; top chains, through all four slices, 12,135, 12,146, 12,139 on clk and 791 on ring_clk; all shift through the final netlists | `make scan-shift` (top run 8, slice run 15) |
 | top global route without overflow (review R8) | 0 overflow with the slice's views (M2 53.7%, M4 55.6%, M6 35.4%); detailed route clean after 14 iterations | runs/top_route_8.rst |
 | testbench, coverage and mutants | bench, coverage and mutants pass at both levels (top: 97.4% of lines, 97.2% of branches) | slice `signoff` (run 15), top `signoff` (top run 8), CI |
 | protocol models | message model 3.8 M states, pipeline model 1.5 M states, no error | `make model` |
