@@ -38,14 +38,23 @@ proc eco_same_footprint {name_a name_b} {
   return 1
 }
 
+# Return 1 for the masters whose variant a swap keeps: delay cells, so that
+# hold is not moved, and registers and clock gates, so that the scan chains
+# and the tree are not.
+proc eco_keeps_variant {master} {
+  foreach pattern {HB* *DFF* SDF* ICG*} {
+    if {[string match $pattern $master]} { return 1 }
+  }
+  return 0
+}
+
 # Swap one instance to SLVT if its layout stays the same; return 1 if swapped.
 set ::eco_swapped [dict create]
 proc eco_swap {name} {
   set inst [[ord::get_db_block] findInst $name]
   if {$inst eq "NULL" || [dict exists $::eco_swapped $name]} { return 0 }
   set master [[$inst getMaster] getName]
-  if {[string match HB* $master] || [string match *DFF* $master] || [string match SDF* $master]
-      || [string match ICG* $master]} { return 0 }
+  if {[eco_keeps_variant $master]} { return 0 }
   set twin [eco_slvt_twin $master]
   if {$twin eq "" || ![eco_same_footprint $master $twin]} { return 0 }
   replace_cell $name $twin
@@ -179,8 +188,7 @@ proc eco_swap_hold_paths {setup_margin passes} {
     foreach name $names {
       set inst [$block findInst $name]
       set master [[$inst getMaster] getName]
-      if {[string match HB* $master] || [string match *DFF* $master] || [string match SDF* $master]
-          || [string match ICG* $master]} continue
+      if {[eco_keeps_variant $master]} continue
       set twin [eco_slower_twin $master]
       if {$twin eq "" || ![eco_same_footprint $master $twin]} continue
       replace_cell $name $twin
