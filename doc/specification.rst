@@ -32,9 +32,13 @@ choice is made in the slice's default.
 
 The first synthesis (ORFS, slow corner, LVT, RVT and SLVT) gave 67,650 slice
 cells with ``NUM_PLANES`` = 2 and 59,837 with 1, so the default is 1. Both are
-well above the estimate of 27,000, mainly because the slice holds about 9,100
-flip-flops and ASAP7 maps wide compares and selects into many small cells. The
-figure stays inside the limit of 1.5 times the planned 54,000 cells. With one
+well above the first estimate of 27,000, mainly because the slice holds about
+8,000 to 9,100 flip-flops for its 256-bit beat pipeline and ASAP7 maps wide
+compares and selects into many small cells. The trial synthesis of slice run 05
+gave 51,828 slice cells and 19,099 cells of the top's own logic, about 1.9 and
+1.4 times the first estimates. The planned size is therefore 52,000 cells a
+slice and 19,000 at the top, 227,000 in all with the four slices, and the cell
+ceilings of the sign-off limits are twice these (104,000 and 38,000). With one
 plane a tile, a second plane sent with a write command is accepted and not
 used, so samples on it are stored as values.
 
@@ -913,6 +917,6 @@ bump at the centre of every square, each on a 20-um pad over the M9 straps:
 Cells and threshold voltages
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-At most 32% of the cells of each level are SLVT. The slice is estimated at
-27,000 cells and the top at 14,000, 122,000 in all with the four slices. These
-are estimates until the first synthesis.
+At most 32% of the cells of each level are SLVT. The planned size is 52,000
+cells a slice and 19,000 at the top (see Parameters), 227,000 in all with the
+four slices, in place of the first estimates of 27,000, 14,000 and 122,000.

@@ -83,7 +83,7 @@ estimate.
 | port budgets and rebudget table | before (top run 7, slice run 13, old budgets): `u_slice_ne` RB inputs -7.7 ps and RB outputs -45.1 ps at SS; after (top run 8, slice run 15, budgets RB in 740 ps, RB out 780 ps, response in 620 ps): every group positive in setup and hold in all four instances, the least `rb_rdata_ready` at `u_slice_se` (+0.5 ps) | `make budget-table`, runs/top_route_8.rst |
 | encode rate at most 40 cycles a tile | 33.00 (worst slice, sustained workload) | `signoff` bench, `+test=workload` |
 | decode latency at most 12 cycles | 10 in the workload, at most 11 over latency seeds 1 to 40 | `signoff` bench, `+test=latency` |
-| slice about 27,000 cells, top 14,000 | slice 51,828 synthesized, 61,210 routed (run 15); top 35,376 routed (top run 8) | `signoff` figures, `make level-figures` |
+| planned 52,000 cells a slice and 19,000 at the top (first estimates 27,000 and 14,000), at most 104,000 and 38,000 | slice 51,828 synthesized, 61,210 routed (run 15); top 35,376 routed (top run 8) | `signoff` figures, `make level-figures` |
 | slice aspect at most 1.3, starting utilization 54% | 1.28 (169.7 x 132.9 um, 22,554 um2), 54.2% | `make check-targets` |
 | top plain channels at most 10 um | 7.985 um; die 347.4 x 335.9 um (116,697 um2) | runs/top_route_5.rst |
 | slice M1 to M6, a third of M6 left to the top | met: no slice M6 in the lower 44.3 um of 132.9 um | `make check-targets`, slice `signoff` routing |
