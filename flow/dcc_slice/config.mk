@@ -40,9 +40,14 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 
 # Floorplan
 
-export CORE_UTILIZATION = 54
-export CORE_ASPECT_RATIO = 0.78
-export CORE_MARGIN = 1.08
+# The outline is fixed at RTL freeze: 169.7 x 132.9 um, 54.2% starting
+# utilization on the trial synthesis of slice run 05, with a 1.08-um core
+# margin. A later RTL change moves the utilization, not the outline. The
+# synthesis report derives the outline that 54% would give, for comparison.
+export DIE_AREA = 0 0 169.711 132.85
+export CORE_AREA = 1.08 1.08 168.588 131.76
+export SLICE_START_UTILIZATION = 54
+export SLICE_ASPECT_RATIO = 0.78
 export POST_FLOORPLAN_TCL = $(SLICE_FLOW)/post_floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(SLICE_FLOW)/floorplan.tcl
 export MACRO_ROWS_HALO_X = 1

@@ -23,8 +23,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # derive the outline at 54% with a height of 0.78 times the width
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set ratio $::env(CORE_ASPECT_RATIO)
+set utilization [expr {$::env(SLICE_START_UTILIZATION) / 100.0}]
+set ratio $::env(SLICE_ASPECT_RATIO)
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set width [expr {sqrt($core_area / $ratio)}]
 set height [expr {$width * $ratio}]

@@ -48,14 +48,11 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 
 # Floorplan
 
-# The die is two slice widths and the channel across, two slice heights and
-# the spine up, read from the slice abstract and rounded up to whole sites and
-# rows. The slices touch the die edge, so the core is the whole die.
-export SPINE_HEIGHT = 70
-export SLICE_CHANNEL = 8
-SLICE_SIZE = $(shell awk '/^ *SIZE/ {print $$2, $$4; exit}' $(SLICE_LEF))
-export DIE_AREA = $(shell echo $(SLICE_SIZE) | awk 'function up(value, step) { return step * int(value / step + 0.999999) } \
-  {printf "0 0 %.3f %.3f", up(2 * $$1 + $(SLICE_CHANNEL), 0.054), up(2 * $$2 + $(SPINE_HEIGHT), 0.27)}')
+# The die is fixed at RTL freeze: two slice widths and the 8-um channel
+# across, two slice heights and the 70-um spine up, rounded up to whole
+# sites and rows. The slices touch the die edge, so the core is the whole
+# die.
+export DIE_AREA = 0 0 347.436 335.88
 export CORE_AREA = $(DIE_AREA)
 export POST_FLOORPLAN_TCL = $(TOP_FLOW)/post_floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/floorplan.tcl
