@@ -62,6 +62,59 @@ set placed [expr {[dict get $area cells] + [dict get $area tap]}]
 set filled [expr {$placed + [dict get $area fill] + [dict get $area decap]}]
 set slvt_share [expr {100.0 * [dict get $count slvt] / $cells}]
 
+
+# Count hold buffers by the paths they serve
+
+# Repair names each hold buffer hold<N>. A buffer serves a scan shift path
+# when a scan input (SI) lies among the endpoints behind it through buffers,
+# a port path when buffers lead back to an input port or on to an output
+# port, and a functional path inside the level otherwise.
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { return [$iterm getNet] } }
+  return NULL
+}
+proc input_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "SIGNAL"} { return [$iterm getNet] }
+  }
+  return NULL
+}
+proc is_buffer {inst} { return [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] }
+
+set hold [dict create scan 0 port 0 inside 0]
+foreach inst [$block getInsts] {
+  if {![regexp {^hold[0-9]+$} [$inst getName]]} continue
+  set ends {}
+  set nets [list [output_net $inst]]
+  for {set step 0} {[llength $nets] && $step < 500} {incr step} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL"} continue
+    if {[llength [$net getBTerms]]} { lappend ends port }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[is_buffer [$iterm getInst]]} {
+        lappend nets [output_net [$iterm getInst]]
+      } else {
+        lappend ends [[$iterm getMTerm] getName]
+      }
+    }
+  }
+  set net [input_net $inst]
+  for {set step 0} {$step < 100 && $net ne "NULL"} {incr step} {
+    if {[llength [$net getBTerms]]} { lappend ends port; break }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} break
+    set net [input_net [$driver getInst]]
+  }
+  if {"SI" in $ends} {
+    dict incr hold scan
+  } elseif {"port" in $ends} {
+    dict incr hold port
+  } else {
+    dict incr hold inside
+  }
+}
+
 set report [open $::env(LEVEL_REPORT) w]
 proc say {text} {
   global report
@@ -84,6 +137,11 @@ say ""
 say [format "%-34s %8.2f %%" "utilization without fill" [expr {100.0 * $placed / $free_area}]]
 say [format "%-34s %8.2f %%" "utilization with fill and decap" [expr {100.0 * $filled / $free_area}]]
 say [format "%-34s %8.2f %%  (limit %.0f %%)" "SLVT share of standard cells" $slvt_share $slvt_limit]
+say ""
+say [format "%-34s %12d" "hold buffers" [tcl::mathop::+ {*}[dict values $hold]]]
+say [format "%-34s %12d" "  on scan shift paths" [dict get $hold scan]]
+say [format "%-34s %12d" "  on port paths" [dict get $hold port]]
+say [format "%-34s %12d" "  on functional paths inside" [dict get $hold inside]]
 
 set failed [expr {$slvt_share > $slvt_limit}]
 if {$failed} {
