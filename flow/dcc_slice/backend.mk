@@ -12,6 +12,17 @@ include $(PROJECT_ROOT)/flow/dcc_slice/config.mk
 export POST_CTS_TCL = $(SLICE_FLOW)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+
+# Bound the leaf clusters to 16 registers within 20 um, balance the gating
+# levels, and buffer the tree's wires every 20 um. In slice run 15 the
+# automatic clustering chose 20 registers within 50 um, and one branch net
+# that drives 16 leaf buffers over about 140 um of wire, routed on M3, put
+# 50 ps of wire delay ahead of its leaves at FF at global route. With these
+# settings the register arrivals at global route spread 49.1 ps at SS and
+# 49.8 ps at FF, against 57.3 and 50.7 ps for run 15's tree (runs/slice-16.rst).
+# CTS_ARGS replaces the flow's own arguments, so they are repeated here.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list "$(CTS_BUF_LIST)" \
+  -sink_clustering_size 16 -sink_clustering_max_diameter 20 -balance_levels -distance_between_buffers 20
 export SETUP_SLACK_MARGIN = 10
 
 # Early gated branches and leaves get delay cells until their registers'

@@ -12,13 +12,6 @@ set_global_routing_layer_adjustment M4 0.15
 set_global_routing_layer_adjustment M5 0.05
 set_global_routing_layer_adjustment M6 0.15
 
-# Keep clock nets on M4 to M6
-# The platform sets these layers at the floorplan, but the setting does not
-# reach this session: in slice run 15 the tree's vertical wires took M3,
-# and one leaf net of the register tree read 59 ps of wire delay and 184 ps
-# of slew at FF, where the tree stage had estimated M5.
-set_routing_layers -signal M2-M6 -clock M4-M6
-
 # Size up the gates that drive constants
 # Eight NOR2x1 in the packer take both inputs from tie cells in the merge
 # unit, across a module boundary that synthesis keeps, and drive 24 to 36
