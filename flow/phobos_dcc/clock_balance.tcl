@@ -80,3 +80,17 @@ proc balance_slice_clocks {slice_pins slice_entry location parasitics} {
   if {abs($gap) > $::env(CLOCK_BALANCE_PS)} { error "clock: slices and registers still $gap ps apart" }
   return $added
 }
+
+# Print the clock arrival at each slice pin at the slow corner and their
+# spread, which the matched tree keeps within 10 ps.
+proc report_slice_pin_arrivals {slice_pins} {
+  set arrivals {}
+  foreach pin $slice_pins {
+    set arrival [pin_arrival $pin]
+    lappend arrivals $arrival
+    puts [format "clock: %s arrives at %.1f ps" $pin $arrival]
+  }
+  set spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+  puts [format "clock: slice pins spread %.1f ps" $spread]
+  return $spread
+}

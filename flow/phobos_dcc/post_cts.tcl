@@ -37,10 +37,16 @@ foreach entry $::detached_macro_clocks {
 # Branch the slices off at the clock port
 
 # An entry buffer beside the port starts the slices' own branch, which runs
-# down the channel to a buffer at the spine's centre. That one drives an arm
-# buffer for each slice, and each arm runs from the centre to the middle of
-# its slice's port edge, so the four arms are equally long. The trunk's long
-# wire is buffered below.
+# down the channel to a root buffer at the spine's centre. From there an
+# H-tree reaches the four slice clk pins: a horizontal arm to each side with
+# a repeater at its middle, a node buffer on the spine's centre line that
+# drives a north and a south arm, and an end buffer two rows from each
+# slice pin. The four paths are mirror images, so they carry the same
+# delay. Every long net of the tree drives buffers only, so global route
+# keeps it on the clock layers (M4 to M7). In top run 8 one buffer drove
+# each whole 124-um arm to its pin, global route put the north-west arm on
+# M2 and M3 and the east arms on M6, and u_slice_nw's registers were
+# clocked 49 ps after u_slice_ne's.
 set block [ord::get_db_block]
 set port_net [[$block findBTerm clk] getNet]
 set port_box [[$block findBTerm clk] getBBox]
@@ -64,17 +70,68 @@ proc clock_buffer {name x y} {
   return $inst
 }
 
+# Return the centre {x y} of a slice's clk pin in dbu.
+proc slice_clock_pin {inst_name} {
+  set box [[[[ord::get_db_block] findInst $inst_name] findITerm clk] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Fail when a tree buffer would land on a macro.
+proc check_clear_of_macros {name x y} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+      error "clock: $name at ([to_um $x], [to_um $y]) lies on [$inst getName]"
+    }
+  }
+}
+
 set slice_entry [clock_buffer slice_clock_entry $centre_x $entry_y]
 set slice_root [clock_buffer slice_clock $centre_x $centre_y]
 [$slice_entry findITerm A] connect $port_net
 [$slice_root findITerm A] connect [[$slice_entry findITerm Y] getNet]
+
+# Place each side's node 10.8 um in from the pins' column toward the
+# centre, since the clear-value SRAM stands on the west pins' column at the
+# centre line. Both sides use the same offset, so the tree stays mirrored.
+set node_offset [to_dbu 10.8]
+set end_gap [to_dbu 2.16]
+set tree_cells [list $slice_entry $slice_root]
 set slice_pins {}
-foreach entry $::detached_slice_clocks {
-  lassign $entry inst_name pin_name
-  set arm [clock_buffer ${inst_name}_clock $centre_x $centre_y]
-  [$arm findITerm A] connect [[$slice_root findITerm Y] getNet]
-  [[$block findInst $inst_name] findITerm $pin_name] connect [[$arm findITerm Y] getNet]
-  lappend slice_pins $inst_name/$pin_name
+foreach {side north south} {west u_slice_nw u_slice_sw east u_slice_ne u_slice_se} {
+  set pin_x [lindex [slice_clock_pin $north] 0]
+  set direction [expr {$pin_x < $centre_x ? 1 : -1}]
+  set node_x [expr {$pin_x + $direction * $node_offset}]
+  set middle_x [expr {($centre_x + $node_x) / 2}]
+  check_clear_of_macros slice_clock_$side $node_x $centre_y
+  check_clear_of_macros slice_clock_${side}_middle $middle_x $centre_y
+
+  set middle [clock_buffer slice_clock_${side}_middle $middle_x $centre_y]
+  set node [clock_buffer slice_clock_$side $node_x $centre_y]
+  [$middle findITerm A] connect [[$slice_root findITerm Y] getNet]
+  [$node findITerm A] connect [[$middle findITerm Y] getNet]
+  lappend tree_cells $middle $node
+
+  foreach inst_name [list $north $south] {
+    lassign [slice_clock_pin $inst_name] x y
+    set box [[$block findInst $inst_name] getBBox]
+    set end_y [expr {$y > $centre_y ? [$box yMin] - $end_gap : [$box yMax] + $end_gap}]
+    check_clear_of_macros ${inst_name}_clock $x $end_y
+    set end [clock_buffer ${inst_name}_clock $x $end_y]
+    [$end findITerm A] connect [[$node findITerm Y] getNet]
+    [[$block findInst $inst_name] findITerm clk] connect [[$end findITerm Y] getNet]
+    lappend tree_cells $end
+    lappend slice_pins $inst_name/clk
+  }
+}
+
+# Keep the slices' tree as built, so that no repair resizes or rebuffers one
+# arm and not its mirror. The entry buffer stays free, since the balance
+# puts delay cells ahead of it.
+foreach inst $tree_cells {
+  if {$inst ne $slice_entry} { set_dont_touch [get_cells [$inst getName]] }
+  set_dont_touch [get_nets [[[$inst findITerm Y] getNet] getName]]
 }
 global_connect
 
@@ -86,12 +143,14 @@ estimate_parasitics -placement
 repair_clock_nets
 estimate_parasitics -placement
 
+
 # Balance the slices against the registers
 
 # The slices' registers must see the clock when the top's registers do, so
 # the slice pins are clocked early by the slice registers' mean insertion,
 # here on estimated wires and again after global route.
 balance_slice_clocks $slice_pins $slice_entry [list [to_um $centre_x] [to_um $entry_y]] -placement
+report_slice_pin_arrivals $slice_pins
 report_clock_skew
 
 # Reread the constraints on the balanced tree

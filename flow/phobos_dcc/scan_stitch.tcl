@@ -1,21 +1,25 @@
-# Top scan chains ahead of the slices
+# Top scan chains after the slices
 
 source $::env(PROJECT_ROOT)/flow/dcc_slice/scan.tcl
 
-# Connect one chain from scan_in[index] through the top's flops to the
-# north-west slice's scan_in[index]. The netlist already runs each chain
-# through the slices in the order NW, SW, SE, NE and out on scan_out.
+# Connect one chain from the north-east slice's scan_out[index] through the
+# top's flops to port scan_out[index]. The netlist already runs each chain
+# from scan_in through the slices in the order NW, SW, SE, NE. The top's
+# segment goes after the last slice so that every slice input keeps the net
+# that the RTL gives it, and only the output port is moved.
 proc stitch_top_chain {index order} {
-  set slice_pin [[find_instance u_slice_nw] findITerm "scan_in\[$index\]"]
-  set port_net [port_net "scan_in\[$index\]"]
-  if {[$slice_pin getNet] ne $port_net} {
-    error "scan: u_slice_nw/scan_in\[$index\] is not on port scan_in\[$index\]"
+  set out [[ord::get_db_block] findBTerm "scan_out\[$index\]"]
+  if {$out eq "NULL"} { error "scan: no port scan_out\[$index\]" }
+  set slice_pin [[find_instance u_slice_ne] findITerm "scan_out\[$index\]"]
+  set slice_net [$slice_pin getNet]
+  if {$slice_net eq "NULL" || [$out getNet] ne $slice_net} {
+    error "scan: port scan_out\[$index\] is not on u_slice_ne/scan_out\[$index\]"
   }
-  $slice_pin disconnect
+  $out disconnect
 
-  set previous [connect_scan_path $port_net $order]
-  $slice_pin connect $previous
-  puts "scan: chain $index has [llength $order] top flops, from [[lindex $order 0] getName] to [[lindex $order end] getName], then the slices"
+  set previous [connect_scan_path $slice_net $order]
+  $out connect $previous
+  puts "scan: chain $index runs through the slices, then [llength $order] top flops, from [[lindex $order 0] getName] to [[lindex $order end] getName]"
 }
 
 # Stitch the top's flops by location, chains 0 to 2 on clk and 3 on ring_clk.
