@@ -7,6 +7,6 @@ BUILD := $(ROOT)/build
 -include mk/*.mk
 
 help:
-	@echo "targets: model bench flow-slice-views flow-top-final test signoff scan-shift flat-timing budget-table clock-skew level-figures"
+	@echo "targets: model bench flow-slice-views flow-top-final views test signoff scan-shift flat-timing budget-table clock-skew level-figures"
 
 .PHONY: help
