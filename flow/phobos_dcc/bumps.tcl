@@ -66,15 +66,21 @@ proc write_bump_sources {net_name voltage file_name} {
   close $channel
 }
 
-# Return the feed points of one rail for sign-off, five along the M9 strap
-# under each pad.
+# Return the feed points of one rail for sign-off, five along each strap of
+# the rail under each pad. The pad's V9 array lands on every one of them, so
+# feeding only the strap under the pad's centre would overstate the drop.
 proc bump_feed_points {net_name} {
+  set pad $::env(SUPPLY_BUMP_PAD)
+  set step [expr {$pad / 5.0}]
+  set columns [mesh_columns $net_name]
   set points {}
-  set step [expr {$::env(SUPPLY_BUMP_PAD) / 5.0}]
   foreach centre [bump_centres $net_name] {
     lassign $centre x y
-    foreach offset {-2 -1 0 1 2} {
-      lappend points [format {["M9", %.3f, %.3f]} $x [expr {$y + $offset * $step}]]
+    foreach column $columns {
+      if {abs($column - $x) >= $pad / 2} continue
+      foreach offset {-2 -1 0 1 2} {
+        lappend points [format {["M9", %.3f, %.3f]} $column [expr {$y + $offset * $step}]]
+      }
     }
   }
   return $points

@@ -15,12 +15,19 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # form the mesh with the supply pins. pdngen keeps M1 to M6 off the slices,
 # whose abstract blocks them.
 #
-# The bumps sit on M9, so its straps alternate VDD and VSS every 5.4 um,
-# which lets a bump of either rail land on a strap of its own at any odd
-# multiple of 10.8 um. No signal uses M9, so its straps are as wide as the
-# 1.0-um spacing of wide M9 allows. M8 alternates at the same pitch, which
-# took the worst drop of the placed design's IR analysis from 3.5% to 2.7%.
-# M8 stays below 1.805 um, above which a via from below needs two cuts.
+# The bumps sit on M9, so its straps alternate VDD and VSS every 3.0 um.
+# The 54-um bump pitch is nine strap pitches of one rail, an odd number, so
+# the bumps of both rails, half a bump pitch apart, land on straps of their
+# own, and each pad covers three straps of its rail. No signal uses M9. The
+# straps are 2.0 um wide, the most that the layout rules allow on M9, at the
+# 1.0-um spacing of wide M9.
+#
+# M8 alternates every 2.7 um, as over the slices. The clear-value SRAM is
+# only 6 um high, and with a single M8 strap of each rail along its edges
+# its 0.12-um M5 straps carried the current up to 5 um (1.43% on VSS in top
+# run 8). Three straps now cross it, so no point of it lies more than about
+# 2 um from an M8 strap of its net. M8 stays below 1.805 um, above which a
+# via from below needs two cuts.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -30,8 +37,8 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 # pair also stays 0.45 um from the M7 straps, which the M5 to M8 stacks pass.
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 5.4
-add_pdn_stripe -grid top -layer M9 -width 4.4 -spacing 1.0 -pitch 10.8 -offset 5.4
+add_pdn_stripe -grid top -layer M8 -width 1.7 -spacing 1.0 -pitch 5.4 -offset 2.7
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.8
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 
@@ -48,8 +55,11 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # Join the slices
 
-# Their supply pins are the M6 straps outside the port band. pdngen puts the
-# M6 to M7 cuts 34 nm apart where the rules ask for 45, hence the pitch.
+# Their supply pins are the M6 straps outside the port band. Each V6 array
+# fills the M7 strap's width at an 80-nm cut pitch, 21 cuts, because the
+# array next to a pin strap's middle carries that strap's whole current in
+# the IR check. The stock array puts the cuts 34 nm apart where the rules
+# ask for 45.
 #
 # Over each slice this grid replaces the top's M7 and M8. The IR check loads
 # each M6 pin strap at its middle, 84.8 um into the slice, and the nearest
@@ -61,7 +71,7 @@ define_pdn_grid -name slice -voltage_domains CORE -macro -cells dcc_slice -orien
 add_pdn_stripe -grid slice -layer M7 -width 0.544 -pitch 2.7 -offset 3.51 -nets VDD
 add_pdn_stripe -grid slice -layer M7 -width 0.544 -pitch 2.7 -offset 2.16 -nets VSS
 add_pdn_stripe -grid slice -layer M8 -width 1.7 -spacing 1.0 -pitch 5.4 -offset 2.7
-add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid slice -layers {M7 M8}
 add_pdn_connect -grid slice -layers {M8 M9} -cut_pitch 0.114
 
