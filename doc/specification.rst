@@ -69,17 +69,33 @@ Slice units
 Tile ingest
 ~~~~~~~~~~~
 
-``dcc_ingest`` registers the RB command and write-data pins and takes both
-channels through two-entry skid buffers, bypassed when empty, so that
-``rb_cmd_ready`` and ``rb_wdata_ready`` are register outputs. It parses each
+``dcc_ingest`` registers the RB command and write-data pins, so that
+``rb_cmd_ready`` and ``rb_wdata_ready`` are register outputs. Commands pass a
+two-entry skid buffer and write data a buffer of ``2 * NUM_PLANES + 5`` beats
+(7 at ``NUM_PLANES`` = 1), both bypassed when empty. It parses each
 command with its plane beats (two beats a plane, keeping planes below
 ``NUM_PLANES`` and dropping the rest). Every command enters an order queue of
 eight entries (operation, tile, clear slot) that feeds the request sequencer,
 and a write also fills a tile descriptor with its planes, plane count and the
-``CONTROL.compress`` bit. The next 32 write-data beats belong to the oldest
+``CONTROL.compress`` bit. The descriptor is complete after the last plane beat
+that is kept. Plane beats at or above ``NUM_PLANES`` are still taken from the
+channel, and the next command waits for them, but they do not delay the tile.
+The next 32 write-data beats belong to the oldest
 open descriptor, counted by a beat counter. A command is accepted as soon as
 there is room for it, so the RB can send the next command while the current
 tile's data streams.
+
+Write-data buffer. The first beat of a tile can leave ingest only when the
+plane evaluator has loaded the tile's start values. After idle that is
+``2 * NUM_PLANES + 4`` cycles after the write command's first beat (see Encode
+time), and the RB sends a beat in each of those cycles. Because
+``rb_wdata_ready`` is a register output, the buffer raises it only while it
+has room for the beat in flight and the next one (entries used after this
+cycle, plus the present ready, at most the depth less one). The depth is
+therefore one more than the beats that arrive before the first pop. After a
+tile that started this way the buffer keeps five beats as long as data stays
+valid, and empties only when the RB pauses. This costs no throughput, but it
+puts five more cycles between the RB and the merge loop.
 
 Plane evaluator
 ~~~~~~~~~~~~~~~
@@ -94,6 +110,18 @@ specification, section Plane evaluation, requires, and the second compares
 them with the samples. The result must equal that section's formula bit for
 bit. The output is a key for each sample, either ``plane k`` or ``value d``,
 which is all the merge loop needs.
+
+Plane setup. Each plane needs five values before a tile's first beat: the
+four accumulator start values and the row turn ``8 * dzdy - 48 * dzdx``, by
+which the accumulators step after every fourth beat. Each value has its own
+tree of carry-save adders over shifted copies of ``z0``, ``dzdx`` and ``dzdy``
+(negative terms as complement and carry). The five trees of every plane are
+registered as sum and carry at once, in the first cycle in which the next
+tile's descriptor is ready. The carry-propagate add lies in front of the
+accumulator load. The accumulators load at the last beat of the previous tile,
+or in the cycle after the sum and carry are registered when they are ready
+later, as for the first tile after idle. ``dzdx`` is taken straight from the
+descriptor, which holds it until the tile ends.
 
 Palette merge loop
 ~~~~~~~~~~~~~~~~~~
@@ -138,8 +166,9 @@ beats that bring a new key, which is therefore at most ``8 - 1 = 7``, and a tile
 takes at most 39 cycles. On an overflowing tile the beat that overflows takes
 ``9 - m`` cycles, where ``m`` entries were filled before it, and the earlier
 beats took ``m - 1`` extra cycles at most. The same bound of 7 extra cycles
-follows. Every tile is therefore encoded within the specification's limit of 40
-cycles, and within 32 when no beat brings two new keys.
+follows. The merge loop therefore takes at most 40 cycles for every tile,
+and 32 when no beat brings two new keys. Encode time below counts the same
+tiles at the RB port.
 
 Index packer
 ~~~~~~~~~~~~
@@ -172,9 +201,10 @@ buffers, so the merge loop writes one buffer while the packer reads the other.
 The four tile places are used in the order A, B, A, B. The merge loop holds
 the first staging write of a tile while the tile two places back, in the same
 SRAM, still has words for the packer to read, so the loop and the packer never
-meet on one port. A tile that brings no held beats still takes 32 cycles,
-because the hold acts at the first write rather than at the start of the
-tile.
+meet on one port. While the packer keeps pace, a tile that brings no held
+beats still takes 32 cycles, because the hold acts at the first write rather
+than at the start of the tile. When the packer falls behind, the held cycles
+reach the RB (see Encode time).
 
 Request order in the slice
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -901,11 +931,18 @@ top's IR check feeds the grid there, not at every M9 strap. The model puts a
 VDD bump at every node of a 54-um square array centred on the die and a VSS
 bump at the centre of every square, each on a 20-um pad over the M9 straps:
 
-* 54 um is five M9 strap pitches of 10.8 um. An odd number puts the VSS array,
-  half a pitch away, on VSS straps when the VDD array sits on VDD straps;
-* the current of a bump enters the strap under its pad along the pad's
-  length, so the IR check feeds each bump at five points 4 um apart on that
-  strap, not at one point;
+* the M9 straps are 2.0 um wide, the most that the layout rules allow on M9,
+  and alternate VDD and VSS every 3.0 um, so each rail repeats every 6.0 um.
+  54 um is nine such pitches. An odd number puts the VSS array, half a bump
+  pitch away, on VSS straps when the VDD array sits on VDD straps, and each
+  20-um pad covers three straps of its own rail;
+* the current of a bump enters every strap of its rail under its pad along
+  the pad's length, so the IR check feeds each bump at five points 4 um
+  apart on each of those straps, not at one point;
+* M8 alternates every 2.7 um over the whole die, 1.7 um wide, and each V6
+  array that joins a slice's M6 pin strap to an M7 strap fills the strap's
+  width (21 cuts), since the check draws a pin strap's whole current through
+  the array next to its middle;
 * the 347.4 x 335.9 um die holds 35 VDD and 36 VSS bumps whose pads lie wholly
   on the die. At about 170 mW in all (four slices at 35.5 mW from slice run
   06, and the top's SRAMs and logic) each bump carries about 7 mA at 0.7 V;
