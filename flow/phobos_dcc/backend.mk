@@ -33,10 +33,12 @@ export CLOCK_BALANCE_PS = 10
 
 # Routing
 
-# The repair after global route keeps slews 20% under the limit, as in the
-# slice, whose scan-enable pins came out of extraction over the limit
-# without it.
-export SLEW_MARGIN = 20
+# The repair after global route keeps slews 35% under the limit. With 20%,
+# six data pins behind the input port buffers that placement moved to the
+# die edge came out of extraction in top run 8 at up to 0.355 ns against the
+# 0.32-ns limit, so global route had estimated those long nets' slews at
+# least 39% low.
+export SLEW_MARGIN = 35
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/post_global_route.tcl
 export DETAILED_ROUTE_END_ITERATION = 40
 
