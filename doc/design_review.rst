@@ -2,9 +2,12 @@ Phobos-DCC design review
 ========================
 
 The plan was reviewed before design work, with only the requirements and the
-plan to go on. Each finding below is a fault shown with a concrete case, and
-each was fixed in the plan. R1 to R9 come from that review, and S1 to S3 from a
-second reading of the fixed plan. The last two
+plan to go on. Each finding below is a fault shown with a concrete case. R1 to
+R9 come from that review and S1 to S3 from a second reading of the fixed plan,
+and each of them was fixed in the plan. E0 to E4 concern a later change of the
+tile ingest and the plane setup for the encode time of single tiles, which was
+reviewed in the same way. E0 is the case that called for the change, and E1 to
+E4 were found in its review. The last two
 columns name the testbench run (by its plusargs) or the flow run that covers
 each case, and its outcome in the last ``make bench`` and flow runs (see the
 README for the commit).
@@ -163,3 +166,82 @@ README for the commit).
      - ``+test=core_reset``: reset ten beats into a burst, then new commands
        from the first cycle after, which must not be shifted.
      - passes
+   * - E0
+     - The first compressible tile after idle, with one plane, takes 43
+       cycles from its first data beat to its last. Its first beat can leave
+       ingest only when the plane evaluator has the tile's start values, 12
+       cycles after the command, and the two-entry write-data skid holds two
+       beats, so ``rb_wdata_ready`` is low for 11 cycles. Each unused plane
+       adds two cycles (45, 49 and 55 cycles with 2, 4 and 7 planes sent), and
+       eight keys in beat 0 give 50.
+     - high
+     - The plane setup forms the five start values of each plane at once, with
+       the carry-propagate add in front of the accumulator load, so the first
+       beat can leave 6 cycles after the command. A write's descriptor is
+       complete after its last kept plane beat. The write-data buffer holds
+       ``2 * NUM_PLANES + 5`` beats (7), bypassed when empty.
+     - The testbench's encode-time check in every run, on each compressible
+       tile whose RB and L2 were serviced throughout.
+     - passes except the case of E1: 1 of 66 first tiles after idle over the
+       bound (33 cycles in ``+test=core_reset``), against 60 of 66 (up to 52
+       cycles) before the change. The runs still fail on the tiles of E4.
+   * - E1
+     - A write after idle while an earlier command is still queued in the
+       slice (a NOP, read or clear just ahead), with its data valid from the
+       first command's cycle. Each command beat ahead delays the write's
+       command at the parser by one cycle, so the tile takes 33 cycles (34 with
+       two reads ahead, 40 with eight keys in beat 0). With the order queue
+       full of reads that wait for palette slots, the write waits with no
+       bound, which no buffer depth can cover.
+     - medium
+     - The interface counts a tile from the later of its first data beat and
+       the transfer of its write command's first beat, and gives the bound only
+       while the slice's command order queue has room. Its claim that the
+       command channel costs no cycles is removed.
+     - ``+test=core_reset`` (a read just ahead of a write after idle). A run
+       with a NOP, a read and a clear ahead, and one with the order queue
+       full, are not in the testbench yet.
+     - fails: the testbench counts from the first data beat, and RB2 tile 1502
+       in ``+test=core_reset`` takes 33 cycles, 32 under the new count.
+   * - E2
+     - A risk, not shown to fail. Every write-data beat of the sustained
+       workload passes a 192-bit buffer entry and the 7-to-1 select, where it
+       took the bypass before, because the first tile after idle leaves
+       five beats in the buffer until the RB pauses. This logic lies in the
+       port band, where slice run 15 reads 6.7 mV against 7.0 mV (0.96%
+       against 1.0%), so about 4.5% more band power breaks the limit.
+     - medium
+     - The slice's workload power and its sign-off IR check are run again with
+       the change. If the band draws more than 8.5 mW, its M5 straps go to
+       0.984 um, as the specification's IR drop section gives.
+     - The slice's sign-off IR check with the workload's activity: slice run
+       17, pending.
+     - pending
+   * - E3
+     - The change adds about 2,900 cells and 530 um2 in a unit-level synthesis
+       of both versions, and about 650 um2 with scan flops and the hold
+       buffers of the new scan paths. On slice run 15's own basis of 60.9%,
+       that is about 63.5 to 64% routed, most of it near the RB pins in the
+       port band.
+     - low
+     - Slice synthesis and placement are run again, with a check of the
+       utilization, the densest bin near the ingest and the global-route
+       overflow.
+     - Slice synthesis and placement: slice run 17, pending.
+     - pending
+   * - E4
+     - Tiles that follow another tile still miss the bound: after a tile with
+       held beats (33 cycles against 32), after a raw tile (up to 62 against
+       32 or 40), and when the slice's earlier requests wait at the request
+       arbiter (33 against 32, and 47 against 40). The merge loop holds a
+       tile's first staging write until the packer has read the tile two
+       places back, and the packer loses every cycle that it waits.
+     - high
+     - None in this change, since the cause lies in the staging hold and the
+       packer. The specification and the interface list these tiles as known
+       limitations.
+     - The testbench's encode-time check in ``+test=workload``, ``planes``,
+       ``raw``, ``order``, ``backpressure``, ``ring_reset``, ``cases`` and
+       ``latency``.
+     - fails: 27 tiles over the bound in these runs, 8 after a raw tile, 3
+       after a tile with held beats and 16 behind the request arbiter.

@@ -214,10 +214,10 @@ the order of the read commands. A clear command sets the tile clear with the
 given slot and has no data.
 
 The command of a tile can be sent while the previous tile's data is still
-streaming, and the slice accepts a command as soon as it has room for its
-descriptor, so the command channel costs no cycles. With write data always
-valid, compressible tiles are accepted at one tile each 40 cycles or better, and
-at one each 32 cycles where no beat brings two new palette entries.
+streaming. The slice accepts a command as soon as its command order queue,
+which holds up to eight commands whose L2 requests have not started, has
+room and, for a write, a tile descriptor is free. Section Latency and rate
+gives the encode time of a tile and the encode rate.
 
 The interface has no other flow control. A command or beat that the RB has not
 had accepted must be held.
@@ -443,6 +443,29 @@ channel is ready, also when another slice's raw tile arrived just before it.
 The decoder is idle when the last RB beat of every earlier read of its slice
 was transferred at least 4 cycles before the tile's first L2 beat.
 
-Encode rate is measured with write data always valid and every ready of the RB
-interface serviced at once: the mean interval between the first data beats of
-consecutive tiles at one RB is at most 40 cycles on compressible tiles.
+Encode time is counted for each compressible tile from the later of two
+transfers, that of its first data beat and that of its write command's first
+beat, to the transfer of its last data beat, both cycles counted. It is at most
+40 cycles, and at most 32 when no beat of the tile brings two new palette
+entries (two keys that no earlier sample of the tile had). The bound applies
+to every compressible tile, the first after idle included, with write data
+always valid, the command's plane beats sent straight after its first beat,
+and every ready and credit of the RB interface and the L2 link serviced at
+once. It holds only while the slice's command order queue has room for the
+write command when it arrives. A write behind a full queue, for example
+behind eight reads that wait for palette slots, waits with no bound.
+
+Encode rate is measured under the same conditions: the mean interval between
+the first data beats of consecutive tiles at one RB is at most 40 cycles on
+compressible tiles.
+
+Known limitations. The present design misses the encode-time bound for some
+tiles that follow another tile at the same RB:
+
+* a tile after a raw tile (up to 62 cycles in the testbench);
+* a tile after a tile in which some beat brings two or more new entries (33
+  cycles where the bound is 32);
+* a tile whose slice's earlier requests wait at the request arbiter, which
+  grants a slice at most one beat in three cycles, or behind a read or clear
+  of the same RB that waits for its grant (33 cycles where the bound is 32,
+  and 47 where it is 40).

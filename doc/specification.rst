@@ -454,6 +454,77 @@ four registers. The design relies on the L2 to serve requests to one address
 in order and to return read data in request order.
 
 
+Encode time
+-----------
+
+The Phobos-DCC interface specification, section Latency and rate, limits the
+encode time of each compressible tile to 40 cycles, and to 32 when no beat
+brings two new palette entries. It counts from the transfer of the tile's
+first data beat, or of its write command's first beat when that is later, to
+the transfer of its last data beat. Write data must be always valid and every
+ready serviced at once, and the slice's order queue must have room.
+
+A tile that directly follows another needs no setup time of its own. Its
+descriptor is complete while the previous tile streams, its start values are
+loaded at that tile's last beat, and its first beat leaves ingest in the next
+cycle. It then takes the merge loop's count, 32 cycles plus its held cycles.
+
+The first tile after idle waits for its plane setup. With ``NUM_PLANES`` = 1,
+one plane sent, and the command's first beat and data beat 0 transferred in
+cycle 0:
+
+===== ============================================ ========================================== =====================================
+cycle command and descriptor                       plane evaluator                            write data
+===== ============================================ ========================================== =====================================
+0     command beat transferred                                                                beat 0 transferred
+1     write started                                                                           beat 0 enters the buffer
+2     ``z0`` stored                                                                           beat 1 enters the buffer
+3     ``{dzdx, dzdy}`` stored, descriptor complete                                            beat 2 enters the buffer
+4                                                  descriptor ready, sum and carry registered beat 3 enters the buffer
+5                                                  accumulators load                          beat 4 enters the buffer
+6                                                  start values loaded                        beat 0 leaves ingest, five beats held
+31                                                                                            beat 31 transferred
+===== ============================================ ========================================== =====================================
+
+Each plane kept adds two cycles before the first beat leaves, and the
+write-data buffer's depth of ``2 * NUM_PLANES + 5`` beats covers them (see
+Tile ingest), so the RB is never stalled. Plane beats that are not kept add
+nothing. The tile then takes the merge loop's count as well: 32 cycles with
+one entry and 39 with eight new keys in beat 0.
+
+Commands ahead of the write. A NOP, read or clear that reaches the slice just
+before the write delays the write's first beat at the parser by one cycle for
+each command beat. The count starts at the write's command beat when that is
+later than the first data beat, so the table holds from there. When the order
+queue is full, for example with eight reads that wait for palette slots, the
+write waits in the command skid buffer with no bound. The interface therefore
+gives the bound only while the queue has room.
+
+Known limitations. The design still misses the bound for some tiles that
+follow another tile. The merge loop holds the first staging write of a tile
+until the packer has issued the last read of the tile two places back (see
+Encode staging). The packer reads staging one word a cycle, as fast as the
+loop writes, so every cycle that the packer loses reaches the RB. The
+testbench shows three groups:
+
+* after a raw tile, whose burst leaves at one beat in three cycles at best:
+  up to 62 cycles (run ``+test=cases``);
+* after a tile with held beats: held cycles in the last beats of a tile reach
+  the RB during the next tile, because the write-data buffer keeps the merge
+  loop several beats behind the RB, and they also delay the packer's start on
+  that tile: 33 cycles against 32 (runs ``+test=planes`` and
+  ``+test=latency``);
+* after compressible tiles without held beats, when the packer waits at the
+  request port, because the top grants a slice at most one beat in three
+  cycles or a read or clear ahead of the write waits for its grant: mostly
+  33 cycles against 32, and once 47 against 40 (run ``+test=ring_reset``).
+
+These need a change in the packer or in the staging slots. The testbench
+judges every compressible tile whose RB and L2 were serviced throughout,
+fails a run on each tile over the bound and prints the longest tile as
+``FIGURE tile_longest`` and ``FIGURE tile_longest_no_double``.
+
+
 Decode latency
 --------------
 

@@ -42,6 +42,13 @@ module dcc_ingest #(
 
   localparam int ORDER_DEPTH = 8;
 
+  // Size the write-data buffer for the beats that arrive before the first pop
+  // after idle, which comes 2 * NUM_PLANES + 4 cycles after the command. The
+  // ready rule needs one entry more.
+  localparam int DATA_DEPTH = 2 * NUM_PLANES + 5;
+  localparam int COUNT_BITS = $clog2(DATA_DEPTH + 1);
+  localparam int POINTER_BITS = $clog2(DATA_DEPTH);
+
   // capture the command pins
   logic        cmd_pin_valid;
   logic [31:0] cmd_pin_data;
@@ -148,6 +155,8 @@ module dcc_ingest #(
   logic        in_planes;
   logic [3:0]  plane_beat;
   logic [3:0]  plane_beats;
+  logic [3:0]  used_beats;
+  logic        used_done;
   logic [1:0]  op;
   logic [2:0]  planes_field;
   logic        is_write;
@@ -155,10 +164,12 @@ module dcc_ingest #(
   logic        plane_write;
   logic        plane_done;
   logic [2:0]  plane_number;
+  logic [2:0]  count_field;
 
   assign op = cmd_head[1:0];
   assign planes_field = cmd_head[19:17];
   assign is_write = (op == CMD_WRITE);
+  assign count_field = (32'(planes_field) > NUM_PLANES) ? 3'(NUM_PLANES) : planes_field;
   assign desc_room = !desc_used[desc_fill];
 
   always_comb begin
@@ -182,15 +193,21 @@ module dcc_ingest #(
   assign plane_write = cmd_take && in_planes && (32'(plane_number) < NUM_PLANES);
   assign plane_done = cmd_take && in_planes && (plane_beat == plane_beats);
 
+  // Complete the descriptor at the last plane beat that is kept, so that
+  // unused planes do not delay the tile.
+  assign used_done = cmd_take && in_planes && (plane_beat == used_beats);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_planes <= 1'b0;
       plane_beat <= 4'd0;
       plane_beats <= 4'd0;
+      used_beats <= 4'd0;
     end else if (write_start && (planes_field != 3'd0)) begin
       in_planes <= 1'b1;
       plane_beat <= 4'd0;
       plane_beats <= {planes_field, 1'b0} - 4'd1;
+      used_beats <= {count_field, 1'b0} - 4'd1;
     end else if (plane_done) begin
       in_planes <= 1'b0;
     end else if (cmd_take && in_planes) begin
@@ -201,10 +218,8 @@ module dcc_ingest #(
   // fill and release descriptors
   logic       desc_complete;
   logic       tile_end;
-  logic [2:0] count_field;
 
-  assign desc_complete = (write_start && (planes_field == 3'd0)) || plane_done;
-  assign count_field = (32'(planes_field) > NUM_PLANES) ? 3'(NUM_PLANES) : planes_field;
+  assign desc_complete = (write_start && (planes_field == 3'd0)) || used_done;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -290,47 +305,49 @@ module dcc_ingest #(
   assign data_arrived = data_pin_valid && data_ready_last;
 
   // buffer write data, bypassed when empty
-  logic [191:0] data_buffer [2];
-  logic [1:0]   data_count;
-  logic         data_read;
-  logic         data_write;
-  logic         data_head_valid;
-  logic         data_push;
-  logic         data_pop;
-  logic [1:0]   data_count_next;
-  logic [4:0]   beat_count;
-  logic         head_ready;
+  logic [191:0]            data_buffer [DATA_DEPTH];
+  logic [COUNT_BITS-1:0]   data_count;
+  logic [POINTER_BITS-1:0] data_read;
+  logic [POINTER_BITS-1:0] data_write;
+  logic                    data_head_valid;
+  logic                    data_push;
+  logic                    data_pop;
+  logic [COUNT_BITS-1:0]   data_count_next;
+  logic [4:0]              beat_count;
+  logic                    head_ready;
 
-  assign data_head_valid = (data_count != 2'd0) || data_arrived;
-  assign beat_data = (data_count != 2'd0) ? data_buffer[data_read] : data_pin;
+  assign data_head_valid = (data_count != '0) || data_arrived;
+  assign beat_data = (data_count != '0) ? data_buffer[data_read] : data_pin;
   assign head_ready = desc_ready[desc_head] && (!beat_first || pend_ready);
   assign beat_pop = advance && data_head_valid && head_ready;
-  assign data_push = data_arrived && !((data_count == 2'd0) && beat_pop);
-  assign data_pop = beat_pop && (data_count != 2'd0);
-  assign data_count_next = data_count + 2'(data_push) - 2'(data_pop);
+  assign data_push = data_arrived && !((data_count == '0) && beat_pop);
+  assign data_pop = beat_pop && (data_count != '0);
+  assign data_count_next = data_count + COUNT_BITS'(data_push) - COUNT_BITS'(data_pop);
 
+  // The ready is a register output, so keep room for the beat in flight and
+  // the next one.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      data_count <= 2'd0;
-      data_read <= 1'b0;
-      data_write <= 1'b0;
+      data_count <= '0;
+      data_read <= '0;
+      data_write <= '0;
       rb_wdata_ready <= 1'b0;
     end else begin
       data_count <= data_count_next;
       if (data_pop)
-        data_read <= !data_read;
+        data_read <= (data_read == POINTER_BITS'(DATA_DEPTH - 1)) ? '0 : data_read + 1'b1;
       if (data_push)
-        data_write <= !data_write;
-      rb_wdata_ready <= (data_count_next == 2'd0) || ((data_count_next == 2'd1) && !rb_wdata_ready);
+        data_write <= (data_write == POINTER_BITS'(DATA_DEPTH - 1)) ? '0 : data_write + 1'b1;
+      rb_wdata_ready <= (32'(data_count_next) + 32'(rb_wdata_ready)) <= DATA_DEPTH - 1;
     end
   end
 
-  for (genvar d = 0; d < 2; d++) begin : g_data
+  for (genvar d = 0; d < DATA_DEPTH; d++) begin : g_data
     logic buffer_clk;
 
     dcc_clock_gate u_buffer_gate (
       .clk      (clk),
-      .enable   (data_push && (data_write == 1'(d))),
+      .enable   (data_push && (data_write == POINTER_BITS'(d))),
       .scan_en  (scan_en),
       .gated_clk(buffer_clk)
     );

@@ -53,56 +53,29 @@ module dcc_plane_eval #(
     return {majority, carry_in, sum};
   endfunction
 
-  // sequence the start values of the next tile: each step compresses its
-  // terms to two vectors, and the following cycle adds them
-  logic [2:0] pend_step;
-  logic       pend_busy;
-  logic       pend_done;
-  logic       sum_valid;
-  logic [2:0] sum_step;
+  // Compress the next tile's five start values at once when its descriptor
+  // is ready, and hold them as sum and carry until the accumulators load.
+  logic partial_valid;
+  logic compress;
+
+  assign compress = next_valid && !partial_valid;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      pend_step <= 3'd0;
-      pend_busy <= 1'b0;
-      pend_done <= 1'b0;
-      sum_valid <= 1'b0;
-      sum_step <= 3'd0;
-    end else if (beat_pop && beat_first) begin
-      pend_busy <= 1'b0;
-      pend_done <= 1'b0;
-      sum_valid <= 1'b0;
-    end else begin
-      sum_valid <= pend_busy;
-      sum_step <= pend_step;
-      if (pend_busy) begin
-        pend_step <= pend_step + 3'd1;
-        if (pend_step == 3'd4)
-          pend_busy <= 1'b0;
-      end else if (!pend_done && !sum_valid && next_valid) begin
-        pend_busy <= 1'b1;
-        pend_step <= 3'd0;
-      end
-      if (sum_valid && sum_step == 3'd4)
-        pend_done <= 1'b1;
-    end
+    if (!rst_n)
+      partial_valid <= 1'b0;
+    else if (beat_pop && beat_first)
+      partial_valid <= 1'b0;
+    else if (compress)
+      partial_valid <= 1'b1;
   end
 
   logic compress_clk;
-  logic pend_clk;
 
   dcc_clock_gate u_compress_gate (
     .clk      (clk),
-    .enable   (pend_busy),
+    .enable   (compress),
     .scan_en  (scan_en),
     .gated_clk(compress_clk)
-  );
-
-  dcc_clock_gate u_pend_gate (
-    .clk      (clk),
-    .enable   (sum_valid),
-    .scan_en  (scan_en),
-    .gated_clk(pend_clk)
   );
 
   logic signed [34:0] pend_start [NUM_PLANES][4];
@@ -113,84 +86,86 @@ module dcc_plane_eval #(
     logic signed [34:0] z0;
     logic signed [34:0] dx;
     logic signed [34:0] dy;
-    logic signed [34:0] term_z;
-    logic signed [34:0] term_a;
-    logic signed [34:0] term_b;
-    logic signed [34:0] term_c;
-    logic signed [34:0] term_d;
-    logic [1:0]         carry;
-    logic [69:0]        level_1;
-    logic [69:0]        level_2;
-    logic [69:0]        level_3;
-    logic [34:0]        partial_sum;
-    logic [34:0]        partial_carry;
-    logic signed [34:0] value;
 
     assign z0 = $signed({3'b000, next_planes[64*k+32 +: 32]});
     assign dx = 35'(signed'(next_planes[64*k+16 +: 16]));
     assign dy = 35'(signed'(next_planes[64*k +: 16]));
 
-    // select shifted terms, negative ones as complement and carry
-    always_comb begin
-      term_z = z0;
-      term_a = '0;
-      term_b = dx;
-      term_c = '0;
-      term_d = dy;
-      carry = 2'd0;
-      case (pend_step)
-        3'd0: begin
-          term_a = dx <<< 1;
-        end
-        3'd1: begin
-          term_a = dx <<< 3;
-          term_b = ~dx;
-          term_c = dy <<< 1;
-          carry = 2'd1;
-        end
-        3'd2: begin
-          term_b = dx;
-          term_c = dy <<< 2;
-        end
-        3'd3: begin
-          term_a = dx <<< 2;
-          term_c = dy <<< 3;
-          term_d = ~dy;
-          carry = 2'd1;
-        end
-        default: begin
-          term_z = '0;
-          term_a = ~(dx <<< 5);
-          term_b = ~(dx <<< 4);
-          term_c = dy <<< 3;
-          term_d = '0;
-          carry = 2'd2;
-        end
-      endcase
-    end
+    // one tree for each lane start value and for the row turn
+    for (genvar v = 0; v < 5; v++) begin : g_value
+      logic signed [34:0] term_z;
+      logic signed [34:0] term_a;
+      logic signed [34:0] term_b;
+      logic signed [34:0] term_c;
+      logic signed [34:0] term_d;
+      logic [1:0]         carry;
+      logic [69:0]        level_1;
+      logic [69:0]        level_2;
+      logic [69:0]        level_3;
+      logic [34:0]        partial_sum;
+      logic [34:0]        partial_carry;
+      logic signed [34:0] value;
 
-    // compress five terms and the carry to two vectors
-    assign level_1 = carry_save(term_z, term_a, term_b, carry != 2'd0);
-    assign level_2 = carry_save(term_c, term_d, level_1[34:0], carry[1]);
-    assign level_3 = carry_save(level_2[34:0], level_1[69:35], level_2[69:35], 1'b0);
-
-    always_ff @(posedge compress_clk) begin
-      partial_sum <= level_3[34:0];
-      partial_carry <= level_3[69:35];
-    end
-
-    assign value = $signed(partial_sum + partial_carry);
-
-    always_ff @(posedge pend_clk) begin
-      for (int s = 0; s < 4; s++) begin
-        if (sum_step == 3'(s))
-          pend_start[k][s] <= value;
+      // select shifted terms, negative ones as complement and carry
+      always_comb begin
+        term_z = z0;
+        term_a = '0;
+        term_b = dx;
+        term_c = '0;
+        term_d = dy;
+        carry = 2'd0;
+        case (v)
+          0: begin
+            term_a = dx <<< 1;
+          end
+          1: begin
+            term_a = dx <<< 3;
+            term_b = ~dx;
+            term_c = dy <<< 1;
+            carry = 2'd1;
+          end
+          2: begin
+            term_b = dx;
+            term_c = dy <<< 2;
+          end
+          3: begin
+            term_a = dx <<< 2;
+            term_c = dy <<< 3;
+            term_d = ~dy;
+            carry = 2'd1;
+          end
+          default: begin
+            term_z = '0;
+            term_a = ~(dx <<< 5);
+            term_b = ~(dx <<< 4);
+            term_c = dy <<< 3;
+            term_d = '0;
+            carry = 2'd2;
+          end
+        endcase
       end
-      if (sum_step == 3'd4) begin
-        pend_turn[k] <= value[23:0];
-        pend_dx[k] <= next_planes[64*k+16 +: 16];
+
+      // compress five terms and the carry to two vectors
+      assign level_1 = carry_save(term_z, term_a, term_b, carry != 2'd0);
+      assign level_2 = carry_save(term_c, term_d, level_1[34:0], carry[1]);
+      assign level_3 = carry_save(level_2[34:0], level_1[69:35], level_2[69:35], 1'b0);
+
+      always_ff @(posedge compress_clk) begin
+        partial_sum <= level_3[34:0];
+        partial_carry <= level_3[69:35];
+      end
+
+      // add them in front of the accumulator load
+      assign value = $signed(partial_sum + partial_carry);
+
+      if (v < 4) begin : g_start
+        assign pend_start[k][v] = value;
+      end else begin : g_turn
+        assign pend_turn[k] = value[23:0];
       end
     end
+
+    assign pend_dx[k] = next_planes[64*k+16 +: 16];
   end
 
   // Load the accumulators with the next tile's start values at the last beat
@@ -202,7 +177,7 @@ module dcc_plane_eval #(
   logic load_select;
   logic no_planes;
 
-  assign late_load = beat_first && !loaded && pend_done && !beat_pop;
+  assign late_load = beat_first && !loaded && partial_valid && !beat_pop;
   assign load_select = beat_last || (beat_first && !loaded);
 
   always_ff @(posedge clk) begin
@@ -211,7 +186,7 @@ module dcc_plane_eval #(
       no_planes <= 1'b0;
     end else begin
       no_planes <= next_valid && (next_count == 3'd0);
-      if (late_load || (beat_pop && beat_last && pend_done))
+      if (late_load || (beat_pop && beat_last && partial_valid))
         loaded <= 1'b1;
       else if (beat_pop && beat_first)
         loaded <= 1'b0;
