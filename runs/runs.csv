@@ -24,3 +24,4 @@ top_trial_1,global route (early slice views from slice run 14 clock tree; clock 
 slice-15,ECO; GDS and full sign-off (clock hub blockage; RB input minimum 10 ps),3.0,0.0,3.0,-8.0,grt 0 / drt 0,0,13322,aba61b6
 top_trial_2,detailed route and final report (early slice views from slice run 14 clock tree; new grid),14.7,0.0,,0.7,grt 0 / drt 0,,,6cfcde8
 top_8,GDS and full sign-off (slice views of run 15; clock balance after global route; new grid),-6.0,-6,,-7.1,grt 0 / drt 0,63,,aba61b6
+top_trial_3,global route (slice views of run 15; matched slice clock tree; scan after the slices),-4.3,-5.3,,9.9,grt 0,,,aeb804e
