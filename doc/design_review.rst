@@ -7,7 +7,9 @@ R9 come from that review and S1 to S3 from a second reading of the fixed plan,
 and each of them was fixed in the plan. E0 to E4 concern a later change of the
 tile ingest and the plane setup for the encode time of single tiles, which was
 reviewed in the same way. E0 is the case that called for the change, and E1 to
-E4 were found in its review. The last two
+E4 were found in its review. P0 to P4 concern a later change of the index
+packer for the encode time of tiles that follow another tile. P0 called for
+it, and P1 to P4 were found in its review. The last two
 columns name the testbench run (by its plusargs) or the flow run that covers
 each case, and its outcome in the last ``make bench`` and flow runs (see the
 README for the commit).
@@ -182,9 +184,9 @@ README for the commit).
        ``2 * NUM_PLANES + 5`` beats (7), bypassed when empty.
      - The testbench's encode-time check in every run, on each compressible
        tile whose RB and L2 were serviced throughout.
-     - passes except the case of E1: 1 of 66 first tiles after idle over the
-       bound (33 cycles in ``+test=core_reset``), against 60 of 66 (up to 52
-       cycles) before the change. The runs still fail on the tiles of E4.
+     - passes: no first tile after idle over the bound under the interface's
+       count (0 of 84 in the testbench), against 60 of 66 (up to 52 cycles)
+       before the change. The runs still fail on the tiles of E4.
    * - E1
      - A write after idle while an earlier command is still queued in the
        slice (a NOP, read or clear just ahead), with its data valid from the
@@ -198,11 +200,14 @@ README for the commit).
        the transfer of its write command's first beat, and gives the bound only
        while the slice's command order queue has room. Its claim that the
        command channel costs no cycles is removed.
-     - ``+test=core_reset`` (a read just ahead of a write after idle). A run
-       with a NOP, a read and a clear ahead, and one with the order queue
-       full, are not in the testbench yet.
-     - fails: the testbench counts from the first data beat, and RB2 tile 1502
-       in ``+test=core_reset`` takes 33 cycles, 32 under the new count.
+     - ``+test=cases`` (a NOP, a read and a clear ahead of a write after idle
+       on each RB) and ``+test=core_reset`` (a read just ahead). The
+       testbench judges a write only while fewer than eight earlier commands
+       of its RB can still be queued, since the queue's fill is not seen at
+       the ports.
+     - passes: all 12 directed tiles take 32 cycles from the write command
+       (33 from the first data beat); RB2 tile 1502 of ``+test=core_reset``
+       takes 32.
    * - E2
      - A risk, not shown to fail. Every write-data beat of the sustained
        workload passes a 192-bit buffer entry and the 7-to-1 select, where it
@@ -244,4 +249,85 @@ README for the commit).
        ``raw``, ``order``, ``backpressure``, ``ring_reset``, ``cases`` and
        ``latency``.
      - fails: 27 tiles over the bound in these runs, 8 after a raw tile, 3
-       after a tile with held beats and 16 behind the request arbiter.
+       after a tile with held beats and 16 behind the request arbiter. The
+       last group is fixed by P0, and the others stand as P1 to P3.
+   * - P0
+     - Tiles that follow a tile whose packer waited at the request port. The
+       sequencer takes no beat in the cycle after each write burst, while a
+       read or clear ahead of the write waits for its grant, or while its
+       output and skid registers wait for ``req_ready``. The packer then stops
+       reading staging. Both staging SRAMs are busy in every cycle with tiles
+       back to back, so each lost packer cycle becomes a held cycle at the RB
+       two tiles later. Such tiles take 33 to 35 cycles against 32, and up to
+       47 against 40 (RB3 tile 911 in ``+test=ring_reset``).
+     - high
+     - A one-beat register between the packer's staging read and the request
+       port (``beat_stored`` behind its own clock gate, and ``beat_valid``).
+       A word that finishes a beat waits only for ``beat_room``, so the
+       staging reads go on while the request port is held. It adds 522
+       flip-flops and about 190 um2 in a unit synthesis.
+     - The testbench's encode-time check in every run. Timing, area and
+       utilization of the new register: slice run 17, pending.
+     - passes: 0 of 253 tiles after a compressible tile over the bound (15 of
+       254 with the same testbench before the change). RB3 tile 911 of
+       ``+test=ring_reset`` takes 32 cycles, which the testbench prints but no
+       longer judges because the order queue may have been full. Slice run 17
+       pending.
+   * - P1
+     - RB0 alone, write data always valid, with tiles in pairs. In the first
+       tile, beats 0 to 30 hold one value and beat 31 brings seven new keys (6
+       held cycles). In the second, beat 0 brings eight keys (7 held cycles).
+       The merge loop runs about nine beats behind the RB pin, so the 6 held
+       cycles of the first tile fall in the second tile's count, which takes
+       32 + 7 + 6 = 45 cycles against 40. The beat register does not change
+       this.
+     - high
+     - None yet. The held cycles of a tile must be kept out of the next
+       tile's count, for example by holding ``rb_wdata_ready`` low before a
+       tile's first data beat until the write-data buffer is back at its
+       usual fill, with about seven spare entries for the end of the tile
+       ahead. The total of cycles, and so the rate, stays the same. The fix
+       needs its own prototype and review.
+     - ``+test=cases``, held pairs on RB0.
+     - fails: 4 of 8 tiles over the bound, 42 and three times 45 cycles
+       (open)
+   * - P2
+     - A proposed exclusion would leave unjudged every tile during which raw
+       bursts of two or more slices are in progress at the L2 port. In the
+       mix of ``+test=raw`` with raw tiles on NW and SW and compressible tiles
+       on NE and SE, that is 22 of the 24 compressible tiles, which all take
+       32 cycles. The exclusion would drop R7's check of each tile. The
+       requirement's condition concerns the readies and credits at the
+       subsystem's ports, where the L2 credits come at their nominal pace.
+     - high
+     - Not adopted, because it relaxes the requirement. Every tile stays
+       judged, and the misses after a raw tile while all four slices send
+       raw bursts stay listed.
+     - ``+test=raw`` and ``+test=cases``.
+     - fails: 8 of 9 tiles after a raw tile over the bound, 41 to 54 cycles in
+       ``+test=raw`` and 37 to 63 in ``+test=cases``, each with the raw
+       bursts of all four slices in progress. The R7 mix passes.
+   * - P3
+     - A proposed rule would hold a tile to 40 cycles instead of 32 when it
+       directly follows a tile with held beats. The requirement's condition
+       concerns the tile's own beats, so RB0 tile 1204 of ``+test=planes``,
+       with no beat of its own bringing two new keys, takes 33 cycles against
+       32 and is a miss. P1 shows that 40 cycles do not hold either.
+     - medium
+     - Not adopted, because it relaxes the requirement. The fix of P1 also
+       removes this case. The miss stays listed.
+     - ``+test=planes``.
+     - fails: RB0 tile 1204, 33 cycles against 32
+   * - P4
+     - The description of P0's change stated that at least 19 words lie
+       between the beats of a compressed tile. A tile of four entries forms
+       its last two beats on words 30 and 31, and a tile of eight entries
+       after it forms its first beat on the next word, so three beats are
+       formed in three cycles.
+     - low
+     - The specification gives the words at which each beat is formed, for
+       every number of entries, and the stalls that the beat register
+       covers. The beat register with the output and skid registers holds
+       the three beats while the arbiter gives burst readies.
+     - Reading of the packer's beat rule. No run shows a miss from it.
+     - text corrected

@@ -459,13 +459,11 @@ Encode rate is measured under the same conditions: the mean interval between
 the first data beats of consecutive tiles at one RB is at most 40 cycles on
 compressible tiles.
 
-Known limitations. The present design misses the encode-time bound for some
-tiles that follow another tile at the same RB:
+Known limitations. The present design misses the encode-time bound for two
+kinds of tile that follow another tile at the same RB:
 
-* a tile after a raw tile (up to 62 cycles in the testbench);
-* a tile after a tile in which some beat brings two or more new entries (33
-  cycles where the bound is 32);
-* a tile whose slice's earlier requests wait at the request arbiter, which
-  grants a slice at most one beat in three cycles, or behind a read or clear
-  of the same RB that waits for its grant (33 cycles where the bound is 32,
-  and 47 where it is 40).
+* a tile after a raw tile while all four slices send raw bursts, which offer
+  the L2 link two beats a cycle (up to 63 cycles in the testbench);
+* a tile after a tile whose last beats bring two or more new entries, whose
+  held cycles reach the RB during the next tile (33 cycles where the bound
+  is 32, and 45 where it is 40).

@@ -184,8 +184,9 @@ cycle     action
 ========= ===================================================================
 1         read word ``w`` (``ce`` high)
 2         register ``rd_out`` beside the macro
-3         place the eight 3-bit indices at string bit ``32 + 64n + 24w``
-4         beat register, then the ``req_`` output register
+3         place the eight 3-bit indices at string bit ``32 + 64n + 24w``,
+          and write a finished beat into the beat register
+4         pass the beat to the ``req_`` output register or its skid register
 ========= ===================================================================
 
 The index offset is always a multiple of 8, so the placement is a 64-way shift
@@ -194,7 +195,7 @@ come from the merge loop's finished bank. A compressed tile is sent as two or
 three beats with ``req_meta`` 4'b1010 or 4'b1011. A raw tile, or any tile while
 ``CONTROL.compress`` is clear, is sent as 16 beats of two words each, so a raw
 burst leaves at half rate at best. The packer pulses the slice's tile counters
-once per tile sent.
+once per tile, when it forms the tile's last beat.
 
 Encode staging A and B hold two tiles each. Tiles alternate between the two
 buffers, so the merge loop writes one buffer while the packer reads the other.
@@ -205,6 +206,51 @@ meet on one port. While the packer keeps pace, a tile that brings no held
 beats still takes 32 cycles, because the hold acts at the first write rather
 than at the start of the tile. When the packer falls behind, the held cycles
 reach the RB (see Encode time).
+
+Beat register. With tiles back to back, both staging SRAMs are busy in every
+cycle, and the hold on a tile's first write is released in exactly the cycle
+in which the write needs it. The packer reads at most one word a cycle and can
+never make up a lost read, so every cycle in which it waits for the request
+port becomes a held cycle at the RB two tiles later. The request port holds
+the packer often. The sequencer takes no beat in the cycle after a write burst
+while it loads its next command, nor while a read or clear ahead of the write
+waits for its grant, nor while its output and skid registers wait for
+``req_ready``. Each finished beat is therefore written, with its beat number,
+last flag and ``req_meta`` code, into a beat register (``beat_stored``, 521
+bits behind its own clock gate, and ``beat_valid``), from which the sequencer
+takes it. A word that finishes a beat is stepped only when the register is
+free or its beat is taken in the same cycle (``beat_room``, which is
+``!beat_valid || pack_ready``). Every other word is stepped whatever the
+request port does, so the staging reads go on.
+
+The register covers a stall of the request port for as long as the packer has
+words to read before its next beat. A raw tile forms a beat at every second
+word. The words at which a compressed tile forms its beats depend on its
+number of entries:
+
+======= ====== ====== ======
+entries beat 0 beat 1 beat 2
+======= ====== ====== ======
+1       17     31
+2       14     31
+3       11     31
+4       9      30     31
+5       6      27     31
+6       3      25     31
+7       1      22     31
+8       0      19     31
+======= ====== ====== ======
+
+A stall that begins when a tile's first beat is formed is covered up to the
+second beat, for 14 to 22 cycles. Later beats can be much closer. A tile of
+four entries forms its last two beats on consecutive words, and a tile of eight
+entries after it forms its first beat on the next word, so three beats can be
+formed in three cycles. The beat register and the sequencer's output and skid
+registers hold three beats, which is enough while the arbiter gives a burst's
+readies back to back (see Request arbiter). A longer stall still stops the
+packer, and its cycles reach the RB. Examples are a grant of a tile's first
+beat that comes more than about 20 cycles late, or several reads and clears
+ahead of the write that wait for their grants.
 
 Request order in the slice
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -297,13 +343,25 @@ Request arbiter
 
 ``dcc_arbiter`` registers the request fields of all four slices at the east
 end of the spine and grants one slice a cycle in round robin. The grant is the
-registered ``req_ready``. A slice is not granted again while its ready is high
-or was high in the previous cycle, because its registered request fields show
-the new request only two cycles after a transfer. A slice therefore sends at
-most one beat every three cycles, and four slices together can still fill the
-link. A compressible tile's two or three beats leave within 7 cycles, well inside
-its 40. A raw burst takes at least 45 cycles instead of the 32 that staging
-allows, which no limit constrains.
+registered ``req_ready``, so a ready comes two cycles after the slice shows a
+request at its pins. A read, a clear or the first beat of a write is not
+granted while the slice's ready is high or was high in the previous cycle,
+because the registered request fields show the next request only two cycles
+after a transfer. Such requests of one slice are therefore at least three
+cycles apart.
+
+Within a write burst the next request is known to be the burst's next beat,
+so readies are given back to back without waiting for the pins
+(``burst_continue``). A slice in a burst is eligible in every cycle after one
+in which it showed a valid beat, as long as the beats of the burst not yet
+seen transferred outnumber its readies in flight. A ready that meets no valid
+beat costs one L2 slot, which the link cancels, and its request credit is
+returned. A burst therefore leaves as fast as the packer forms its beats, and
+a raw burst alone on the link keeps the packer's pace of one beat in two
+cycles. Slices in bursts at the same time share the one grant a cycle. Four
+slices that write raw tiles together offer two beats a cycle to a link that
+takes one, so their bursts slow down, and with them the tiles that follow at
+their RBs (see Encode time).
 
 A request is eligible when the link is up and none of the order rules below
 holds it back. A write beat also needs a request credit. Each write beat carries
@@ -501,27 +559,28 @@ write waits in the command skid buffer with no bound. The interface therefore
 gives the bound only while the queue has room.
 
 Known limitations. The design still misses the bound for some tiles that
-follow another tile. The merge loop holds the first staging write of a tile
-until the packer has issued the last read of the tile two places back (see
-Encode staging). The packer reads staging one word a cycle, as fast as the
-loop writes, so every cycle that the packer loses reaches the RB. The
-testbench shows three groups:
+follow another tile at the same RB. The testbench shows two groups.
 
-* after a raw tile, whose burst leaves at one beat in three cycles at best:
-  up to 62 cycles (run ``+test=cases``);
-* after a tile with held beats: held cycles in the last beats of a tile reach
-  the RB during the next tile, because the write-data buffer keeps the merge
-  loop several beats behind the RB, and they also delay the packer's start on
-  that tile: 33 cycles against 32 (runs ``+test=planes`` and
-  ``+test=latency``);
-* after compressible tiles without held beats, when the packer waits at the
-  request port, because the top grants a slice at most one beat in three
-  cycles or a read or clear ahead of the write waits for its grant: mostly
-  33 cycles against 32, and once 47 against 40 (run ``+test=ring_reset``).
+* Tiles after a raw tile while all four slices send raw bursts. The link is
+  offered two beats a cycle and takes one, the packers fall behind on the raw
+  tiles, and the tiles that follow wait at the merge loop's staging hold. Such
+  tiles take up to 63 cycles (runs ``+test=raw`` and ``+test=cases``). The
+  L2 credits still come at their nominal pace, so these tiles are judged.
+* Tiles after a tile with held beats. The write-data buffer, the pin register,
+  the plane evaluator and the pre-loop stage keep the merge loop about nine
+  beats behind the RB pin, so held cycles in the last beats of a tile reach
+  the RB during the next tile. A tile without held beats of its own then
+  takes 33 cycles against 32 (run ``+test=planes``). A tile whose beat 0
+  brings eight keys after a tile whose beat 31 brings seven takes
+  32 + 7 + 6 = 45 cycles against 40 (the held pairs of run ``+test=cases``).
 
-These need a change in the packer or in the staging slots. The testbench
-judges every compressible tile whose RB and L2 were serviced throughout,
-fails a run on each tile over the bound and prints the longest tile as
+The second group needs the held cycles of a tile kept out of the next tile's
+count, for example by holding ``rb_wdata_ready`` low before a tile's first
+data beat until the write-data buffer is back at its usual fill. Tiles after a
+tile whose packer waited at the request port meet the bound since the packer's
+beat register was added (see Index packer). The testbench judges every
+compressible tile whose RB and L2 were serviced throughout, fails a run on
+each tile over the bound and prints the longest tile as
 ``FIGURE tile_longest`` and ``FIGURE tile_longest_no_double``.
 
 

@@ -146,6 +146,11 @@ module dcc_packer #(
   logic [5:0]   pointer_now;
   logic         emit;
   logic [3:0]   meta_first;
+  logic         beat_room;
+  logic [3:0]   emit_beat;
+  logic         emit_last;
+  logic [3:0]   emit_meta;
+  logic [511:0] emit_data;
 
   assign head = data_entry[data_read];
   assign head_valid = data_count != 2'd0;
@@ -163,13 +168,12 @@ module dcc_packer #(
       emit = (first && full_palette) || (pointer_now >= 6'd61) || last_word;
   end
 
-  assign step = head_valid && (!emit || pack_ready);
+  assign step = head_valid && (!emit || beat_room);
   assign fin_release = step && first;
 
-  assign pack_valid = head_valid && emit;
-  assign pack_last = last_word;
-  assign pack_beat = first ? 4'd0 : step_beat;
-  assign pack_meta = first ? meta_first : step_meta;
+  assign emit_last = last_word;
+  assign emit_beat = first ? 4'd0 : step_beat;
+  assign emit_meta = first ? meta_first : step_meta;
   assign tile_compressed = step && emit && last_word && !raw_now;
   assign tile_raw = step && emit && last_word && raw_now;
 
@@ -184,7 +188,7 @@ module dcc_packer #(
   always_ff @(posedge clk) begin
     if (step) begin
       step_pointer <= pointer_now + 6'd3;
-      step_beat <= pack_beat + 4'(emit);
+      step_beat <= emit_beat + 4'(emit);
       if (first) begin
         step_raw <= fin_raw;
         step_meta <= meta_first;
@@ -280,7 +284,7 @@ module dcc_packer #(
     end
   end
 
-  assign pack_data = raw_now ? {raw_words, assembly[255:0]} : compressed_out;
+  assign emit_data = raw_now ? {raw_words, assembly[255:0]} : compressed_out;
 
   logic assembly_clk;
 
@@ -297,5 +301,39 @@ module dcc_packer #(
     else
       assembly <= compressed_next;
   end
+
+  // hold each finished beat for the request port
+  // Park the beat here so that the staging reads go on while earlier commands
+  // or the arbiter hold the request port. The merge loop's staging hold has no
+  // spare cycle, so every packer cycle lost would reach the RB as a held cycle.
+  logic         beat_valid;
+  logic         beat_push;
+  logic         beat_clk;
+  logic [520:0] beat_stored;
+
+  assign beat_push = step && emit;
+  assign beat_room = !beat_valid || pack_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      beat_valid <= 1'b0;
+    else if (beat_push)
+      beat_valid <= 1'b1;
+    else if (pack_ready)
+      beat_valid <= 1'b0;
+  end
+
+  dcc_clock_gate u_beat_gate (
+    .clk      (clk),
+    .enable   (beat_push),
+    .scan_en  (scan_en),
+    .gated_clk(beat_clk)
+  );
+
+  always_ff @(posedge beat_clk)
+    beat_stored <= {emit_last, emit_beat, emit_meta, emit_data};
+
+  assign pack_valid = beat_valid;
+  assign {pack_last, pack_beat, pack_meta, pack_data} = beat_stored;
 
 endmodule

@@ -9,6 +9,7 @@ module phobos_dcc_tb;
   // Expected answer to one RB read command
   class read_c;
     int          id;
+    int          command;
     logic [11:0] tile;
     bit          either;
     logic [3:0]  meta0;
@@ -20,8 +21,26 @@ module phobos_dcc_tb;
   // Expected L2 write burst of one RB write command
   class write_c;
     logic [11:0] tile;
+    int          command;
     encoding_c   code;
     tile_c       image;
+  endclass
+
+  // Encode time of one written tile
+  class span_c;
+    logic [11:0] tile;
+    bit          compressed;
+    bit          double_entry;
+    longint      first_cyc;
+    longint      command_cyc;
+    bit          command_seen;
+    int          queue_bound;
+    int          cycles;
+    bit          judged;
+    bit          steady;
+    bit          after_idle;
+    bit          after_raw;
+    bit          after_double;
   endclass
 
   // L2 read answer in flight
@@ -33,6 +52,9 @@ module phobos_dcc_tb;
   endclass
 
   localparam int MAX_ERRORS = 25;
+  localparam int TILE_LIMIT = 40;
+  localparam int TILE_LIMIT_NO_DOUBLE = 32;
+  localparam int ORDER_QUEUE_DEPTH = 8;
   localparam int HOP_OF_RB [4] = '{1, 2, 4, 3};
 
   // ---------------------------------------------------------------
@@ -208,6 +230,19 @@ module phobos_dcc_tb;
   int           l2_read_ids [4][$];
   longint       first_beat_cyc [4][$];
   int           beat_budget [4][$];
+  span_c        span_queue [4][$];
+  span_c        span_now [4];
+  longint       span_last_cyc [4];
+  bit           span_last_double [4];
+  bit           span_last_raw [4];
+  span_c        span_command_queue [4][$];
+
+  // Command order at the port: first beats queued and taken, plane beats still due, and how many
+  // commands are known to have started their requests
+  int           command_pushed [4];
+  int           command_taken [4];
+  int           command_started [4];
+  int           plane_beats_due [4];
 
   int           cmd_gap [4];
   int           data_gap [4];
@@ -231,10 +266,19 @@ module phobos_dcc_tb;
   logic [3:0]   id_meta0 [int];
   logic [3:0]   id_meta1 [int];
   bit           id_either [int];
+  int           id_command [int];
   longint       answer_first_cyc [int];
   longint       answer_index_cyc [int];
   int           answer_index_beat [int];
   bit           answer_idle [int];
+
+  // Encode time of single tiles
+  int           encode_judged = 0;
+  int           encode_excluded = 0;
+  int           encode_queue_full = 0;
+  int           encode_over = 0;
+  int           encode_longest = -1;
+  int           encode_longest_no_double = -1;
 
   // Decode latency
   int           latency_max = -1;
@@ -263,6 +307,14 @@ module phobos_dcc_tb;
       read_gap_beat[r] = -1;
       last_done_cyc[r] = 0;
       ready_low_cyc[r] = 0;
+      span_now[r] = null;
+      span_last_cyc[r] = -2;
+      span_last_double[r] = 1'b0;
+      span_last_raw[r] = 1'b0;
+      command_pushed[r] = 0;
+      command_taken[r] = 0;
+      command_started[r] = 0;
+      plane_beats_due[r] = 0;
     end
     bench.reset_model();
   end
@@ -284,8 +336,10 @@ module phobos_dcc_tb;
         bench.drop_rb_state(r);
       end else begin
         valid = cmd_valid_q[r];
-        if (valid && cmd_ready[r])
+        if (valid && cmd_ready[r]) begin
+          bench.command_beat(r, cmd_data_q[r]);
           valid = 1'b0;
+        end
         if (!valid && cmd_queue[r].size() > 0 && bench.rnd_below(100) >= cmd_gap[r]) begin
           cmd_data_q[r] <= cmd_queue[r].pop_front();
           valid = 1'b1;
@@ -300,11 +354,19 @@ module phobos_dcc_tb;
       if (!rst_n) begin
         wdata_valid_q[r] <= 1'b0;
       end else begin
+        // Drop the tile in progress from the encode-time check on any cycle that its RB or the L2 stalls
+        if (span_now[r] != null && !(wdata_valid[r] && bench.serviced(r)))
+          span_now[r].steady = 1'b0;
+
         valid = wdata_valid_q[r];
         if (valid && wdata_ready[r]) begin
-          if (data_beats[r] % 32 == 0)
+          if (data_beats[r] % 32 == 0) begin
             first_beat_cyc[r].push_back(cyc);
+            bench.span_start(r);
+          end
           data_beats[r]++;
+          if (data_beats[r] % 32 == 0)
+            bench.span_end(r);
           valid = 1'b0;
         end
         if (!valid && data_queue[r].size() > 0 && bench.rnd_below(100) >= data_gap[r]) begin
@@ -667,6 +729,7 @@ module phobos_dcc_tb;
       expect_write.tile = 12'(tile);
       expect_write.image = image;
       expect_write.code = encode_tile(image, planes, plane_count, compress[r]);
+      expect_write.command = next_command(r);
       cmd_queue[r].push_back({12'b0, 3'(plane_count), junk3(), 12'(tile), 2'd1});
       /* verilator unroll_disable */
       for (int k = 0; k < plane_count; k++) begin
@@ -686,6 +749,7 @@ module phobos_dcc_tb;
         data_queue[r].push_back(beat);
       end
       write_queue[r].push_back(expect_write);
+      expect_span(r, tile, expect_write.code);
       beat_budget[r].push_back(expect_write.code.meta == 4'b1111 ? 0 : expect_write.code.cycles);
       tile_meta[tile] = expect_write.code.meta;
       tile_image[tile] = image;
@@ -695,7 +759,170 @@ module phobos_dcc_tb;
         count_compressed[r]++;
     endfunction
 
+    // ---- encode time of single tiles
+
+    // A tile is judged only when, in every cycle from its first data beat to its last, its RB held
+    // write data valid and read ready high and the L2 returned request credits at its nominal pace.
+    // The random stall runs therefore drop out tile by tile. Tiles sent raw are not judged.
+    function automatic bit serviced(int r);
+      return rdata_ready[r] && l2_credit_delay <= 2 && l2_credit_jitter == 0;
+    endfunction
+
+    // Queue a tile's span in data order, with whether some beat brings two new entries
+    function automatic void expect_span(int r, int tile, encoding_c code);
+      span_c span;
+      span = new();
+      span.tile = 12'(tile);
+      span.compressed = code.meta != 4'b1111;
+      span.double_entry = code.most_new > 1;
+      span.first_cyc = 0;
+      span.command_cyc = 0;
+      span.command_seen = 1'b0;
+      span.queue_bound = 0;
+      span.cycles = 0;
+      span.judged = 1'b0;
+      span.steady = 1'b0;
+      span.after_idle = 1'b0;
+      span.after_raw = 1'b0;
+      span.after_double = 1'b0;
+      span_queue[r].push_back(span);
+      span_command_queue[r].push_back(span);
+    endfunction
+
+    // Number an RB's commands in the order the slice takes them
+    function automatic int next_command(int r);
+      int number;
+      number = command_pushed[r];
+      command_pushed[r]++;
+      return number;
+    endfunction
+
+    // Note that a command has started its requests, and with it every earlier command of the RB
+    function automatic void command_start_seen(int r, int command);
+      if (command + 1 > command_started[r])
+        command_started[r] = command + 1;
+    endfunction
+
+    // Follow the command channel as the slice parses it. The fill of the order queue cannot be seen
+    // at the ports. A write therefore takes as its bound every earlier command of the RB that is not
+    // yet known to have started its requests: a write from its first L2 beat, a read from its L2 read
+    // or its first read-data beat, and any command from a later one, since requests leave in command
+    // order. Clears and ignored commands show no start of their own, so the bound can exceed the fill
+    // but never falls below it.
+    function automatic void command_beat(int r, logic [31:0] word);
+      span_c span;
+      if (plane_beats_due[r] > 0) begin
+        plane_beats_due[r]--;
+        return;
+      end
+      command_taken[r]++;
+      if (word[1:0] != 2'd1)
+        return;
+      plane_beats_due[r] = 2 * int'(word[19:17]);
+      if (span_command_queue[r].size() == 0) begin
+        err($sformatf("RB%0d write command taken with no write queued", r));
+        return;
+      end
+      span = span_command_queue[r].pop_front();
+      span.command_cyc = cyc;
+      span.command_seen = 1'b1;
+      span.queue_bound = command_taken[r] - 1 - command_started[r];
+      if (span.queue_bound < 0)
+        span.queue_bound = 0;
+    endfunction
+
+    function automatic void span_start(int r);
+      span_now[r] = null;
+      if (span_queue[r].size() == 0) begin
+        err($sformatf("RB%0d write data beat with no write command queued", r));
+        return;
+      end
+      span_now[r] = span_queue[r].pop_front();
+      span_now[r].first_cyc = cyc;
+      span_now[r].steady = serviced(r);
+      span_now[r].after_idle = cyc > span_last_cyc[r] + 1;
+      span_now[r].after_raw = !span_now[r].after_idle && span_last_raw[r];
+      span_now[r].after_double = !span_now[r].after_idle && span_last_double[r];
+    endfunction
+
+    // Judge a tile at its last data beat. The count starts at the later of its first data beat and
+    // its write command's first beat, and both end cycles are counted.
+    function automatic void span_end(int r);
+      span_c span;
+      longint start;
+      int limit;
+      string kind;
+      string prior;
+      string origin;
+      span = span_now[r];
+      span_now[r] = null;
+      span_last_cyc[r] = cyc;
+      span_last_double[r] = span != null && span.compressed && span.double_entry;
+      span_last_raw[r] = span != null && !span.compressed;
+      if (span == null)
+        return;
+      if (!span.command_seen) begin
+        err($sformatf("RB%0d tile %0d: last data beat taken before its write command", r, span.tile));
+        return;
+      end
+      start = span.command_cyc > span.first_cyc ? span.command_cyc : span.first_cyc;
+      span.cycles = int'(cyc - start) + 1;
+      if (!span.compressed)
+        return;
+      if (!span.steady) begin
+        encode_excluded++;
+        return;
+      end
+
+      // Leave the tile out unless the order queue had room for its write
+      if (span.queue_bound >= ORDER_QUEUE_DEPTH) begin
+        encode_queue_full++;
+        if (verbose)
+          note($sformatf("RB%0d tile %0d: %0d cycles, not judged, %0d earlier commands may still fill the order queue",
+                         r, span.tile, span.cycles, span.queue_bound));
+        return;
+      end
+
+      span.judged = 1'b1;
+      limit = span.double_entry ? TILE_LIMIT : TILE_LIMIT_NO_DOUBLE;
+      encode_judged++;
+      if (span.cycles > encode_longest)
+        encode_longest = span.cycles;
+      if (!span.double_entry && span.cycles > encode_longest_no_double)
+        encode_longest_no_double = span.cycles;
+      kind = span.double_entry ? "a beat brings two new entries" : "no beat brings two new entries";
+      prior = span.after_idle ? ", first tile after idle" : span.after_raw ? ", after a raw tile"
+              : span.after_double ? ", after a tile with held beats" : "";
+      origin = span.command_cyc > span.first_cyc ? "write command" : "first data beat";
+      if (verbose)
+        note($sformatf("RB%0d tile %0d: %0d cycles from its %s to its last data beat, %s%s",
+                       r, span.tile, span.cycles, origin, kind, prior));
+      if (span.cycles > limit) begin
+        encode_over++;
+        // Name the first few, so that a slow slice cannot end the run through the error limit
+        if (encode_over <= 5)
+          err($sformatf("RB%0d tile %0d took %0d cycles from its %s (cycle %0d) to its last data beat, limit %0d (%s%s)",
+                        r, span.tile, span.cycles, origin, start, limit, kind, prior));
+      end
+    endfunction
+
+    // Print the longest judged tiles of the run
+    function automatic void report_encode_time();
+      if (encode_judged == 0 && encode_excluded == 0 && encode_queue_full == 0)
+        return;
+      note($sformatf("encode time: %0d compressible tiles judged, %0d left out for stalls, %0d for a possibly full order queue, %0d over the limit",
+                     encode_judged, encode_excluded, encode_queue_full, encode_over));
+      if (encode_longest >= 0)
+        $display("FIGURE tile_longest %0d", encode_longest);
+      if (encode_longest_no_double >= 0)
+        $display("FIGURE tile_longest_no_double %0d", encode_longest_no_double);
+      if (encode_over > 5)
+        err($sformatf("%0d tiles in all over the encode-time limit", encode_over));
+    endfunction
+
     function automatic void push_read(int r, read_c expect_read);
+      expect_read.command = next_command(r);
+      id_command[expect_read.id] = expect_read.command;
       cmd_queue[r].push_back({12'b0, junk3(), junk3(), expect_read.tile, 2'd2});
       read_queue[r].push_back(expect_read);
       id_tile[expect_read.id] = expect_read.tile;
@@ -736,12 +963,14 @@ module phobos_dcc_tb;
     endfunction
 
     function automatic void rb_clear(int r, int tile, int slot);
+      void'(next_command(r));
       cmd_queue[r].push_back({12'b0, junk3(), 3'(slot), 12'(tile), 2'd3});
       tile_meta[tile] = {1'b0, 3'(slot)};
     endfunction
 
     // Queue an ignored command, with a planes field that must not pull plane beats
     function automatic void rb_nop(int r);
+      void'(next_command(r));
       cmd_queue[r].push_back({12'b0, 3'(rnd()), 3'(rnd()), 12'(rnd()), 2'd0});
     endfunction
 
@@ -752,6 +981,16 @@ module phobos_dcc_tb;
       write_queue[r].delete();
       l2_read_ids[r].delete();
       beat_budget[r].delete();
+      span_queue[r].delete();
+      span_now[r] = null;
+      span_last_cyc[r] = -2;
+      span_last_double[r] = 1'b0;
+      span_last_raw[r] = 1'b0;
+      span_command_queue[r].delete();
+      command_pushed[r] = 0;
+      command_taken[r] = 0;
+      command_started[r] = 0;
+      plane_beats_due[r] = 0;
       data_beats[r] = 0;
       read_beat[r] = 0;
       read_match[r] = 2'b11;
@@ -776,8 +1015,10 @@ module phobos_dcc_tb;
       logic [3:0] meta;
       head = read_queue[r][0];
       b = read_beat[r];
-      if (b == 0)
+      if (b == 0) begin
         read_match[r] = head.either ? 2'b11 : 2'b01;
+        command_start_seen(r, head.command);
+      end
       if (data != expected_beat(head.image0, b))
         read_match[r][0] = 1'b0;
       if (data != expected_beat(head.image1, b))
@@ -840,6 +1081,7 @@ module phobos_dcc_tb;
             /* verilator unroll_disable */
             for (int d = 0; d <= k; d++)
               void'(l2_read_ids[r].pop_front());
+            command_start_seen(r, id_command[id]);
             return (r << 24) | id;
           end
           if (sure)
@@ -876,6 +1118,11 @@ module phobos_dcc_tb;
         end
         burst_mask[tile] = mask;
         burst_next[tile] = 1;
+        if ($onehot(mask))
+          /* verilator unroll_disable */
+          for (int r = 0; r < 4; r++)
+            if (mask[r])
+              command_start_seen(r, write_queue[r][0].command);
       end else begin
         if (!burst_mask.exists(tile)) begin
           err($sformatf("stale L2 write beat %0d of tile %0d with no burst in progress", beat, tile));
@@ -2334,6 +2581,7 @@ module phobos_dcc_tb;
             expect_write.tile = 12'(tile);
             expect_write.image = image;
             expect_write.code = want;
+            expect_write.command = next_command(r);
             cmd_queue[r].push_back({command[31:14], 12'(tile), command[1:0]});
             /* verilator unroll_disable */
             for (int p = 0; p < plane_count; p++) begin
@@ -2344,6 +2592,7 @@ module phobos_dcc_tb;
             for (int b = 0; b < 32; b++)
               data_queue[r].push_back(case_memory[base + 9 + b][255:0]);
             write_queue[r].push_back(expect_write);
+            expect_span(r, tile, mine);
             beat_budget[r].push_back(want.meta == 4'b1111 ? 0 : int'(want.cycles));
             tile_meta[tile] = want.meta;
             tile_image[tile] = image;
@@ -2393,7 +2642,117 @@ module phobos_dcc_tb;
       note($sformatf("cases: %0d records checked against the bench encoder and sent", checked));
       if (checked == 0)
         err("no case records checked");
+      run_encode_cases();
       check_counters();
+    endtask
+
+    // Draw eight distinct depths
+    function automatic void distinct_values(ref logic [23:0] value [8]);
+      /* verilator unroll_disable */
+      for (int e = 0; e < 8; e++) begin
+        bit again;
+        do begin
+          value[e] = 24'(rnd());
+          again = 1'b0;
+          /* verilator unroll_disable */
+          for (int d = 0; d < e; d++)
+            if (value[d] == value[e])
+              again = 1'b1;
+        end while (again);
+      end
+    endfunction
+
+    // Time single tiles in directed cases, one slice at a time
+    task automatic run_encode_cases();
+      string ahead [3] = '{"an ignored command", "a read", "a clear"};
+      span_c spans [$];
+      span_c worst;
+      int over;
+      int tile;
+      set_compress(3, 1'b1);
+
+      // Write tiles for the reads ahead of the writes
+      /* verilator unroll_disable */
+      for (int r = 0; r < 4; r++)
+        rb_write(r, tile_of(r, 290), make_bands(3), random_planes(), 0);
+      wait_idle();
+
+      note("cases: a write after idle behind an ignored command, a read or a clear, one plane sent");
+      /* verilator unroll_disable */
+      for (int k = 0; k < 3; k++)
+        for (int r = 0; r < 4; r++) begin
+          planes_t planes;
+          tile_c image;
+          logic [23:0] value;
+          span_c span;
+          planes = random_planes();
+          value = 24'(rnd());
+          image = new();
+          /* verilator unroll_disable */
+          for (int i = 0; i < 256; i++)
+            image.depth[i] = i < 128 ? plane_at(planes[63:0], i) : value;
+          case (k)
+            0: rb_nop(r);
+            1: rb_read(r, tile_of(r, 290));
+            default: rb_clear(r, tile_of(r, 291), 5);
+          endcase
+          tile = tile_of(r, 292 + k);
+          rb_write(r, tile, image, planes, 1);
+          span = span_queue[r][$];
+          wait_idle();
+          if (!span.compressed || span.double_entry)
+            err($sformatf("cases: RB%0d tile %0d is not a compressible tile without held beats", r, tile));
+          else if (!span.judged)
+            err($sformatf("cases: RB%0d tile %0d behind %s was not judged", r, tile, ahead[k]));
+          else if (span.command_cyc <= span.first_cyc)
+            err($sformatf("cases: RB%0d tile %0d: write command taken at cycle %0d, not after the first data beat at cycle %0d",
+                          r, tile, span.command_cyc, span.first_cyc));
+          note($sformatf("cases: RB%0d tile %0d behind %s: %0d cycles from the write command, %0d from the first data beat",
+                         r, tile, ahead[k], span.cycles, span.cycles + int'(span.command_cyc - span.first_cyc)));
+          rb_read(r, tile);
+          wait_idle();
+        end
+
+      // Beat 31 of the first tile of each pair holds ingest six cycles, and beat 0 of the second seven
+      note("cases: held pair on NW, beat 31 bringing seven new values, then beat 0 bringing eight, write data always valid");
+      /* verilator unroll_disable */
+      for (int k = 0; k < 8; k++) begin
+        logic [23:0] value [8];
+        tile_c image;
+        distinct_values(value);
+        image = new();
+        /* verilator unroll_disable */
+        for (int i = 0; i < 256; i++) begin
+          if (k % 2 == 0)
+            image.depth[i] = i < 248 || i == 255 ? value[0] : value[i - 247];
+          else
+            image.depth[i] = value[(i % 8 + i / 8) % 8];
+        end
+        tile = tile_of(0, 300 + k);
+        rb_write(0, tile, image, random_planes(), 0);
+        spans.push_back(span_queue[0][$]);
+      end
+      wait_idle();
+      over = 0;
+      worst = null;
+      foreach (spans[k]) begin
+        if (!spans[k].compressed || !spans[k].double_entry)
+          err($sformatf("cases: held pair tile %0d is not a compressible tile with held beats", spans[k].tile));
+        else if (!spans[k].judged)
+          err($sformatf("cases: held pair tile %0d was not judged", spans[k].tile));
+        note($sformatf("cases: held pair RB0 tile %0d: %0d cycles, limit %0d", spans[k].tile, spans[k].cycles, TILE_LIMIT));
+        if (spans[k].cycles > TILE_LIMIT)
+          over++;
+        if (worst == null || spans[k].cycles > worst.cycles)
+          worst = spans[k];
+      end
+      if (over > 0)
+        err($sformatf("cases: held pair: %0d of %0d tiles over %0d cycles, the longest RB0 tile %0d with %0d",
+                      over, spans.size(), TILE_LIMIT, worst.tile, worst.cycles));
+      /* verilator unroll_disable */
+      for (int k = 0; k < 8; k++)
+        rb_read(1, tile_of(0, 300 + k));
+      wait_idle();
     endtask
 
     // Decode latency beside raw reads on another slice
@@ -2558,6 +2917,7 @@ module phobos_dcc_tb;
     endcase
 
     bench.wait_idle();
+    bench.report_encode_time();
     bench.note($sformatf("%0d L2 write beats, %0d L2 reads, %0d errors", l2_write_beats, l2_read_requests, errors));
     if (errors == 0)
       $display("BENCH PASS");

@@ -19,6 +19,7 @@ package phobos_dcc_tb_pkg;
     int           beats;
     int           entries;
     int           cycles;
+    int           most_new;
     bit           overflow;
     logic [511:0] beat [16];
 
@@ -27,6 +28,7 @@ package phobos_dcc_tb_pkg;
       beats = 0;
       entries = 0;
       cycles = 0;
+      most_new = 0;
       overflow = 1'b0;
       /* verilator unroll_disable */
       for (int j = 0; j < 16; j++)
@@ -131,6 +133,8 @@ package phobos_dcc_tb_pkg;
       end
       if (fresh > 1)
         result.cycles += fresh - 1;
+      if (fresh > result.most_new)
+        result.most_new = fresh;
     end
 
     // raw when the palette overflows or compression is off
