@@ -1,0 +1,215 @@
+Phobos-DCC run history
+======================
+
+The slice and the top were built in numbered runs, and this history follows
+them from RTL freeze on.
+``runs.csv`` lists every run with its figures, and each run named here has a
+record of its own in this folder. Figures on paths through an SRAM rest on
+the kit's typical-only Liberty view and are estimates.
+
+
+RTL freeze
+----------
+
+The RTL was frozen at commit c69df0c. Its one change after commit d931e6a
+enables the response buffer's entry clock gates from the entry state alone,
+because top run 3 timed ``l2_rsp_valid`` into those gates at -115 to
+-150 ps (top run 3 has a row in ``runs.csv`` and no record).
+``signoff run --only lock,design,bench,coverage,mutants`` of the top passed
+on that commit. The RTL and the testbench stayed as frozen up to commit
+aba61b6, on which slice run 15 and top run 8 were built.
+
+
+Slice route, runs 11 to 13
+--------------------------
+
+Slice run 11 (commit 252e3d8) routed clean after 14 iterations of detailed
+routing, with the kit's delay cells for hold repair (``slice-11.rst``). Its
+full sign-off then stopped in six groups on one error. The clock trim after
+the tree named its delay cells and their output nets alike, which Verilog
+readers refuse.
+
+Run 12 added an ECO stage on the routed database that renames those 89 nets
+and leaves the routing as it is, and the full sign-off of that database
+passed 23 groups (``slice-12.rst``). A repair of the setup and slew misses
+was tried in the same stage. Detailed routing on the loaded database routed
+every net again, so the repair would cost a full detailed route, and it was
+taken out.
+
+Run 13 swapped 128 cells on the routed database to their SLVT variants,
+which share the layout. Setup at SS went from -53.6 to +10.4 ps and two of
+the five slew nets cleared, with no wire moved (``slice-13.rst``).
+
+
+Top run 7 and the budget table
+------------------------------
+
+Top run 7 was built on the views of slice run 13 (``top_route_7.rst``). Its
+flat timing missed setup at SS by 45.1 ps, and the budget table's before
+column, on the old budgets, read these misses at SS:
+
+============= ========== ============
+group         instance   setup slack
+============= ========== ============
+RB inputs     u_slice_ne -7.7 ps
+RB outputs    u_slice_ne -45.1 ps
+============= ========== ============
+
+Its sign-off read 4.08% and 2.97% of static IR drop, and the rtl check left
+four registers of the ring node undecided.
+
+
+Rebudget, slice runs 14 and 15
+------------------------------
+
+The slice constraints took the budgets derived again from the flat run of
+top run 7 (Phobos-DCC specification, section Budgets, Timing):
+
+=================== ========== ===============
+port group          budget     minimum delay
+=================== ========== ===============
+RB inputs           740 ps     10 ps
+RB outputs          780 ps
+response inputs     620 ps     40 ps
+=================== ========== ===============
+
+Slice run 14 on these budgets stopped in detailed routing at 11 violations
+in the decoder's clock hub (``slice-14.rst``). Run 15 thinned that hub out
+during global placement and routed clean after 19 iterations
+(``slice-15.rst``).
+
+For the top, the flow now balances the top's registers to the slice
+registers' mean insertion again after global route, gives each SRAM a clock
+buffer of its own, builds a stronger grid over the slices and moves far input
+port buffers to their pins. A trial top on early slice views took these changes
+through detailed route (``top_trial_1.rst``, ``top_trial_2.rst``):
+
+=================================== ===========
+figure                              top trial 2
+=================================== ===========
+setup, SS                           +14.7 ps
+hold, FF                            +0.7 ps
+IR drop, VDD (flow's own analysis)  1.24%
+IR drop, VSS (flow's own analysis)  1.31%
+=================================== ===========
+
+
+Slice run 15
+------------
+
+The slice of run 15 (commit aba61b6), built on the rebudgeted constraints,
+was routed to GDS. Its full sign-off passed 25 groups: lock, placement, size,
+structure, design, grid, lvs, equiv, parasitics, corners, crossings, power
+(35.5 mW), routing, ir, bench, coverage, macros, gatesim, exceptions,
+constrained, clocks, sdc, drc, mutants and rtl. Setup was met (+3.0 ps at
+SS), and the slew misses of run 13 were gone. Electrical was reported failed
+only because its pending row for run 13's slew nets had nothing left to
+cover. With that row removed and the hold miss listed, a second full run of
+the same database gave SIGNOFF OPEN, with 26 groups passed, electrical among
+them, and slack open on its pending row.
+
+The slack group missed hold at FF by 8.0 ps at one of 16,560 endpoints, in
+both modes. The path runs from the RB input ``rb_wdata_valid`` into
+``u_ingest/data_pin_valid``. The register's clock leaf buffer is 80 ps behind
+its driver on a net whose vertical wires global route put on M3, so the
+register is clocked 64 ps after the registers' mean. Setup at SS leaves the
+path 15 ps, less than one delay cell takes.
+
+
+Top run 8
+---------
+
+Top run 8 (commit aba61b6) was built on slice run 15's views and GDS
+(``top_route_8.rst``). It routed clean, met setup into and out of the
+slices, and its sign-off passed 21 groups, among them routing, LVS, clocks,
+gatesim, coverage and mutants. The groups that are open or failed:
+
+* ``slack``: hold at FF missed by 7.1 ps at 27 L2 response inputs into
+  ``u_response``, and setup at SS by 6.0 ps at one L2 output.
+* ``electrical``: 6 data pins were over the slew limit at SS (worst
+  0.355 ns), behind input port buffers that the placement now moves to their
+  pins.
+* ``ir``: 1.507% on VDD against 1.5%, and VSS passed. The check adds the
+  specification's SRAM power to the kit's SRAM Liberty power, which the
+  pending row explains.
+* ``drc``: 63 markers of the M9 width rule (at most 2.0 um) on the 4.4-um M9
+  straps of the new grid, which must be split.
+* ``clocks``: failed only on its pending row, which had nothing left to
+  cover and was then removed.
+* ``levels``: the slice's own sign-off was OPEN.
+* ``rtl``: four registers of the ring node were reported as undecided, as in
+  top run 7.
+* ``equiv`` and the rtl macros check: the top's scan stitching rewires
+  ``u_slice_nw/scan_in``, which the command's ``[[inserted]]`` list cannot
+  name. These are ``tool:`` rows, tried again in run 8, and the top's scan
+  shift simulation stands in.
+
+Flat timing across both levels met setup in every mode and missed hold at
+FF by 1.8 ps on 7 scan paths. The budget table's after column was positive
+everywhere. Skew across both levels was 117.6 ps at SS and 136.0 ps at FF,
+and the four slices' register means differed by 49 ps.
+
+
+Testbench figures and surviving mutants
+---------------------------------------
+
+In the sign-off runs of slice run 15 and top run 8 the sustained workload gave
+33.00 cycles a tile for the worst slice, and the decode latency was 10 in the
+workload and at most 11 over latency seeds 1 to 40.
+
+The mutants that survived those runs, each with the reason found (no test can
+separate them from the specification as it stands):
+
+* ``dcc_slice_regs`` ``tiles_raw[27]`` stuck at 0. The counter's bit 27 is
+  reached only after 2^27 raw tiles, more than 30 hours of simulation.
+* An inverted clock on the packer's entry 0 clock gate. The entry takes the
+  same staging word half a cycle early, and no port changes in any cycle.
+* ``dcc_decoder`` ``in_done`` inverted for ``slot_write_count``. Only a clear
+  answer that waits for a busy decoder is delayed (8 cycles after the
+  previous read's last beat instead of 5, with correct data), and the
+  specification bounds no gap between read tiles.
+* ``dcc_plane_eval`` ``no_planes`` stuck at 0. A plane-less write that finds
+  the slice idle takes 41 cycles from its first to its last data beat
+  instead of 34, and the specification then stated the encode rate as a
+  mean.
+* ``dcc_decoder`` ``low_word_done`` in ``in_started``. The term is redundant
+  with the staging count, which is non-zero whenever the term could be 1.
+
+The same probes showed that the first one-plane tile after idle takes 43
+cycles from its first to its last data beat. That is above 40 if the limit is
+read per tile rather than as the sustained rate, and it was listed in
+``signoff/pending``.
+
+
+After top run 8
+---------------
+
+Top trial 3 (``top_trial_3.rst``) took the top to global route on slice run
+15's views with two changes, landed in commit aeb804e. A matched clock tree
+from the spine's centre brings the four slice ``clk`` pins within 1.9 ps of
+each other at global route, where the slices' register means differed by
+about 49 ps in top run 8. The top's scan segment now follows the last slice
+of each chain, so no slice pin is rewired. On a copy of top run 8's database
+with the four ``u_slice_nw/scan_in`` pins put back on their ports, the rtl
+check passed its macros and registers. The trial was not routed in detail.
+
+Two RTL changes then bound the encode time of each tile. Commit 03c21f8
+brings the first tile after idle to 32 cycles (43 before), and commit c1ba89f
+adds the packer's beat register ahead of the request port. The testbench now
+judges every compressible tile and fails a run on each tile over the bound.
+On the RTL of commit c1ba89f it gives these figures:
+
+========================= ==========================================
+figure                    commit c1ba89f
+========================= ==========================================
+encode rate, worst slice  32.13 cycles a tile (``+test=workload``)
+decode latency            9 in the workload, at most 11 in the
+                          latency run
+first tile after idle     32 cycles
+========================= ==========================================
+
+Two kinds of tile still miss the per-tile bound. Tiles after a raw tile,
+while all four slices send raw bursts, take up to 63 cycles (``+test=raw``
+and ``+test=cases``). Tiles after a tile whose last beats bring new entries
+take 33 cycles against 32 (``+test=planes``) and 45 against 40 (the held
+pairs of ``+test=cases``). No layout run has been made on this RTL yet.
