@@ -366,8 +366,8 @@ In the ``shift`` mode both clocks run at 100 MHz with ``scan_en`` and
 ``scan_mode`` high; in the ``func`` mode both are low. ``scan_mode`` high holds
 the reset synchronizers transparent, so ``rst_n`` and ``ring_rst_n`` reach the
 registers directly. Chains 0 to 2 hold ``clk`` registers and chain 3 holds
-``ring_clk`` registers. Each chain passes the top's own registers of its domain
-and then the slices in the order NW, SW, SE, NE. Scan flops invert, so a chain's
+``ring_clk`` registers. Each chain passes the slices in the order NW, SW, SE,
+NE and then the top's own registers of its domain. Scan flops invert, so a chain's
 output is the complement of its last bit for some chains; the scan shift
 simulation finds each chain's length and polarity from the netlist.
 

@@ -741,10 +741,13 @@ Scan chains
 ~~~~~~~~~~~
 
 Each level has four chains: chains 0 to 2 hold its ``clk`` registers, in three
-chains of nearly equal length, and chain 3 its ``ring_clk`` registers. The top
-stitches each chain through its own registers first and then through the
-slices in the order NW, SW, SE, NE. No chain ends on a synchronizer's first
-stage. In the ``shift`` mode both clocks run at 100 MHz with ``scan_en`` and
+chains of nearly equal length, and chain 3 its ``ring_clk`` registers. At the
+top, each chain runs from ``scan_in`` through the slices in the order NW, SW,
+SE, NE, as the RTL wires them, and then through the top's own registers of
+its domain to ``scan_out``. The top's segment comes last so that no slice
+input is rewired after synthesis, and the comparison of the netlist with the
+RTL sees every slice pin as the RTL drives it. No chain ends on a
+synchronizer's first stage. In the ``shift`` mode both clocks run at 100 MHz with ``scan_en`` and
 ``scan_mode`` high, and ``scan_mode`` makes the reset synchronizers transparent.
 In ``func`` both are low.
 
@@ -894,8 +897,16 @@ Clock tree
 The core clock enters from the north through the centre channel to its root at
 the centre of the spine. Each slice's ``clk`` pin is at the middle of its port
 edge, so all four are 113 um (78 um across and 35 um up or down) from the root.
-The top balances its own registers and SRAMs to the slice's internal insertion
-delay, which it reads from the slice's Liberty view. The skew across both levels
+The slices' branch is an H-tree of mirrored buffers: a root buffer at the
+spine's centre, a repeater halfway along each horizontal arm, a node buffer on
+the centre line 10.8 um in from each side's pin column (the clear-value SRAM
+stands on the west pin column at the centre line), and an end buffer two rows
+from each pin. Every long net of it drives buffers only, so global route keeps
+it on the clock layers, and the four pins see the same arrival within a few
+ps. The flow keeps these cells and nets out of timing repair. The top balances
+its own registers and SRAMs to the slice registers' mean insertion delay,
+which the slice flow writes beside its Liberty view, with delay cells ahead of
+whichever side arrives first. The skew across both levels
 is at most 100 ps, of which the slice keeps 40 ps inside and the top 60 ps
 between its registers and the slices' clock pins plus insertion delay.
 
