@@ -8,12 +8,13 @@ slices (`dcc_slice`) 2x2 around a spine that holds the tile metadata cache,
 the clear-value table, the 512-bit credit link to the L2 and the head of the
 register ring.
 
-![Routed slice of run 15](doc/images/dcc_slice_routed.png)
+![Placed top of top run 9](doc/images/phobos_dcc_placed.png)
 
-The routed slice of run 15, with its SRAMs at the north edge and its pins on
-the south edge, which faces the spine.
-
-**Picture to be replaced:** the top picture comes from the final run.
+The top of top run 9 after global placement (drawn by `make flow-top-image`):
+the four slices (outlines, with the hatched port bands that the top's buses
+own), the spine's cells (blue), the metadata and clear-value SRAMs (red) at
+the spine's west end, and the centre channel. The routed slice is in
+`doc/images/dcc_slice_routed.png`.
 
 ## Targets and measured results
 
