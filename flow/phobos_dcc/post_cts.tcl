@@ -126,6 +126,16 @@ foreach {side north south} {west u_slice_nw u_slice_sw east u_slice_ne u_slice_s
   }
 }
 
+# Connect the tree's supplies before it is kept from repair: global_connect
+# leaves dont-touch cells alone, and top run 9 signed off with the supply
+# pins of nine tree buffers on no net.
+global_connect
+foreach inst $tree_cells {
+  foreach pin {VDD VSS} {
+    if {[[$inst findITerm $pin] getNet] eq "NULL"} { error "clock: [$inst getName]/$pin is on no supply net" }
+  }
+}
+
 # Keep the slices' tree as built, so that no repair resizes or rebuffers one
 # arm and not its mirror. The entry buffer stays free, since the balance
 # puts delay cells ahead of it.
@@ -133,7 +143,6 @@ foreach inst $tree_cells {
   if {$inst ne $slice_entry} { set_dont_touch [get_cells [$inst getName]] }
   set_dont_touch [get_nets [[[$inst findITerm Y] getNet] getName]]
 }
-global_connect
 
 # Reread the constraints with the tree built, so that port budgets count from
 # the registers' mean clock arrival.

@@ -17,6 +17,10 @@ proc stitch_top_chain {index order} {
   }
   $out disconnect
 
+  # Rename the slice's net, which keeps the port's name. Otherwise the netlist
+  # writes it as the port, which top run 9's sign-off then read as two
+  # drivers on scan_out.
+  $slice_net rename "u_slice_ne_scan_out_$index"
   set previous [connect_scan_path $slice_net $order]
   $out connect $previous
   puts "scan: chain $index runs through the slices, then [llength $order] top flops, from [[lindex $order 0] getName] to [[lindex $order end] getName]"
