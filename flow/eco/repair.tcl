@@ -187,6 +187,11 @@ proc eco_swap_hold_paths {setup_margin passes} {
     }
     foreach name $names {
       set inst [$block findInst $name]
+      # a name that STA prints unlike the database (slice run 17) is reported
+      if {$inst eq "NULL"} {
+        puts "eco: no instance named $name, left as it is"
+        continue
+      }
       set master [[$inst getMaster] getName]
       if {[eco_keeps_variant $master]} continue
       set twin [eco_slower_twin $master]
