@@ -14,18 +14,20 @@ dcc_slice,setup_slack_ns,0.00297
 dcc_slice,synth_cells,51828
 dcc_slice,timed_endpoints,34710
 dcc_slice,wire_length_um,491309
-phobos_dcc,bench_decode_latency,10
-phobos_dcc,bench_tile_cycles,33
-phobos_dcc,cell_area_um2,4982.12
+phobos_dcc,bench_decode_latency,9
+phobos_dcc,bench_tile_cycles,32.13
+phobos_dcc,bench_tile_longest,34
+phobos_dcc,bench_tile_longest_no_double,32
+phobos_dcc,cell_area_um2,4874.66
 phobos_dcc,core_area_um2,116697
 phobos_dcc,die_area_um2,116697
 phobos_dcc,excepted_endpoints,344
 phobos_dcc,exceptions,10
-phobos_dcc,hold_slack_ns,-0.007074
+phobos_dcc,hold_slack_ns,-0.019265
 phobos_dcc,max_delays_ns,1
 phobos_dcc,period_ns,1
-phobos_dcc,power_mw,164.283
-phobos_dcc,setup_slack_ns,-0.006019
+phobos_dcc,power_mw,164.343
+phobos_dcc,setup_slack_ns,0.007829
 phobos_dcc,synth_cells,19099
 phobos_dcc,timed_endpoints,32372
-phobos_dcc,wire_length_um,863611
+phobos_dcc,wire_length_um,854693
