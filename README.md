@@ -18,15 +18,18 @@ the spine's west end, and the centre channel. The routed slice is in
 
 ## Targets and measured results
 
-Slice run 15 and top run 8 (on that slice's views and GDS) are the routed
-levels of commit aba61b6. The encode and decode rows come from the testbench at
-commit c1ba89f, with no layout run on that RTL yet. Figures on paths through an
+Slice run 15 (commit aba61b6) is the routed slice. Top run 9 (commit 3dd5914)
+is the routed top, built on slice run 15's views and GDS, with the split M9
+straps, the matched slice clock tree and the scan segment after the slices.
+Rows that cite top run 8 were not measured again in run 9. The encode and decode
+rows come from the testbench at commit c1ba89f, whose RTL slice run 17 is
+routing (runs/slice-17.rst). Figures on paths through an
 SRAM rest on the kit's typical-only Liberty view and are estimates.
 
 | target (specification) | measured | source |
 |---|---|---|
-| core clock 1.0 GHz at SS 0.63 V 100 C, 30 ps setup uncertainty, 5% OCV | slice: setup +3.0 ps at SS in func, +64.2 ps at TT, +95.0 ps at FF, +759.8 ps in shift; top: -6.0 ps at SS in func at one L2 output (`l2_req_addr[32]`), +119.1 ps at TT, +186.3 ps at FF, slices timed by their views | slice `signoff` (run 15), top `signoff` (top run 8) |
-| hold at FF, 8 ps uncertainty | slice: -8.0 ps at FF at one RB input register (1 of 16,560 endpoints), +8.7 ps at TT, +5.2 ps at SS, both modes; top: -7.1 ps at FF at 27 L2 response inputs, -2.9 ps at TT and -0.1 ps at SS at one of them | slice `signoff` (run 15), top `signoff` (top run 8) |
+| core clock 1.0 GHz at SS 0.63 V 100 C, 30 ps setup uncertainty, 5% OCV | slice: setup +3.0 ps at SS in func, +64.2 ps at TT, +95.0 ps at FF, +759.8 ps in shift; top: met at every corner (+9.1 ps at SS in the flow's final report), slices timed by their views | slice `signoff` (run 15), top `signoff` (top run 9) |
+| hold at FF, 8 ps uncertainty | slice: -8.0 ps at FF at one RB input register (1 of 16,560 endpoints), +8.7 ps at TT, +5.2 ps at SS, both modes; top: -19.3 ps at FF at 366 slice input pins, because the clock balance holds only at SS (runs/top_route_9.rst) | slice `signoff` (run 15), top `signoff` (top run 9) |
 | flat timing, both levels, every mode and corner | func and shift at SS met (setup +0.5 ps, hold +11.8 ps); hold at FF -1.8 ps in both modes over 7 scan paths inside `u_slice_nw`; setup at FF met (top run 7: setup -45.1 ps at SS) | `make flat-timing` (top run 8, slice run 15) |
 | port budgets and rebudget table | before (top run 7, slice run 13, old budgets): `u_slice_ne` RB inputs -7.7 ps and RB outputs -45.1 ps at SS; after (top run 8, slice run 15, budgets RB in 740 ps, RB out 780 ps, response in 620 ps): every group positive in setup and hold in all four instances, the least `rb_rdata_ready` at `u_slice_se` (+0.5 ps) | `make budget-table` (top run 8) |
 | encode rate at most 40 cycles a tile, sustained | 32.13 (worst slice, sustained workload) | testbench at commit c1ba89f, `+test=workload` |
@@ -37,17 +40,19 @@ SRAM rest on the kit's typical-only Liberty view and are estimates.
 | top plain channels at most 10 um | 7.985 um; die 347.4 x 335.9 um (116,697 um2) | top run 5 |
 | slice M1 to M6, a third of M6 left to the top | met: no slice M6 in the lower 44.3 um of 132.9 um | `make check-targets`, slice `signoff` routing |
 | SLVT at most 32% of cells per level | slice 17.3% of 61,210 cells (run 15); top 11.5% of 35,376 cells (top run 8) | `make level-figures` |
-| skew 100 ps across the hierarchy (40 ps inside the slice) | 117.6 ps at SS and 136.0 ps at FF over every register and SRAM of both levels; the four slices' register means differ by 49 ps, and each slice's registers spread 50.2 ps at SS | `make clock-skew` (top run 8, slice run 15) |
-| static IR drop 2.5% (1.0% slice, 1.5% top) | slice 0.96% (6.7 mV) on the worse rail at 35.5 mW (run 15); top 1.507% (10.6 mV) on VDD at `u_slice_sw` and VSS within 1.5%, on M9 straps that break the M9 width rule (top run 8; top run 7: 4.08% and 2.97%) | slice `signoff` (run 15), top `signoff` (top run 8) |
+| skew 100 ps across the hierarchy (40 ps inside the slice) | top run 8: 117.6 ps at SS and 136.0 ps at FF, with the slices' register means 49 ps apart; top run 9's matched tree puts the four slice pins 1.6 ps apart at global route, but its flat run could not be annotated; each slice's registers spread 50.2 ps at SS (run 15), and the best slice tree at global route reads 49.1 ps at SS and 49.8 ps at FF (run 16) | `make clock-skew` (top run 8, slice run 15), runs/slice-16.rst, runs/top_route_9.rst |
+| static IR drop 2.5% (1.0% slice, 1.5% top) | slice 0.96% (6.7 mV) on the worse rail at 35.5 mW (run 15); top: the 2.0-um M9 grid reads 9.10 mV (1.30%) on VDD and 8.68 mV (1.24%) on VSS in a study calibrated to sign-off on top run 8 (estimate); sign-off could not count it in top run 9, where nine clock buffers had no supply (top run 8 read 1.507% on its 4.4-um straps) | slice `signoff` (run 15), top `signoff` (top runs 8 and 9) |
 | full scan, 100 MHz shift | slice chains 2,572, 2,575, 2,573 on clk and 152 on ring_clk; top chains, through all four slices, 12,135, 12,146, 12,139 on clk and 791 on ring_clk; all shift through the final netlists | `make scan-shift` (top run 8, slice run 15) |
-| top global route without overflow (review R8) | 0 overflow with the slice's views (M2 53.7%, M4 55.6%, M6 35.4%); detailed route clean after 14 iterations | top run 8 |
+| top global route without overflow (review R8), DRC | 0 overflow with the slice's views; detailed route clean after 13 iterations; DRC passes, the M9 width rule included | top run 9 |
 | testbench, coverage and mutants | bench, coverage and mutants pass at both levels on commit aba61b6 (top: 97.4% of lines, 97.2% of branches) | slice `signoff` (run 15), top `signoff` (top run 8) |
 | protocol models | message model 3.8 M states, pipeline model 1.5 M states, no error | `make model` |
 
 ## Sign-off status
 
 Nothing is signed off yet. Slice run 15 gave SIGNOFF OPEN (26 groups passed)
-and top run 8 SIGNOFF FAIL (21 groups passed). Each open item stands in
+and top run 9 SIGNOFF FAIL (19 groups passed; structure, grid and ir fail on two
+flow faults fixed in commit ea1e033, and electrical only on a stale row, now
+removed). Each open item stands in
 `signoff/pending` under its key.
 
 | pending row | what is open |
@@ -57,18 +62,14 @@ and top run 8 SIGNOFF FAIL (21 groups passed). Each open item stands in
 | `*:coverage` | Coverage cannot run while a bench run fails. It passed on the RTL and bench of commit 03c21f8. |
 | `*:mutants` | Mutants cannot run while a bench run fails. |
 | `*:gatesim` | The gate-level runs fail on the same per-tile encode-time check. |
-| `flat_timing` | Flat hold at FF misses by 1.8 ps on 7 scan paths inside `u_slice_nw`. |
+| `flat_timing` | Flat hold at FF missed by 1.8 ps on 7 scan paths inside `u_slice_nw` (top run 8). Top run 9 could not be run flat. |
 | `rb_read_rate` | A raw tile reads back in about 64 to 80 cycles, where the RB could take it in 32. No rate is specified. |
-| `dcc_slice:slack:hold/*` | Slice hold at FF misses by 8.0 ps at one RB input register, which a slow clock leaf net clocks late. |
-| `slice_skew` | Each slice's registers spread 50.2 ps at SS against the 40 ps that the slice keeps. |
-| `clock_skew` | Skew across both levels is 117.6 ps at SS and 136.0 ps at FF, because the four slice clock branches differed by 49 ps. |
-| `phobos_dcc:slack:*` | Top hold at FF misses by 7.1 ps at 27 L2 response inputs, and setup at SS by 6.0 ps at one L2 output. |
-| `phobos_dcc:electrical:*` | Six top pins behind moved input port buffers exceed the 0.32-ns slew limit (worst 0.355 ns). |
-| `phobos_dcc:ir:*` | Top IR drop is 1.507% on VDD against 1.5%, with the locked SRAM power added to the kit's own. |
-| `phobos_dcc:drc:*` | The 4.4-um M9 straps of top run 8 break the 2.0-um M9 width rule at 63 places. |
-| `phobos_dcc:rtl:macros` | The top's scan stitching rewires `u_slice_nw/scan_in[3:0]`, which the command's `[[inserted]]` list cannot name, so the scan shift simulation stands in. |
-| `phobos_dcc:rtl:registers` | Four ring node registers stay undecided while those four slice pins differ. |
-| `phobos_dcc:equiv:macros` | Equivalence reports the same four rewired slice pins, so the scan shift simulation stands in. |
+| `dcc_slice:slack:hold/*` | Slice hold at FF misses by 8.0 ps at one RB input register, which a slow clock leaf net clocks late (run 15). |
+| `slice_skew` | Each slice's registers spread 50.2 ps at SS against the 40 ps that the slice keeps. Three tree settings were tried (run 16). |
+| `clock_skew` | Skew across both levels was 117.6 ps at SS and 136.0 ps at FF (top run 8). The slice branches now match, but the FF balance is off (top run 9). |
+| `phobos_dcc:slack:*` | Top hold at FF misses by 19.3 ps at 366 slice inputs: the balance with BUFx2 delay cells holds at SS only. |
+| `phobos_dcc:structure:*` | `scan_out` read as driven twice through a leftover net name. Fixed in commit ea1e033, not yet run. |
+| `phobos_dcc:grid:*`, `phobos_dcc:ir:*` | Nine clock buffers had no supply, so IR could not be counted. Fixed in commit ea1e033, not yet run. |
 | `phobos_dcc:levels:*` | The top cannot take the slice's GDS as judged while the slice's own sign-off is open. |
 
 ## Tools and commands
