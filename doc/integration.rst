@@ -101,11 +101,13 @@ pins as follows:
   between the nets every 2.7 um. The pattern counts from the slice's own edge,
   so all four slices get the same grid.
 * Over the spine and the channel, the rails and 0.12-um M5 straps feed the
-  top's cells, with M7 and M8 straps every 10.8 um for each net.
+  top's cells, with M7 straps every 10.8 um for each net and 1.7-um M8
+  straps alternating every 2.7 um.
 * M9 carries the subsystem's supply pins as north-south straps that alternate
   between ``VDD`` and ``VSS``, so that a bump of either net lands on a strap of
-  its own. The straps are at most 2.0 um wide, the layer's maximum, and
-  their width, pitch and bump positions are given in the last section.
+  its own. The straps are 2.0 um wide, the layer's maximum, and alternate
+  every 3.0 um, so each net repeats every 6.0 um and a 20-um pad covers
+  three straps of its own net.
 
 The top's IR check feeds the grid at a regular array of ``VDD`` and ``VSS``
 bumps on 20-um pads over the M9 straps, not at every strap. Your bump map must
@@ -420,8 +422,8 @@ Figures from the release run
      - from the release run
      - +0.5 ps setup at ``rb_rdata_ready`` of ``u_slice_se`` (top run 8)
    * - M9 strap width and pitch
-     - from the release run, at most 2.0 um wide
-     - 4.4 um wide, 10.8 um for each net, over the width limit (top run 8)
+     - 2.0 um wide, alternating every 3.0 um, 6.0 um for each net
+     - DRC passes (top run 9); top run 8 had 4.4-um straps over the limit
    * - bump array
      - from the release run
      - 54-um squares, 20-um pads (top run 8)
