@@ -27,4 +27,4 @@ top_8,GDS and full sign-off (slice views of run 15; clock balance after global r
 top_trial_3,global route (slice views of run 15; matched slice clock tree; scan after the slices),-4.3,-5.3,,9.9,grt 0,,,aeb804e
 slice-16,detailed route (stopped in its third iteration; clock tree clusters of 16 within 20 um and buffers every 20 um),10.1,0.0,,-5.5,grt 0,,,750d737
 top_9,GDS and full sign-off (slice views of run 15; M9 straps 2.0 um; matched slice clock tree; scan after the slices),9.1,0.0,,-19.3,grt 0 / drt 0,,,3dd5914
-slice-17,ECO (new encode RTL; sign-off below),-24.6,-26.9,,-3.0,grt 0 / drt 0,,14453,c1ba89f
+slice-17,GDS and full sign-off (new encode RTL; FAIL: netlist differs from RTL),-18.3,-18.3,,-10.5,grt 0 / drt 0,,14453,c1ba89f

@@ -47,3 +47,40 @@ reports such a cell and leaves it, and the second run gave::
 
 The flow's own figures after the ECO are setup -24.6 ps at SS and hold
 -3.0 ps at FF. The ECO had no SLVT swap left on the worst setup path.
+
+Sign-off
+--------
+
+The full sign-off ran on commit 02a3318 from a worktree whose build folder
+is this run's. The verdict is SIGNOFF FAIL, with 18 groups passed: drc,
+lvs, routing, grid, structure, equiv, crossings, placement, macros, corners,
+parasitics, sdc, constrained, exceptions and goals among them. Bench,
+coverage, mutants and gatesim are open on the per-tile encode-time runs.
+
+============================ ==========================================================
+group                        slice run 17
+============================ ==========================================================
+slack                        setup SS -18.3 ps at one endpoint (rb_rdata_ready into
+                             u_decoder's output clock gate enable); hold FF -10.5 ps
+                             at 20 RB input registers
+electrical                   one pin 23.51 fF against 23.04 fF (u_packer/_08892_/Y)
+clocks                       port register skew 54.1 ps against 50 ps; 3 clock pins
+                             at 68.1 ps of slew at TT against 60 ps
+rtl                          4,522 of 9,494 registers, 2 outputs and 17 SRAM inputs
+                             differ from the RTL
+power, ir                    not run: the workload fails on the final netlist
+============================ ==========================================================
+
+The rtl result and the gate-level runs point to the same fault. From some
+random starts, the synthesized netlist fails the workload, core_reset, ring
+and latency runs, where the RTL passes every one::
+
+   fail synth/test=workload: fails from seed2: ERROR: L2 write of tile 21 matches no RB write waiting for the L2
+   fail synth/test=core_reset: fails from seed2: ERROR: RB1 read of tile 21 ... expected 009a9ff9, seen 00000000
+
+Equivalence of the final netlist with the synthesized one passes, so the
+layout keeps what synthesis made. Synthesis and simulation must read some
+part of the RTL of commit c1ba89f differently, or a register that no reset
+sets decides data after reset. The four-state run passes. The cause is not
+found yet. The slice is not fit to hand to the top until it is, so no top
+run was built on these views.
