@@ -22,8 +22,9 @@ Slice run 15 (commit aba61b6) is the routed slice. Top run 9 (commit 3dd5914)
 is the routed top, built on slice run 15's views and GDS, with the split M9
 straps, the matched slice clock tree and the scan segment after the slices.
 Rows that cite top run 8 were not measured again in run 9. The encode and decode
-rows come from the testbench at commit c1ba89f, whose RTL slice run 17 is
-routing (runs/slice-17.rst). Figures on paths through an
+rows come from the testbench at commit c1ba89f. Slice run 17 routed that RTL
+clean, but its netlist differs from the RTL in the rtl check and from random
+starts in gate-level runs, so it is not used at the top (runs/slice-17.rst). Figures on paths through an
 SRAM rest on the kit's typical-only Liberty view and are estimates.
 
 | target (specification) | measured | source |
@@ -64,12 +65,14 @@ removed). Each open item stands in
 | `*:gatesim` | The gate-level runs fail on the same per-tile encode-time check. |
 | `flat_timing` | Flat hold at FF missed by 1.8 ps on 7 scan paths inside `u_slice_nw` (top run 8). Top run 9 could not be run flat. |
 | `rb_read_rate` | A raw tile reads back in about 64 to 80 cycles, where the RB could take it in 32. No rate is specified. |
-| `dcc_slice:slack:hold/*` | Slice hold at FF misses by 8.0 ps at one RB input register, which a slow clock leaf net clocks late (run 15). |
+| `dcc_slice:slack:*` | Slice run 17 misses setup by 18.3 ps at one endpoint and hold at FF by 10.5 ps at 20 RB input registers (run 15: hold -8.0 ps at one). |
 | `slice_skew` | Each slice's registers spread 50.2 ps at SS against the 40 ps that the slice keeps. Three tree settings were tried (run 16). |
 | `clock_skew` | Skew across both levels was 117.6 ps at SS and 136.0 ps at FF (top run 8). The slice branches now match, but the FF balance is off (top run 9). |
 | `phobos_dcc:slack:*` | Top hold at FF misses by 19.3 ps at 366 slice inputs: the balance with BUFx2 delay cells holds at SS only. |
 | `phobos_dcc:structure:*` | `scan_out` read as driven twice through a leftover net name. Fixed in commit ea1e033, not yet run. |
 | `phobos_dcc:grid:*`, `phobos_dcc:ir:*` | Nine clock buffers had no supply, so IR could not be counted. Fixed in commit ea1e033, not yet run. |
+| `dcc_slice:rtl:*`, `dcc_slice:power:*`, `dcc_slice:ir:*` | Slice run 17's netlist differs from the new encode RTL, and fails gate-level runs from random starts. The cause is not found. |
+| `dcc_slice:clocks:*`, `dcc_slice:electrical:*`, `dcc_slice:record:*` | Slice run 17: port register skew 54.1 ps against 50 ps, three clock pins at 68.1 ps of slew at TT, one pin 0.5 fF over its capacitance limit, and its figures are not in runs/signoff.csv. |
 | `phobos_dcc:levels:*` | The top cannot take the slice's GDS as judged while the slice's own sign-off is open. |
 
 ## Tools and commands
