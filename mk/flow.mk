@@ -47,7 +47,8 @@ SLICE_synth_RUN = $(SLICE_ORFS) do-yosys-canonicalize do-yosys do-1_synth && \
   $(SLICE_ORFS) RUN_SCRIPT=$(ROOT)/flow/dcc_slice/report_synth.tcl RUN_LOG_NAME_STEM=1_3_report run
 
 flow-slice-synth:
-	$(call slice_stage,synth,$(SLICE_RTL) $(SLICE_SDC) $(SLICE_COMMON) $(ROOT)/flow/dcc_slice/report_synth.tcl,,$(SLICE_RESULTS)/1_synth.odb)
+	$(call slice_stage,synth,$(SLICE_RTL) $(SLICE_SDC) $(SLICE_COMMON) $(ROOT)/flow/dcc_slice/report_synth.tcl \
+  $(ROOT)/flow/dcc_slice/synth_canonicalize.tcl $(ROOT)/flow/common/synth_no_fsm.tcl,,$(SLICE_RESULTS)/1_synth.odb)
 
 # Floorplan, macros, taps, grid
 

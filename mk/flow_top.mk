@@ -91,7 +91,7 @@ TOP_synth_RUN = $(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth && \
 
 flow-top-synth: flow-top-abstract
 	$(call top_stage,synth,$(TOP_RTL) $(TOP_SDC) $(TOP_COMMON) $(TOP_SLICE_LEF) $(TOP_SLICE_SLOW_LIB) $(TOP_SLICE_FAST_LIB) \
-  $(addprefix $(ROOT)/flow/phobos_dcc/,synth_canonicalize.tcl report_synth.tcl),abstract,$(TOP_RESULTS)/1_synth.odb)
+  $(addprefix $(ROOT)/flow/phobos_dcc/,synth_canonicalize.tcl report_synth.tcl) $(ROOT)/flow/common/synth_no_fsm.tcl,abstract,$(TOP_RESULTS)/1_synth.odb)
 
 # Floorplan, macros, taps, grid
 

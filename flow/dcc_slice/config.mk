@@ -33,6 +33,7 @@ export SYNTH_REPEATABLE_BUILD = 1
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
+export SYNTH_CANONICALIZE_TCL = $(SLICE_FLOW)/synth_canonicalize.tcl
 export ABC_AREA = 0
 
 # The constraints set the period by mode, which ORFS can't read from the file.

@@ -1,4 +1,8 @@
-# Top synthesis: slice instances without parameters
+# Top synthesis: read hook
+
+source $::env(PROJECT_ROOT)/flow/common/synth_no_fsm.tcl
+
+# Slice instances without parameters
 
 # The slices keep the default NUM_PLANES, but the front end writes it on
 # each black-box instance, which the netlist reader of OpenROAD rejects.

@@ -1,0 +1,3 @@
+# Slice synthesis: read hook
+
+source $::env(PROJECT_ROOT)/flow/common/synth_no_fsm.tcl
