@@ -90,14 +90,34 @@ proc check_clear_of_macros {name x y} {
 set slice_entry [clock_buffer slice_clock_entry $centre_x $entry_y]
 set slice_root [clock_buffer slice_clock $centre_x $centre_y]
 [$slice_entry findITerm A] connect $port_net
-[$slice_root findITerm A] connect [[$slice_entry findITerm Y] getNet]
+
+# Repeat the run from the entry down the channel to the root at most every
+# 40 um. In top run 9 the entry buffer drove the whole 163-um run, which took
+# 68.6 ps of wire delay at FF and about as much at SS. Wire delay does not
+# scale between corners as the cells do, so the slices' side kept 0.68 of
+# its SS delay at FF against 0.47 for the top's registers, and the slices,
+# balanced at SS, were clocked about 80 ps late at FF. Repeaters turn most
+# of that wire delay into cell delay, which scales like the other side's.
+set run [expr {$entry_y - $centre_y}]
+set repeaters [expr {int(ceil($run / double([to_dbu 40.0]))) - 1}]
+set tree_cells [list $slice_entry $slice_root]
+set feed [[$slice_entry findITerm Y] getNet]
+for {set index 1} {$index <= $repeaters} {incr index} {
+  set y [expr {$entry_y - $index * $run / ($repeaters + 1)}]
+  check_clear_of_macros slice_clock_entry_$index $centre_x $y
+  set repeater [clock_buffer slice_clock_entry_$index $centre_x $y]
+  [$repeater findITerm A] connect $feed
+  set feed [[$repeater findITerm Y] getNet]
+  lappend tree_cells $repeater
+}
+[$slice_root findITerm A] connect $feed
+puts [format "clock: %d repeaters on the %.1f-um run from the entry to the root" $repeaters [to_um $run]]
 
 # Place each side's node 10.8 um in from the pins' column toward the
 # centre, since the clear-value SRAM stands on the west pins' column at the
 # centre line. Both sides use the same offset, so the tree stays mirrored.
 set node_offset [to_dbu 10.8]
 set end_gap [to_dbu 2.16]
-set tree_cells [list $slice_entry $slice_root]
 set slice_pins {}
 foreach {side north south} {west u_slice_nw u_slice_sw east u_slice_ne u_slice_se} {
   set pin_x [lindex [slice_clock_pin $north] 0]
@@ -157,9 +177,10 @@ estimate_parasitics -placement
 
 # The slices' registers must see the clock when the top's registers do, so
 # the slice pins are clocked early by the slice registers' mean insertion,
-# here on estimated wires and again after global route.
+# at both corners, here on estimated wires and again after global route.
 balance_slice_clocks $slice_pins $slice_entry [list [to_um $centre_x] [to_um $entry_y]] -placement
-report_slice_pin_arrivals $slice_pins
+report_slice_pin_arrivals $slice_pins slow
+report_slice_pin_arrivals $slice_pins fast
 report_clock_skew
 
 # Reread the constraints on the balanced tree

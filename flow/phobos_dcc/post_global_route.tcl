@@ -24,7 +24,8 @@ lassign [$slice_entry getLocation] entry_x entry_y
 set ::clock_tree_built 1
 estimate_parasitics -global_routing
 set added [balance_slice_clocks $slice_pins $slice_entry [list [to_um $entry_x] [to_um $entry_y]] -global_routing]
-report_slice_pin_arrivals $slice_pins
+report_slice_pin_arrivals $slice_pins slow
+report_slice_pin_arrivals $slice_pins fast
 report_clock_skew
 if {$added} {
   estimate_parasitics -global_routing
