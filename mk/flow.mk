@@ -118,7 +118,7 @@ SLICE_route_RUN = $(SLICE_BACK_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-
 
 flow-slice-grt: flow-slice-cts
 	$(call slice_stage,grt,$(SLICE_BACK) $(addprefix $(ROOT)/flow/dcc_slice/,pre_grt.tcl post_global_route.tcl) \
-  $(ROOT)/flow/common/repair_slews.tcl,cts,\
+  $(ROOT)/flow/common/repair_slews.tcl $(ROOT)/flow/eco/hold.tcl,cts,\
   $(SLICE_RESULTS)/5_1_grt.odb)
 
 flow-slice-route: flow-slice-grt

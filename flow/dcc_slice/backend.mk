@@ -13,16 +13,15 @@ export POST_CTS_TCL = $(SLICE_FLOW)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
 
-# Bound the leaf clusters to 16 registers within 20 um, balance the gating
-# levels, and buffer the tree's wires every 20 um. In slice run 15 the
-# automatic clustering chose 20 registers within 50 um, and one branch net
-# that drives 16 leaf buffers over about 140 um of wire, routed on M3, put
-# 50 ps of wire delay ahead of its leaves at FF at global route. With these
-# settings the register arrivals at global route spread 49.1 ps at SS and
-# 49.8 ps at FF, against 57.3 and 50.7 ps for run 15's tree (runs/slice-16.rst).
-# CTS_ARGS replaces the flow's own arguments, so they are repeated here.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list "$(CTS_BUF_LIST)" \
-  -sink_clustering_size 16 -sink_clustering_max_diameter 20 -balance_levels -distance_between_buffers 20
+# The tree builder's own clustering. Leaf clusters of 16 registers within
+# 20 um, balanced gating levels and buffers every 20 um (CTS_ARGS, slice
+# runs 16 and 17) narrowed the register spread at global route only from
+# 57.3 to 49.1 ps at SS, short of 40 ps, and slice run 17 then failed two
+# clock checks that run 15 passed (port register skew 54.1 ps against 50,
+# clock slew 68.1 ps at TT against 60). With the new encode RTL the same
+# settings left hold repair after the tree stuck at -13.4 ps at the RB
+# command inputs, with 8,586 hold buffers, and legalisation failed on 12
+# cells beside the RB pins (slice run 18, first attempt).
 export SETUP_SLACK_MARGIN = 10
 
 # Early gated branches and leaves get delay cells until their registers'
@@ -33,6 +32,16 @@ export CLOCK_DELAY_BUFFER = BUFx2_ASAP7_75t_L
 # Flat timing reads hold inside the slice 4 to 6 ps worse than the slice
 # alone, so repair leaves 10 ps.
 export HOLD_SLACK_MARGIN = 10
+
+# After global route, each pin whose hold at any corner is under 8 ps,
+# timed with sign-off's derates, gets a hold buffer in front of it if its
+# setup keeps SETUP_SLACK_MARGIN after the buffer's 30 ps at SS; at most 200.
+# Sign-off read hold 6 ps worse than the flow's global-route estimate in
+# slice run 17 (-10.5 against -4.6 ps at FF).
+export GRT_HOLD_MARGIN = 8
+export GRT_HOLD_BUFFERS = 200
+export GRT_HOLD_CELL = BUFx2_ASAP7_75t_R
+export GRT_HOLD_CELL_DELAY = 30
 
 # Routing
 
