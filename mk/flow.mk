@@ -104,7 +104,8 @@ SLICE_BACK_DONT_USE = $(DONT_USE_BACK)
 SLICE_BACK_ORFS = $(subst DONT_USE_CELLS="$(SLICE_DONT_USE)",DONT_USE_CELLS="$(SLICE_BACK_DONT_USE)",\
   $(subst flow/dcc_slice/config.mk,flow/dcc_slice/backend.mk,$(SLICE_ORFS)))
 SLICE_BACK := $(ROOT)/flow/dcc_slice/backend.mk $(SLICE_COMMON)
-SLICE_CTS_FILES := $(addprefix $(ROOT)/flow/dcc_slice/,post_cts.tcl trim_clock_gates.tcl report_timing.tcl)
+SLICE_CTS_FILES := $(addprefix $(ROOT)/flow/dcc_slice/,post_cts.tcl trim_clock_gates.tcl report_timing.tcl) \
+  $(ROOT)/flow/common/wide_legalise.tcl
 SLICE_cts_RUN = $(SLICE_BACK_ORFS) do-4_1_cts do-4_cts && \
   $(SLICE_BACK_ORFS) RUN_SCRIPT=$(ROOT)/flow/dcc_slice/report_timing.tcl RUN_LOG_NAME_STEM=4_2_timing STAGE_ODB=4_cts run
 
@@ -118,7 +119,7 @@ SLICE_route_RUN = $(SLICE_BACK_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-
 
 flow-slice-grt: flow-slice-cts
 	$(call slice_stage,grt,$(SLICE_BACK) $(addprefix $(ROOT)/flow/dcc_slice/,pre_grt.tcl post_global_route.tcl) \
-  $(ROOT)/flow/common/repair_slews.tcl $(ROOT)/flow/eco/hold.tcl,cts,\
+  $(ROOT)/flow/common/repair_slews.tcl $(ROOT)/flow/eco/hold.tcl $(ROOT)/flow/common/wide_legalise.tcl,cts,\
   $(SLICE_RESULTS)/5_1_grt.odb)
 
 flow-slice-route: flow-slice-grt

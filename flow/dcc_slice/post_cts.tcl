@@ -2,6 +2,7 @@
 
 source $::env(PROJECT_ROOT)/flow/common/util.tcl
 source $::env(PROJECT_ROOT)/flow/dcc_slice/trim_clock_gates.tcl
+source $::env(PROJECT_ROOT)/flow/common/wide_legalise.tcl
 
 # Reread the constraints with the tree built, so that port budgets count from
 # the registers' mean clock arrival.

@@ -1,5 +1,7 @@
 # Slice global route settings
 
+source $::env(PROJECT_ROOT)/flow/common/wide_legalise.tcl
+
 # Vertical tracks are the scarce ones: the wide M5 supply straps take 31% of
 # M5, and the decode staging SRAM's 530 pins face the 26-um channel between
 # it and encode staging B, whose mouth the decoder's logic fills. With the
