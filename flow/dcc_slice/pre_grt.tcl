@@ -41,6 +41,10 @@ foreach inst [$block getInsts] {
   }
   if {!$inputs || $tied != $inputs || $loads <= 16} continue
   set old_master [[$inst getMaster] getName]
+  if {![string match *x1_ASAP7* $old_master]} {
+    puts "slew: [$inst getName] drives a constant to $loads loads, already $old_master"
+    continue
+  }
   set new_master [regsub {x1_ASAP7} $old_master {x2_ASAP7}]
   set master [[ord::get_db] findMaster $new_master]
   if {$new_master eq $old_master || $master eq "NULL"} {
