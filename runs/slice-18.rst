@@ -1,0 +1,108 @@
+Slice run 18: synthesis without state machine recoding (stopped at global route)
+=================================================================================
+
+Slice run 18 started from synthesis on commit bc4773c, on seven threads in a
+build folder of its own, to carry the fix for slice run 17's gate-level
+failures. Its tree and global-route stages were run again on commits
+fda1f0b, 2a5817b and 700f2ad as each attempt stopped. Global route ended
+with 15,764 overflows, so the run was stopped there. Slice run 17 stays the
+last routed slice, and top run 10 was built on slice run 15's views.
+
+Gate-level failures of run 17
+-----------------------------
+
+In slice run 17 the synthesized netlist failed the workload, core_reset and
+latency runs from the second random start, where the RTL passed them all.
+Traces of the RTL and of the netlist under the same start first differed at
+``u_slice_sw``'s first write beat, whose meta code was ``0001`` against
+``1011``. Synthesis had recoded the packer's ``step_meta`` as a three-state
+machine (codes ``1010``, ``1011`` and ``1111``)::
+
+   Found FSM state register dcc_packer.step_meta.
+     found state code: 4'1011
+     found state code: 4'1010
+     found state code: 4'1111
+
+The register has no reset, since it is read only after the tile's first
+step loads it. Recoded, it powered up from that start in a code outside its
+three states and never left it, so every write of that slice carried a
+wrong meta code. The RTL is correct from any start. Commit bc4773c sets
+``fsm_encoding`` to ``none`` on every signal in the read hook of both
+levels, so synthesis keeps each register as written. Recoding had also
+taken the decoder's ``decode_state`` and the ring node's ``core_state``.
+
+The sign-off command's gate-level group, run on this run's synthesized
+netlist alone, now fails only the three runs that fail on the RTL
+(``+test=planes``, ``+test=raw`` and ``+test=cases``, on the per-tile
+encode-time check)::
+
+   OPEN  gatesim      9 of 13 items passed, 131 s
+         error final/build: files.odb: there is no file build/dcc_slice/eco/results/6_final.odb
+
+============================= ============ ============
+figure                        run 17       run 18
+============================= ============ ============
+cells after synthesis         57,317       58,331
+flip-flops after synthesis    9,459        9,457
+cell area after synthesis     7,564 um2    7,684 um2
+============================= ============ ============
+
+Clock tree and hold repair
+--------------------------
+
+Every attempt after the tree ended in the corner of the RB pins, where the
+ingest's write-data buffer (seven 192-bit entries) and the pin registers
+stand:
+
+============================== ============ =========================================
+tree and legalisation          hold buffers result
+============================== ============ =========================================
+clusters of 16 within 20 um    8,586        hold stuck at -13.4 ps (RB command inputs),
+(run 16's settings)                         12 cells found no site (DPL-0036)
+tree builder's clustering      7,768        hold stuck at -3.7 ps, 7 cells found no site
+the same, wider legalisation   7,768        legal, cells moved up to 47.1 um, setup at
+                                            SS -200.6 ps at 111 RB data inputs
+============================== ============ =========================================
+
+Run 17 needed 4,592 hold buffers after its tree. The cause lies in the
+register that the port budgets count from, which sign-off's constraints
+choose as the one nearest the mean arrival at every corner. Here it was
+``u_decoder/g_plane[0].plane_low[3]``, behind a clock gate and three of the
+tree builder's delay buffers. The RB data pin registers sit on a branch
+that is mostly wire along the pin edge. The two scale differently between
+corners::
+
+   reference u_decoder/g_plane[0].plane_low[3]   389.5 ps at SS   185.8 ps at FF
+   capture   u_ingest/data_pin[122]              329.0 ps at SS   218.0 ps at FF
+
+The pin registers are clocked 60 ps before the reference at SS and 32 ps
+after it at FF. Hold at FF with the 10-ps minimum input delay then needs
+about 55 ps at every RB data input, and the five buffers that this takes
+cost more setup at SS than the inputs have. The repair piled buffers on
+these paths without closing them, and the corner ran out of sites. This is
+the same cell-against-wire scaling that top run 9 showed at the slices'
+clock pins.
+
+Global route
+------------
+
+Global route first stopped in its own hook, on a NOR2 that drives a
+constant and that the repair after the tree had already sized to x2 (fixed
+in 700f2ad). It then ran 30 extra rounds and ended with overflow on M2 to
+M5, at the ingest's clock nets among others::
+
+   Total          2321482       1124299           48.43%            23 / 25 / 15764
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+Next
+----
+
+The RB input registers must be clocked near the reference at both corners
+before hold repair, so that their hold window is not spent on clock skew.
+That asks for the pin registers' branches and the gated branches to have the
+same mix of cell and wire delay, or for delay that scales like wire on the
+gated side instead of the BUFx2 cells of the gate trim. Judge it at the tree
+stage by the number of hold buffers and the pin registers' arrival against
+the reference at SS and FF.
+
+Not run: detailed route, ECO, GDS, views and sign-off.
