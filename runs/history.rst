@@ -213,3 +213,21 @@ while all four slices send raw bursts, take up to 63 cycles (``+test=raw``
 and ``+test=cases``). Tiles after a tile whose last beats bring new entries
 take 33 cycles against 32 (``+test=planes``) and 45 against 40 (the held
 pairs of ``+test=cases``). No layout run has been made on this RTL yet.
+
+
+Slice runs 16 to 18 and top runs 9 and 10
+-----------------------------------------
+
+Slice run 17 (``slice-17.rst``) routed the new encode RTL clean, but its
+netlist failed gate-level runs from one random start. Synthesis had recoded
+the packer's unreset ``step_meta`` as a state machine, which powered up
+outside its codes. Commit bc4773c turns recoding off at both levels. Slice
+run 18 (``slice-18.rst``) carried that fix and stopped at global route:
+the RB pin registers were clocked far from the register that the port
+budgets count from, and hold repair after the tree crowded their corner.
+
+Top run 9 (``top_route_9.rst``) showed that a balance made at SS alone
+leaves the slices about 80 ps late at FF. Top run 10 (``top_route_10.rst``)
+repeats the run from the clock port to the spine's centre and balances at
+both corners. Skew across both levels is 80.0 ps at SS and 85.1 ps at FF,
+within the 100-ps budget for the first time.

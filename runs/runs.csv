@@ -28,3 +28,5 @@ top_trial_3,global route (slice views of run 15; matched slice clock tree; scan 
 slice-16,detailed route (stopped in its third iteration; clock tree clusters of 16 within 20 um and buffers every 20 um),10.1,0.0,,-5.5,grt 0,,,750d737
 top_9,GDS and full sign-off (slice views of run 15; M9 straps 2.0 um; matched slice clock tree; scan after the slices),9.1,0.0,,-19.3,grt 0 / drt 0,,,3dd5914
 slice-17,GDS and full sign-off (new encode RTL; FAIL: netlist differs from RTL),-18.3,-18.3,,-10.5,grt 0 / drt 0,,14453,c1ba89f
+slice-18,clock tree (figures); global route stopped with 15764 overflows after hold repair at the RB pins (no state machine recoding),-200.6,-7760.7,,-2.4,grt 15764,,14441,700f2ad
+top_10,GDS and full sign-off (slice views of run 15; slice clock branch repeated and balanced at SS and FF),-18.1,,,-4.2,grt 0 / drt 0,,,94f1882

@@ -26,7 +26,8 @@ registers (mean)
 after the tree, SS             within 10 ps       +9.8 ps
 after the tree, FF             not judged         +21.6 ps
 after global route, SS         within 10 ps       -3.6 ps
-after global route, FF         about +80 ps       +13.2 ps
+after global route, FF         not judged         +13.2 ps
+routed, FF                     about +80 ps       not measured
 ============================== ================== ==================
 
 The balance took nine BUFx2 delay cells ahead of the top's register tree.
@@ -55,3 +56,55 @@ every slice::
 Top run 8 read 117.6 ps at SS and 136.0 ps at FF. The margin is now 20.0 ps
 at SS and 14.9 ps at FF. Inside each slice the registers still spread
 50.2 ps at SS against the slice's 40 ps.
+
+Sign-off
+--------
+
+The first full sign-off ran on commit 94f1882, whose pending list still held
+the rows that this run cleared. Its verdict was SIGNOFF FAIL with 18 groups
+passed, drc, lvs, equiv, rtl, routing, power, sdc and constrained among
+them. Structure, grid and IR failed only on those stale rows.
+
+=================== ================================= =================================
+group               top run 9                         top run 10
+=================== ================================= =================================
+structure           scan_out[3:0] two drivers         pass
+grid, ir            9 clock buffers unpowered,        pass; IR 0.86% on VDD (6.05 mV),
+                    IR not run                        1.25% on VSS (8.77 mV)
+slack               hold FF -19.3 ps (366 endpoints)  hold FF -4.2 ps (10 endpoints),
+                                                      setup SS -18.1 ps (5 endpoints)
+electrical          pass                              1 pin at 0.350 ns against 0.32
+clocks              pass                              2 ring_clk pins at 159.4 ps of
+                                                      slew at TT against 60 ps
+=================== ================================= =================================
+
+The setup miss is at the L2 response input::
+
+   fail setup/func/SS: -0.018119 ns (at least 0), l2_rsp_valid to u_link/read_pointer[4]$_SDFFE_PN0P_/D; 5 of 14798 endpoints miss
+
+Nine cells of logic follow the input, and the capturing register's leaf is
+clocked 81 ps before the register that the L2 budgets count from, behind a
+branch buffer that drives 54 fF at 99 ps of slew. The slew and clock-slew
+misses were not read further.
+
+The top's power reads 22.6 mW with the slices counted only as their Liberty
+views state, against 164.3 mW recorded for top run 9. The cause of that
+difference was not read.
+
+Flat timing
+-----------
+
+``make flat-timing`` on both final netlists with slice run 15's SPEF::
+
+   func   SS      setup         -45.5         -864.8           71
+   func   SS      hold           13.3            0.0            0
+   func   FF      setup         125.8            0.0            0
+   func   FF      hold           -7.8          -80.5           21
+   shift  SS      setup         147.1            0.0            0
+   shift  FF      hold           -7.8          -80.5           21
+
+Every setup miss starts at ``l2_rsp_valid``. Every hold miss runs from the
+top's response data registers into the slices' decoder input registers
+(worst ``u_response/rsp_data[20]`` to ``u_slice_nw/u_decoder/in_data[20]``).
+
+Not run: the top's scan shift simulation and the budget table.
