@@ -64,24 +64,28 @@ the same, wider legalisation   7,768        legal, cells moved up to 47.1 um, se
                                             SS -200.6 ps at 111 RB data inputs
 ============================== ============ =========================================
 
-Run 17 needed 4,592 hold buffers after its tree. The cause lies in the
-register that the port budgets count from, which sign-off's constraints
-choose as the one nearest the mean arrival at every corner. Here it was
-``u_decoder/g_plane[0].plane_low[3]``, behind a clock gate and three of the
-tree builder's delay buffers. The RB data pin registers sit on a branch
-that is mostly wire along the pin edge. The two scale differently between
-corners::
+Run 17 needed 4,592 hold buffers after its tree. In both runs the RB pin
+registers are clocked far from the register that the port budgets count
+from, which sign-off's constraints choose as the one nearest the mean
+arrival at every corner. That register sits behind a clock gate and the
+tree builder's delay buffers, while the pin registers sit on a branch that
+is mostly wire along the pin edge, so the two scale differently between
+corners (after the tree, placement parasitics)::
 
-   reference u_decoder/g_plane[0].plane_low[3]   389.5 ps at SS   185.8 ps at FF
-   capture   u_ingest/data_pin[122]              329.0 ps at SS   218.0 ps at FF
+   run 18 reference u_decoder/g_plane[0].plane_low[3]  389.5 ps at SS   185.8 ps at FF
+   run 18 capture   u_ingest/data_pin[122]             329.0 ps at SS   218.0 ps at FF
+   run 17 reference u_packer/g_entry[1].stored[175]     433.0 ps at SS   207.3 ps at FF
+   run 17 capture   u_ingest/data_pin[122]             370.3 ps at SS   241.5 ps at FF
 
-The pin registers are clocked 60 ps before the reference at SS and 32 ps
-after it at FF. Hold at FF with the 10-ps minimum input delay then needs
-about 55 ps at every RB data input, and the five buffers that this takes
-cost more setup at SS than the inputs have. The repair piled buffers on
-these paths without closing them, and the corner ran out of sites. This is
-the same cell-against-wire scaling that top run 9 showed at the slices'
-clock pins.
+The pin registers are clocked about 60 ps before the reference at SS and
+about 33 ps after it at FF in both runs. Hold at FF with the 10-ps minimum
+input delay then needs about 55 ps at every RB data input, close to what
+setup at SS leaves. Run 17's repair closed these paths with 17 ps of setup
+to spare at ``data_pin[122]``; run 18's piled buffers on them without
+closing them, and the corner ran out of sites. Why the two repairs differ
+this much on nearly the same netlist was not found. The skew itself is the
+same cell-against-wire scaling that top run 9 showed at the slices' clock
+pins, and it leaves the RB inputs no margin.
 
 Global route
 ------------

@@ -34,7 +34,7 @@ and are estimates.
 | core clock 1.0 GHz at SS 0.63 V 100 C, 30 ps setup uncertainty, 5% OCV | slice: setup +3.0 ps at SS in func, +64.2 ps at TT, +95.0 ps at FF, +759.8 ps in shift; top: -18.1 ps at SS at 5 endpoints (`l2_rsp_valid` into `u_link`), slices timed by their views | slice `signoff` (run 15), top `signoff` (top run 10) |
 | hold at FF, 8 ps uncertainty | slice: -8.0 ps at FF at one RB input register (1 of 16,560 endpoints), +8.7 ps at TT, +5.2 ps at SS, both modes; top: -4.2 ps at FF at 10 slice input pins (top run 9: -19.3 ps at 366) | slice `signoff` (run 15), top `signoff` (top run 10) |
 | flat timing, both levels, every mode and corner | setup at SS in func -45.5 ps at 71 endpoints from `l2_rsp_valid`; hold at FF -7.8 ps at 21 response data paths into the slices, both modes; setup at FF and shift at SS met | `make flat-timing` (top run 10, slice run 15) |
-| port budgets and rebudget table | before (top run 7, slice run 13, old budgets): `u_slice_ne` RB inputs -7.7 ps and RB outputs -45.1 ps at SS; after (top run 8, slice run 15, budgets RB in 740 ps, RB out 780 ps, response in 620 ps): every group positive in setup and hold in all four instances, the least `rb_rdata_ready` at `u_slice_se` (+0.5 ps) | `make budget-table` (top run 8) |
+| port budgets and rebudget table | top run 10 with slice run 15 (budgets RB in 740 ps, RB out 780 ps, response in 620 ps): every group positive in all four instances except setup at SS -4.2 ps for `rb_rdata_ready` into `u_slice_ne` and hold at FF down to -7.8 ps for the response inputs of three slices; top run 8 had every group positive (least +0.5 ps) | `make budget-table` (top runs 8 and 10) |
 | encode rate at most 40 cycles a tile, sustained | 32.13 (worst slice, sustained workload) | testbench at commit c1ba89f, `+test=workload` |
 | encode time of one tile at most 40 cycles, 32 where no beat brings two new entries | 32 for the first tile after idle (43 before); misses up to 63 cycles for tiles after a raw tile while all four slices send raw bursts (`+test=raw`, `+test=cases`), and 33 against 32 (`+test=planes`) and 45 against 40 (held pairs of `+test=cases`) for tiles after a tile whose last beats bring new entries | testbench at commit c1ba89f |
 | decode latency at most 12 cycles | 9 in the workload, at most 11 in the latency run | testbench at commit c1ba89f, `+test=workload`, `+test=latency` |
@@ -66,6 +66,7 @@ its key.
 | `*:mutants` | Mutants cannot run while a bench run fails. |
 | `*:gatesim` | The gate-level runs fail on the same per-tile encode-time check. Slice run 17's other gate-level failures came from state machine recoding, now off. |
 | `flat_timing` | Flat setup at SS misses by 45.5 ps on `l2_rsp_valid` paths and flat hold at FF by 7.8 ps on response data into the slices (top run 10). |
+| `budget_table` | The budget table's after column is negative for `rb_rdata_ready` at `u_slice_ne` (setup -4.2 ps) and for the response inputs of three slices (hold down to -7.8 ps), top run 10. |
 | `rb_read_rate` | A raw tile reads back in about 64 to 80 cycles, where the RB could take it in 32. No rate is specified. |
 | `dcc_slice:slack:*` | Slice run 17 misses setup by 18.3 ps at one endpoint and hold at FF by 10.5 ps at 20 RB input registers. In slice run 18 the RB pin registers were clocked far from the budgets' reference register, and hold repair could not close them. |
 | `slice_skew` | Each slice's registers spread 50.2 ps at SS against the 40 ps that the slice keeps. |
