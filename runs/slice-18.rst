@@ -98,6 +98,20 @@ M5, at the ingest's clock nets among others::
    Total          2321482       1124299           48.43%            23 / 25 / 15764
    [ERROR GRT-0116] Global routing finished with congestion.
 
+Hold buffers after global route
+-------------------------------
+
+Commit fda1f0b adds one hold buffer in front of each pin still under 8 ps
+after global route, timed with sign-off's derates, where setup keeps its
+margin. The resizer's repair had refused these at the RB command inputs of
+slice run 17 (RSZ-0064) with 47 ps of setup slack at SS. The procedure was
+tried on slice run 17's routed database with its extracted wires: it put
+25 buffers in, and hold at ``u_ingest/cmd_pin_data[11]`` went from -11.1 ps
+to -0.1 ps before routing. It has not yet run inside the flow, since run 18
+stopped in global route before its hook. A version that routed the buffers
+on the finished database was dropped: the detailed router stopped on a pin
+without access point (DRT-1231) on an untouched net.
+
 Next
 ----
 

@@ -84,8 +84,10 @@ The setup miss is at the L2 response input::
 
 Nine cells of logic follow the input, and the capturing register's leaf is
 clocked 81 ps before the register that the L2 budgets count from, behind a
-branch buffer that drives 54 fF at 99 ps of slew. The slew and clock-slew
-misses were not read further.
+branch buffer that drives 54 fF at 99 ps of slew. The two ring_clk pins of ``u_ring_reset_sync`` sit at x = 172 um, 58 um
+from their leaf buffer (``clkbuf_4_15__f_ring_clk_regs``, 11 sinks), so the
+tree builder's ring_clk cluster spans too far. The data slew miss was not
+read further.
 
 The top's power reads 22.6 mW with the slices counted only as their Liberty
 views state, against 164.3 mW recorded for top run 9. The cause of that
