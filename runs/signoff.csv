@@ -18,16 +18,16 @@ phobos_dcc,bench_decode_latency,9
 phobos_dcc,bench_tile_cycles,32.13
 phobos_dcc,bench_tile_longest,34
 phobos_dcc,bench_tile_longest_no_double,32
-phobos_dcc,cell_area_um2,4874.66
+phobos_dcc,cell_area_um2,4850.39
 phobos_dcc,core_area_um2,116697
 phobos_dcc,die_area_um2,116697
 phobos_dcc,excepted_endpoints,344
 phobos_dcc,exceptions,10
-phobos_dcc,hold_slack_ns,-0.019265
+phobos_dcc,hold_slack_ns,-0.004174
 phobos_dcc,max_delays_ns,1
 phobos_dcc,period_ns,1
-phobos_dcc,power_mw,164.343
-phobos_dcc,setup_slack_ns,0.007829
-phobos_dcc,synth_cells,19099
-phobos_dcc,timed_endpoints,32372
-phobos_dcc,wire_length_um,854693
+phobos_dcc,power_mw,22.5515
+phobos_dcc,setup_slack_ns,-0.018119
+phobos_dcc,synth_cells,19089
+phobos_dcc,timed_endpoints,32368
+phobos_dcc,wire_length_um,860531

@@ -61,9 +61,12 @@ Sign-off
 --------
 
 The first full sign-off ran on commit 94f1882, whose pending list still held
-the rows that this run cleared. Its verdict was SIGNOFF FAIL with 18 groups
-passed, drc, lvs, equiv, rtl, routing, power, sdc and constrained among
-them. Structure, grid and IR failed only on those stale rows.
+the rows that this run cleared; structure, grid and IR failed only on those
+stale rows. The second ran on commit 285485c with ``--record``, in 30 min on
+twelve cores, and its verdict is SIGNOFF OPEN with 21 groups passed (drc,
+lvs, equiv, rtl, structure, grid, ir, routing, power and sdc among them).
+Open are bench, coverage, mutants and gatesim (the per-tile encode runs),
+slack, clocks, electrical and levels.
 
 =================== ================================= =================================
 group               top run 9                         top run 10

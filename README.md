@@ -53,10 +53,9 @@ and are estimates.
 ## Sign-off status
 
 Nothing is signed off yet. Slice run 15 gave SIGNOFF OPEN (26 groups passed)
-and top run 10 SIGNOFF FAIL on its first run, with 18 groups passed
-(structure, grid and IR failed only on pending rows that the run had made
-stale, and are removed). Each open item stands in `signoff/pending` under
-its key.
+and top run 10 SIGNOFF OPEN (21 groups passed, on commit 285485c, recorded in
+`runs/signoff.csv`). Each open item stands in `signoff/pending` under its
+key.
 
 | pending row | what is open |
 |---|---|
