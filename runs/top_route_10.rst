@@ -62,7 +62,7 @@ Sign-off
 
 The first full sign-off ran on commit 94f1882, whose pending list still held
 the rows that this run cleared; structure, grid and IR failed only on those
-stale rows. The second ran on commit 285485c with ``--record``, in 30 min on
+stale rows. The second ran on commit a863c7a with ``--record``, in 30 min on
 twelve cores, and its verdict is SIGNOFF OPEN with 21 groups passed (drc,
 lvs, equiv, rtl, structure, grid, ir, routing, power and sdc among them).
 Open are bench, coverage, mutants and gatesim (the per-tile encode runs),

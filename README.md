@@ -53,7 +53,7 @@ and are estimates.
 ## Sign-off status
 
 Nothing is signed off yet. Slice run 15 gave SIGNOFF OPEN (26 groups passed)
-and top run 10 SIGNOFF OPEN (21 groups passed, on commit 285485c, recorded in
+and top run 10 SIGNOFF OPEN (21 groups passed, on commit a863c7a, recorded in
 `runs/signoff.csv`). Each open item stands in `signoff/pending` under its
 key.
 
