@@ -112,11 +112,39 @@ stopped in global route before its hook. A version that routed the buffers
 on the finished database was dropped: the detailed router stopped on a pin
 without access point (DRT-1231) on an untouched net.
 
+Where the hold buffers go
+-------------------------
+
+A trial of the tree stage on run 18's placement, with the gate trim judged
+at SS and FF instead of SS alone, gave the same result (7,769 hold buffers,
+setup at SS -225.1 ps after legalisation), so the trim is not the lever; it
+was not kept. Counting the hold buffers of that trial by the pin they feed:
+
+================================= ========
+sink                              buffers
+================================= ========
+``u_ingest`` scan inputs (SI)     1,882
+``u_packer`` scan inputs          1,021
+``u_request`` scan inputs         938
+``u_decoder`` scan inputs         733
+``u_ingest`` data inputs (D)      541
+``u_merge``, ``u_plane_eval`` SI  749
+others                            1,905
+================================= ========
+
+Most of the ingest's buffers are on scan shift paths, not on the RB ports:
+the chains are stitched by location, so neighbouring flip-flops of the
+write-data buffer's seven gated branches follow each other in a chain with
+their clocks far apart.
+
 Next
 ----
 
-The RB input registers must be clocked near the reference at both corners
-before hold repair, so that their hold window is not spent on clock skew.
+Stitch the scan chains within each clock gate's registers, or in order of
+clock arrival, to take most of the 1,882 scan hold buffers out of the RB
+pin corner. The RB input registers must also be clocked near the reference
+at both corners before hold repair, so that their hold window is not spent
+on clock skew.
 That asks for the pin registers' branches and the gated branches to have the
 same mix of cell and wire delay, or for delay that scales like wire on the
 gated side instead of the BUFx2 cells of the gate trim. Judge it at the tree
