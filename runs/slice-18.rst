@@ -144,10 +144,8 @@ Stitch the scan chains within each clock gate's registers, or in order of
 clock arrival, to take most of the 1,882 scan hold buffers out of the RB
 pin corner. The RB input registers must also be clocked near the reference
 at both corners before hold repair, so that their hold window is not spent
-on clock skew.
-That asks for the pin registers' branches and the gated branches to have the
-same mix of cell and wire delay, or for delay that scales like wire on the
-gated side instead of the BUFx2 cells of the gate trim. Judge it at the tree
+on clock skew, which asks for the pin registers' branches and the gated
+branches to have the same mix of cell and wire delay. Judge both at the tree
 stage by the number of hold buffers and the pin registers' arrival against
 the reference at SS and FF.
 
