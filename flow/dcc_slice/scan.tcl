@@ -106,6 +106,22 @@ proc serpentine {flops columns} {
   return $order
 }
 
+# Keep each clock's registers together, in the order given, groups in the
+# order of their first register. By location alone, neighbouring registers
+# of the write-data buffer's seven gated branches followed each other in the
+# chains, with their clocks far apart, and the tree stage of slice run 18
+# put 1,882 hold buffers on the ingest's scan paths in the RB pin corner.
+proc group_by_clock {order} {
+  set groups [dict create]
+  foreach flop $order {
+    set net [[$flop findITerm CLK] getNet]
+    dict lappend groups [expr {$net eq "NULL" ? "" : [$net getName]}] $flop
+  }
+  set result {}
+  dict for {name flops} $groups { lappend result {*}$flops }
+  return $result
+}
+
 # Map each synchronizer first stage to its second stage, the other flop of
 # the same wrapper and bit. The second stage takes the name of the wrapper's
 # output when synthesis renames it, so it is found by place in the hierarchy.
@@ -193,7 +209,7 @@ proc scan_stitch {{stitch stitch_chain}} {
     set flops {}
     foreach pair [lrange $by_x $first $last] { lappend flops [lindex $pair 1] }
     set columns [expr {2 * max(1, round(sqrt([llength $flops]) / 8.0))}]
-    $stitch $chain [keep_synchronizers [serpentine $flops $columns] $seconds]
+    $stitch $chain [keep_synchronizers [group_by_clock [serpentine $flops $columns]] $seconds]
   }
 
   set seconds [second_stages $ring]
