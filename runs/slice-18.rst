@@ -137,12 +137,23 @@ the chains are stitched by location, so neighbouring flip-flops of the
 write-data buffer's seven gated branches follow each other in a chain with
 their clocks far apart.
 
+A second trial stitched each chain with every clock's registers kept
+together (commit 19976c3), again from run 18's floorplan through the tree
+stage::
+
+   [INFO RSZ-0032] Inserted 572 hold buffers.
+   worst slack min 8.90
+   wns max -4.72
+
+Hold repair closed with 572 buffers instead of 7,769, legalisation moved no
+cell far, and setup after the tree is -4.7 ps at one endpoint. The scan
+order, not the clock tree, filled the RB pin corner. Slice run 19 takes this
+change from placement on.
+
 Next
 ----
 
-Stitch the scan chains within each clock gate's registers, or in order of
-clock arrival, to take most of the 1,882 scan hold buffers out of the RB
-pin corner. The RB input registers must also be clocked near the reference
+The RB input registers must be clocked near the reference
 at both corners before hold repair, so that their hold window is not spent
 on clock skew, which asks for the pin registers' branches and the gated
 branches to have the same mix of cell and wire delay. Judge both at the tree

@@ -112,6 +112,13 @@ Every setup miss starts at ``l2_rsp_valid``. Every hold miss runs from the
 top's response data registers into the slices' decoder input registers
 (worst ``u_response/rsp_data[20]`` to ``u_slice_nw/u_decoder/in_data[20]``).
 
+Scan shift
+----------
+
+``make scan-shift-top`` shifted every chain through the final netlists of
+top run 10 and slice run 15 in 3,161 s: chains 0 to 2 on clk with 12,135,
+12,145 and 12,139 flip-flops and chain 3 on ring_clk with 791, none failed.
+
 Budget table
 ------------
 

@@ -45,7 +45,7 @@ and are estimates.
 | SLVT at most 32% of cells per level | slice 17.3% of 61,210 cells (run 15); top 12.6% of 33,204 logic cells at global route (top run 10) | `make level-figures`, flow report |
 | skew 100 ps across the hierarchy (40 ps inside the slice) | 80.0 ps at SS and 85.1 ps at FF over every register and SRAM of both levels (top run 8: 117.6 and 136.0); each slice's registers spread 50.2 ps at SS against 40 ps (run 15) | `make clock-skew` (top run 10, slice run 15) |
 | static IR drop 2.5% (1.0% slice, 1.5% top) | slice 0.96% (6.7 mV) on the worse rail at 35.5 mW (run 15); top 0.86% (6.05 mV) on VDD and 1.25% (8.77 mV) on VSS on the 2.0-um M9 grid | slice `signoff` (run 15), top `signoff` (top run 10) |
-| full scan, 100 MHz shift | slice chains 2,572, 2,575, 2,573 on clk and 152 on ring_clk; top chains, through all four slices, 12,135, 12,146, 12,139 on clk and 791 on ring_clk; all shift through the final netlists | `make scan-shift` (top run 8, slice run 15) |
+| full scan, 100 MHz shift | slice chains 2,572, 2,575, 2,573 on clk and 152 on ring_clk; top chains, through all four slices, 12,135, 12,146, 12,139 on clk and 791 on ring_clk; all shift through the final netlists (top run 10: 12,135, 12,145, 12,139 and 791) | `make scan-shift` (top runs 8 and 10, slice run 15) |
 | top global route without overflow (review R8), DRC | 0 overflow with the slice's views; detailed route clean after 12 iterations; DRC and LVS pass | top run 10 |
 | testbench, coverage and mutants | bench, coverage and mutants pass at both levels on commit aba61b6 (top: 97.4% of lines, 97.2% of branches); since c1ba89f three runs fail the per-tile encode check | slice `signoff` (run 15), top `signoff` (top runs 8 and 10) |
 | protocol models | message model 3.8 M states, pipeline model 1.5 M states, no error | `make model` |
