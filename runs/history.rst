@@ -231,3 +231,9 @@ leaves the slices about 80 ps late at FF. Top run 10 (``top_route_10.rst``)
 repeats the run from the clock port to the spine's centre and balances at
 both corners. Skew across both levels is 80.0 ps at SS and 85.1 ps at FF,
 within the 100-ps budget for the first time.
+
+Slice run 18 also showed where the slice's hold buffers come from. About
+5,300 of its 7,769 after the tree were on scan shift paths, because chains
+stitched by location alone alternated between gated branches. With each
+clock's registers kept together in the chains (commit 19976c3) the same
+floorplan needs 572.
