@@ -16,7 +16,7 @@ proc eco_hold_insert {margin setup_margin max_buffers cell cell_delay} {
   set skipped {}
   for {set pass 1} {$pass <= 3} {incr pass} {
     set ends [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
-      -slack_max [sta::time_ui_sta $margin]]
+      -slack_max $margin]
     set pins {}
     foreach end $ends {
       set pin [$end pin]
@@ -24,7 +24,10 @@ proc eco_hold_insert {margin setup_margin max_buffers cell cell_delay} {
       if {[dict exists $pins $name] || [dict exists $skipped $name]} continue
       dict set pins $name [list $pin [sta::time_sta_ui [$end slack]]]
     }
-    if {![dict size $pins]} break
+    if {![dict size $pins]} {
+      puts "eco: hold pass $pass found no pin under $margin ps"
+      break
+    }
     set added_now 0
     dict for {name entry} $pins {
       lassign $entry pin hold
