@@ -30,4 +30,4 @@ top_9,GDS and full sign-off (slice views of run 15; M9 straps 2.0 um; matched sl
 slice-17,GDS and full sign-off (new encode RTL; FAIL: netlist differs from RTL),-18.3,-18.3,,-10.5,grt 0 / drt 0,,14453,c1ba89f
 slice-18,clock tree (figures); global route stopped with 15764 overflows after hold repair at the RB pins (no state machine recoding),-200.6,-7760.7,,-2.4,grt 15764,,14441,700f2ad
 top_10,GDS and full sign-off (slice views of run 15; slice clock branch repeated and balanced at SS and FF),-18.1,,,-4.2,grt 0 / drt 0,,,94f1882
-slice-19,global route (scan chains kept by clock; hold with sign-off derates; detailed route running),10.0,0.0,,1.3,grt 0,,13864,b5b1f31
+slice-19,global route (scan chains kept by clock; hold with sign-off derates; detailed route stopped at 393 violations in its 14th iteration),10.0,0.0,,1.3,grt 0,,13864,b5b1f31

@@ -34,3 +34,13 @@ derates then read hold at 1.3 ps but added none: it passed its bound to
 ``find_timing_paths`` in seconds where the command takes ps, so it looked
 only below zero. Commit 8c5b6c3 fixes the unit; on slice run 17's routed
 database the fixed procedure found 44 pins under 3 ps and buffered 44.
+
+Detailed route
+--------------
+
+Detailed route ran on seven threads from about 02:07. Its violations after
+each iteration fell as 24,481, 9,082, 8,173, 1,788, 1,166, 1,063, 1,049,
+1,037, 960, 881, 637, 557 and 393, when the session ended during the 14th
+iteration after about 1 h 35 min; slice run 17 had reached 0 after 12. The
+ECO stage, GDS, views and sign-off were not run. The run starts again from
+its global-route database, whose stage is stamped as done.
