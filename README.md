@@ -28,7 +28,7 @@ random start (runs/slice-17.rst); commit bc4773c turns recoding off. Slice
 run 18, the first with that fix, stopped at global route, crowded by hold
 buffers on scan paths (runs/slice-18.rst). Slice run 19 keeps each clock's
 registers together in the scan chains and needs 572 hold buffers after the
-tree instead of 7,768 (runs/slice-19.rst).
+tree instead of 7,768; its detailed route had not finished (runs/slice-19.rst).
 Figures on paths through an SRAM rest on the kit's typical-only Liberty view
 and are estimates.
 
