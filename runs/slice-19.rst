@@ -42,5 +42,6 @@ Detailed route ran on seven threads from about 02:07. Its violations after
 each iteration fell as 24,481, 9,082, 8,173, 1,788, 1,166, 1,063, 1,049,
 1,037, 960, 881, 637, 557 and 393, when the session ended during the 14th
 iteration after about 1 h 35 min; slice run 17 had reached 0 after 12. The
-ECO stage, GDS, views and sign-off were not run. The run starts again from
-its global-route database, whose stage is stamped as done.
+ECO stage, GDS, views and sign-off were not run. Commit 8c5b6c3 changed
+the global-route hook after this run's global route, so the next run
+repeats global route with the fixed hold buffer step.

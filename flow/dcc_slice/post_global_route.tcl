@@ -32,5 +32,4 @@ estimate_parasitics -global_routing
 puts [format "grt: %d hold buffers, hold %.1f ps with sign-off's derates" $added \
   [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 unset_timing_derate
-estimate_parasitics -global_routing
 write_guides $::env(RESULTS_DIR)/route.guide
