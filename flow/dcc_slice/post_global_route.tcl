@@ -7,12 +7,12 @@ source $::env(PROJECT_ROOT)/flow/common/repair_slews.tcl
 # margin at RB input registers that its leaf buffer clocks about 63 ps after
 # the register the port budgets count from, although those paths had 47 ps
 # of setup slack at SS against one buffer's 30 ps; sign-off then read
-# -10.5 ps at FF. Each pin under the margin here, timed with sign-off's
-# derates, gets one buffer in front of it if its setup keeps the margin.
+# -10.5 ps at FF. Each pin under the margin here, timed with the
+# constraints' derates, gets one buffer in front of it if its setup keeps
+# the margin. The derates stay as the constraints set them, since ORFS
+# writes the constraints that later stages load after this hook.
 source $::env(PROJECT_ROOT)/flow/eco/hold.tcl
 estimate_parasitics -global_routing
-set_timing_derate -early 0.95
-set_timing_derate -late 1.05
 set block [ord::get_db_block]
 global_route -start_incremental
 set placed {}
@@ -29,7 +29,6 @@ foreach inst $placed { $inst setPlacementStatus PLACED }
 global_route -end_incremental
 check_placement -verbose
 estimate_parasitics -global_routing
-puts [format "grt: %d hold buffers, hold %.1f ps with sign-off's derates" $added \
+puts [format "grt: %d hold buffers, hold %.1f ps with the constraints' derates" $added \
   [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-unset_timing_derate
 write_guides $::env(RESULTS_DIR)/route.guide
