@@ -21,7 +21,10 @@ Placement
 
 Place the subsystem with the render backends to its west and the L2 to its
 east. The ring, the clocks, the resets and the test ports enter from the north
-through the channel between the north slices.
+through the channel between the north slices. Give each subsystem a register
+ring of its own, because a request that passes all five nodes leaves with its
+hop field decreased by five and could reach only the top, NW and SW nodes of a
+second subsystem chained behind it.
 
 =============================== ===================================================
 item                            value
@@ -159,10 +162,12 @@ Resets and link-up
 active low, may be asserted at any time, and pass a two-flop synchronizer in
 the top, whose output each slice registers once. Keep the clock of each domain
 running during its reset and hold each reset low for at least 8 ``ring_clk``
-cycles. The registers leave reset at the second rising edge of their clock
-after the pin rises. Either reset can be applied alone, and the Phobos-DCC
-specification, section Resets, states what that does to the other domain. No
-port accepts a transfer while the logic behind it is in reset.
+cycles. The reset ends at the third rising edge of its clock after the pin
+rises, and the registers act from the fourth. Ready outputs stay low until
+then, and ring words that arrive before the fourth rising edge of ``ring_clk``
+after ``ring_rst_n`` rises are dropped. Either reset can be applied alone, and
+the Phobos-DCC specification, section Resets, states what that does to the
+other domain. No port accepts a transfer while the logic behind it is in reset.
 
 After ``rst_n`` rises, the top initializes its tile metadata for at least 256
 cycles and then raises ``l2_req_link_up``. Until then no slice request is granted and a

@@ -126,9 +126,9 @@ tiles. An entry holds the depth in bits 23:0 and four even parity bits in bits
 27:24, bit ``24 + j`` being the XOR of depth bits ``6j + 5 : 6j``. The parity is
 generated when the entry is written and is returned on ring reads.
 
-The L2 address of tile ``T`` is ``{L2_BASE, 10'b0} + 1024 * T``, and beat ``j``
-of the tile is at that address plus ``64 j``. A tile keeps its address in every
-state.
+The L2 address of tile ``T`` is ``({L2_BASE, 10'b0} + 1024 * T)`` modulo
+2^40, and beat ``j`` of the tile is at that address plus ``64 j``. A tile keeps
+its address in every state.
 
 
 Subsystem ports
@@ -175,10 +175,10 @@ synchronizer, so that clock must run while the reset is asserted, and each reset
 must be held for at least 8 ``ring_clk`` cycles. A falling reset pin reaches the
 registers of its domain at the third rising edge of its clock, and they take their
 reset values at the fourth. ``ring_out_valid`` is therefore low from the fourth
-rising edge of ``ring_clk`` after ``ring_rst_n`` falls. The logic leaves reset at the
-second rising edge of its clock after the reset pin rises. Ready outputs stay
-low until then, and ring words that arrive before the third rising edge of
-``ring_clk`` after ``ring_rst_n`` rises are dropped.
+rising edge of ``ring_clk`` after ``ring_rst_n`` falls. The reset ends at the
+third rising edge of its clock after the pin rises, and the registers act from
+the fourth. Ready outputs stay low until then, and ring words that arrive before
+the fourth rising edge of ``ring_clk`` after ``ring_rst_n`` rises are dropped.
 
 RB ``N`` is served by slice ``u_slice_nw``, ``u_slice_sw``, ``u_slice_ne`` and
 ``u_slice_se`` for ``N`` = 0, 1, 2 and 3.
@@ -198,7 +198,7 @@ bits    field       meaning
 ======= =========== ===========================================================
 1:0     op          2'd1 write, 2'd2 read, 2'd3 clear; 2'd0 is accepted and ignored
 13:2    tile        tile number ``T``, 0 to 4095
-16:14   slot        clear slot (clear commands)
+16:14   slot        clear slot (clear commands; not read otherwise)
 19:17   planes      number of planes that follow (write commands), 0 to 7
 31:20   reserved    must be zero
 ======= =========== ===========================================================
@@ -254,10 +254,10 @@ The RB interfaces are reset with ``rst_n``. While the core domain is in reset,
 every ready output is low and ``rbN_rdata_valid`` is low. When ``rst_n`` is
 asserted, each RB must drop its own interface state: unfinished commands, their
 data beats and expected read data are discarded, and the first transfer after
-the reset starts a new command. Tiles whose write burst had not reached the L2
-keep their earlier contents and state, a tile whose burst was partly written is
-undefined, and every tile's metadata is reinitialized to clear (slot 0), so all
-tiles read as the zero clear value after a core reset.
+the reset starts a new command. The L2 keeps every beat that reached it, and
+a tile whose burst was partly written is left partly written there, but
+every tile's metadata is reinitialized to clear (slot 0), so every tile reads
+as the zero clear value after a core reset.
 
 
 L2 link
@@ -316,10 +316,13 @@ field and passes the word on. A taken request leaves the ring and its response
 takes its place when the access is done, in the first free ring cycle. The
 response keeps the request's address, carries the read data (zero for a
 write) and a status. A node that is still busy with an earlier request answers
-at once with status 2'b11 and does nothing. A node whose core domain is in
-reset, or at the top is initializing the metadata, answers at once with status
-2'b01 and does nothing. A request that reaches ``ring_out`` untaken (a hop
-field above 4) leaves with its hop field decreased by five and is not answered.
+at once with status 2'b11 and does nothing. A node stays busy until its
+handshake is idle again, at most two ring cycles after its response leaves the
+node, so a request sent after that response has left ``ring_out`` is never
+answered busy. A node whose core domain is in reset, or at the top is
+initializing the metadata, answers at once with status 2'b01 and does nothing.
+A request that reaches ``ring_out`` untaken (a hop field above 4) leaves with its
+hop field decreased by five and is not answered.
 
 The registers live in the core domain and are reached through a four-phase
 handshake, so each access takes a few core and ring cycles. A reset of the ring
@@ -346,8 +349,11 @@ Top registers (hop 0):
 addr            name            type  reset      function
 =============== =============== ===== ========== =======================================================
 0x000           ID              RO    0x0DCC1001 subsystem identification
-0x001           L2_BASE         RW    0          bits 29:0: bits 39:10 of the L2 base address
-0x002           STATUS          RO    --         bit 0 metadata initialized, bit 1 link up
+0x001           L2_BASE         RW    0          bits 29:0: bits 39:10 of the L2 base address.
+                                                 Change it only while no command is outstanding.
+0x002           STATUS          RO    --         bit 0 metadata initialized, bit 1 link up. A done
+                                                 read always shows 3, since the node answers
+                                                 2'b01 until both bits are set.
 0x040 to 0x07F  CLEAR_VALUE     RW    0          clear-value entry ``addr - 0x40``: write bits 23:0;
                                                  read returns ``{4'b0, parity, depth}``
 =============== =============== ===== ========== =======================================================
@@ -356,7 +362,11 @@ Writes to RO registers are ignored and answered with status 2'b00. Unused bits
 read as zero. Any other address is answered with status 2'b10.
 
 A clear-value entry written through the ring is used by every clear read
-granted after the write's response was sent.
+granted after the write's response was sent. A write command takes
+``CONTROL.compress`` as it stands when the slice parses it, after its first
+beat and before the tile's first request beat, so every write command sent
+after the response of a ``CONTROL`` write has left ``ring_out`` uses the new
+value.
 
 
 Scan
@@ -376,7 +386,11 @@ Slice ports
 -----------
 
 The slice has the same clock, reset and test ports as the top, with
-``scan_in[3:0]`` and ``scan_out[3:0]``, and the ring ports unchanged. Its
+``scan_in[3:0]`` and ``scan_out[3:0]``, and the ring ports unchanged. The
+slice registers ``rst_n`` and ``ring_rst_n`` once, with no synchronizer. Its
+registers take their reset values at the second rising edge of their clock
+after the pin falls and act again from the second rising edge after it rises,
+and ring words that arrive before that edge are dropped. Its
 ``rb_`` ports are the RB channels with 192-bit data (24 bits a sample). Its
 ``req_`` and ``rsp_`` ports connect to the spine.
 

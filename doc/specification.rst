@@ -595,8 +595,9 @@ decode latency to 12 cycles. The budget is split between the levels:
   for an open slice is ahead of it, and at most two cycles later behind such
   beats;
 * slice: the first RB beat of a tile whose decoder is idle, with
-  ``rb_rdata_ready`` high, is valid after edge ``S + 5``, where ``S`` is the
-  edge at which the tile's first ``rsp_`` beat transferred.
+  ``rb_rdata_ready`` high, is valid after edge ``S + 5`` (``S + 6`` for a tile
+  of seven entries), where ``S`` is the edge at which the tile's first ``rsp_``
+  beat transferred.
 
 The design meets both with a stage to spare on each side. The top has no
 register on the RB paths, so a tile with no older beat ahead of it is counted
@@ -625,8 +626,8 @@ Each older beat of an open slice that goes out first delays the tile's beat by
 one cycle. The buffer has four entries, so at most three beats are older, and
 ``rsp_valid`` rises after ``E + 4`` at the latest, which is the top's budget.
 Taking both budgets in full, ``S = E + 5`` and the RB beat is valid after
-``E + 10``: 11 cycles, one inside the limit (10 with the design's own slice
-stages).
+``E + 10``: 11 cycles, or 12 for a tile of seven entries (10 and 12 with the
+design's own slice stages).
 
 Another slice's raw tile just before. Say slice A's raw beats fill three
 entries when slice B's first beat arrives. A is open at most once every three
