@@ -30,6 +30,7 @@ module dcc_ingest #(
   output logic [64*NUM_PLANES-1:0]    head_planes,
   output logic                        head_compress,
 
+  input  logic                        staging_free,
   input  logic                        advance,
   output logic                        beat_pop,
   output logic [191:0]                beat_data,
@@ -42,10 +43,10 @@ module dcc_ingest #(
 
   localparam int ORDER_DEPTH = 8;
 
-  // Size the write-data buffer for the beats that arrive before the first pop
-  // after idle, which comes 2 * NUM_PLANES + 4 cycles after the command. The
-  // ready rule needs one entry more.
-  localparam int DATA_DEPTH = 2 * NUM_PLANES + 5;
+  // Size the write-data buffer for the held cycles of the previous tile's
+  // last beats, at most seven, which the merge loop spends after the next
+  // tile's first beat is taken. The registered ready needs two entries more.
+  localparam int DATA_DEPTH = 9;
   localparam int COUNT_BITS = $clog2(DATA_DEPTH + 1);
   localparam int POINTER_BITS = $clog2(DATA_DEPTH);
 
@@ -324,6 +325,32 @@ module dcc_ingest #(
   assign data_pop = beat_pop && (data_count != '0);
   assign data_count_next = data_count + COUNT_BITS'(data_push) - COUNT_BITS'(data_pop);
 
+  // count the beats taken at the pins
+  logic [4:0] arrived_count;
+  logic [4:0] arrived_known;
+  logic       first_possible;
+  logic       tile_open;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      arrived_count <= 5'd0;
+    else if (data_arrived)
+      arrived_count <= arrived_count + 5'd1;
+  end
+
+  // The next beat may be a tile's first when every beat taken so far closes
+  // a tile, or when the beat in flight under a high ready would close one.
+  assign arrived_known = arrived_count + 5'(data_arrived);
+  assign first_possible = (arrived_known == 5'd0) || (rb_wdata_ready && (arrived_known == 5'd31));
+
+  // Take a tile's first beat only when the tile can stream at full rate: every
+  // beat of the tile before it has left the buffer, its descriptor and plane
+  // setup are ready, and a staging place is free for it. Otherwise the
+  // earlier tile's held cycles, the plane setup or the staging hold would
+  // stall the RB inside the tile.
+  assign tile_open = beat_first && (data_count == '0) && !data_arrived
+                  && desc_ready[desc_head] && pend_ready && staging_free;
+
   // The ready is a register output, so keep room for the beat in flight and
   // the next one.
   always_ff @(posedge clk) begin
@@ -338,7 +365,8 @@ module dcc_ingest #(
         data_read <= (data_read == POINTER_BITS'(DATA_DEPTH - 1)) ? '0 : data_read + 1'b1;
       if (data_push)
         data_write <= (data_write == POINTER_BITS'(DATA_DEPTH - 1)) ? '0 : data_write + 1'b1;
-      rb_wdata_ready <= (32'(data_count_next) + 32'(rb_wdata_ready)) <= DATA_DEPTH - 1;
+      rb_wdata_ready <= ((32'(data_count_next) + 32'(rb_wdata_ready)) <= DATA_DEPTH - 1)
+                     && (!first_possible || tile_open);
     end
   end
 

@@ -16,6 +16,7 @@ module dcc_merge #(
   input  logic [64*NUM_PLANES-1:0]    head_planes,
   input  logic                        head_compress,
   output logic                        advance,
+  output logic                        staging_free,
 
   output logic                        fin_valid,
   output logic                        fin_raw,
@@ -343,6 +344,10 @@ module dcc_merge #(
     tile_planes <= head_planes;
     tile_slot <= next_slot;
   end
+
+  // A tile that enters while at most one other holds a staging place never
+  // meets the hold.
+  assign staging_free = (slots_used <= 2'd1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

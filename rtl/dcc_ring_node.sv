@@ -276,15 +276,29 @@ module dcc_ring_node (
     end
   end
 
-  // Hold the answer while the acknowledge is up. Like the payload, it is not
-  // reset, so a core reset cannot change it under the ring's capture.
+  // Hold the answer from the rise of the acknowledge until the request falls,
+  // which is when the ring side has captured it. A core reset drops the
+  // acknowledge but leaves the request up, so neither this flag nor the answer
+  // takes the reset, and the refusal that follows the reset cannot rewrite an
+  // answer that the ring side is still capturing.
+  logic answer_held;
+
   always_ff @(posedge clk) begin
-    if (core_refuse) begin
-      core_status <= RING_IN_RESET;
-      core_data <= '0;
-    end else if ((core_state == CORE_ACCESS) && reg_done) begin
-      core_status <= reg_error ? RING_NO_REG : RING_DONE;
-      core_data <= (reg_write || reg_error) ? 32'd0 : reg_rdata;
+    if (!request_synced)
+      answer_held <= 1'b0;
+    else if (core_acknowledge)
+      answer_held <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!answer_held && !core_acknowledge) begin
+      if (core_refuse) begin
+        core_status <= RING_IN_RESET;
+        core_data <= '0;
+      end else if ((core_state == CORE_ACCESS) && reg_done) begin
+        core_status <= reg_error ? RING_NO_REG : RING_DONE;
+        core_data <= (reg_write || reg_error) ? 32'd0 : reg_rdata;
+      end
     end
   end
 

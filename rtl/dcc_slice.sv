@@ -96,6 +96,7 @@ module dcc_slice #(
   logic [4:0]               beat_index;
   logic                     beat_first;
   logic                     beat_last;
+  logic                     staging_free;
 
   dcc_ingest #(.NUM_PLANES(NUM_PLANES)) u_ingest (
     .clk           (clk),
@@ -119,6 +120,7 @@ module dcc_slice #(
     .pend_ready    (pend_ready),
     .head_planes   (head_planes),
     .head_compress (head_compress),
+    .staging_free  (staging_free),
     .advance       (advance),
     .beat_pop      (beat_pop),
     .beat_data     (beat_data),
@@ -187,6 +189,7 @@ module dcc_slice #(
     .head_planes  (head_planes),
     .head_compress(head_compress),
     .advance      (advance),
+    .staging_free (staging_free),
     .fin_valid    (fin_valid),
     .fin_raw      (fin_raw),
     .fin_count    (fin_count),

@@ -119,7 +119,7 @@ reason = "request payload, held while the request is up and captured after its s
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.core_status", "u_ring_node.core_data"]
-reason = "response payload, held while the acknowledge is up and captured after its synchronizer"
+reason = "response payload, held from the rise of the acknowledge until the request falls, also across a core reset, and captured after the acknowledge's synchronizer"
 
 # Port budgets in shift mode, as in func
 [[timing.port]]
