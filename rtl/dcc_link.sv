@@ -45,7 +45,11 @@ module dcc_link (
   output logic [1:0]       beat_kind,
   output logic [3:0]       beat_number,
   output logic             beat_last,
-  input  logic             entry_freed
+  input  logic             entry_freed,
+
+  // issued reads, for the response buffer's count
+  output logic             read_issued,
+  output logic [1:0]       issued_slice
 );
 
   import dcc_pkg::*;
@@ -183,6 +187,8 @@ module dcc_link (
   // Write the queue from stage 1, a cycle after the issue, to keep the
   // 64-entry write decode off the arbiter's path.
   assign read_issue = stage1_valid && !stage1_write;
+  assign read_issued = read_issue;
+  assign issued_slice = stage1_slice;
 
   always_ff @(posedge clk) begin
     stage1_tag <= slot_tag;

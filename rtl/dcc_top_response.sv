@@ -22,6 +22,10 @@ module dcc_top_response (
   input  logic [23:0]     answer_depth,
   output logic [3:0]      clear_sent,
 
+  // L2 reads as the link issues them
+  input  logic            read_issued,
+  input  logic [1:0]      issued_slice,
+
   // broadcast to the slices
   input  logic [3:0]      rsp_ready,
   output logic [3:0]      rsp_valid,
@@ -78,23 +82,28 @@ module dcc_top_response (
   end
 
   // A slice is open when its registered ready is high and it took no beat
-  // in the last two cycles, because a ready seen before a take says nothing
-  // about the cycle after it.
+  // in the last three cycles. Two are needed because a ready seen before a
+  // take says nothing about the cycle after it. The slice lowers its ready
+  // after every take, so the third is closed anyway, and closing it here as
+  // well bounds the wait of a clear answer whatever the slice does.
   logic [3:0] ready_seen;
   logic [3:0] sent_previous;
+  logic [3:0] sent_earlier;
   logic [3:0] slice_open;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_seen <= '0;
       sent_previous <= '0;
+      sent_earlier <= '0;
     end else begin
       ready_seen <= rsp_ready;
       sent_previous <= rsp_valid;
+      sent_earlier <= sent_previous;
     end
   end
 
-  assign slice_open = ready_seen & ~rsp_valid & ~sent_previous;
+  assign slice_open = ready_seen & ~rsp_valid & ~sent_previous & ~sent_earlier;
 
   // oldest entry of an open slice
   logic [3:0] entry_eligible;
@@ -111,15 +120,36 @@ module dcc_top_response (
     end
   end
 
+  // Count each slice's L2 reads from issue until their last beat is on the
+  // broadcast. The arbiter grants a slice nothing while its clear answer is
+  // held, so the count covers exactly the reads issued before the clear read.
+  logic [4:0] reads_open [4];
+  logic [3:0] reads_done;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int s = 0; s < 4; s++)
+        reads_open[s] <= '0;
+      reads_done <= '1;
+    end else begin
+      for (int s = 0; s < 4; s++) begin
+        logic [4:0] count;
+        count = reads_open[s] + {4'd0, read_issued && (issued_slice == 2'(s))}
+              - {4'd0, rsp_valid[s] && rsp_last && (rsp_kind != RSP_CLEAR)};
+        reads_open[s] <= count;
+        reads_done[s] <= (count == 5'd0);
+      end
+    end
+  end
+
   // held clear answers, one a slice
   logic [3:0]       hold_valid;
   logic [3:0]       hold_slot [4];
   logic [23:0]      hold_depth [4];
   logic [3:0]       hold_eligible;
   logic [3:0]       hold_pick;
-  logic             clear_first;
 
-  assign hold_eligible = hold_valid & slice_open;
+  assign hold_eligible = hold_valid & reads_done & slice_open;
 
   always_comb begin
     hold_pick = '0;
@@ -128,12 +158,14 @@ module dcc_top_response (
         hold_pick = 4'(1 << s);
   end
 
-  // L2 beats go first, but a clear answer passed over once goes next.
+  // A clear answer takes only a cycle in which no L2 beat waits for an open
+  // slice. Each other slice takes at most one beat in any four cycles, so an
+  // answer whose slice is open waits four cycles at most.
   logic [3:0] select_entry;
   logic [3:0] select_hold;
 
   always_comb begin
-    if ((|hold_eligible) && (clear_first || !(|entry_eligible))) begin
+    if ((|hold_eligible) && !(|entry_eligible)) begin
       select_entry = '0;
       select_hold = hold_pick;
     end else begin
@@ -152,7 +184,6 @@ module dcc_top_response (
       for (int i = 0; i < 4; i++)
         entry_older[i] <= '0;
       hold_valid <= '0;
-      clear_first <= 1'b0;
     end else begin
       for (int i = 0; i < 4; i++) begin
         if (entry_target[i] && beat_valid) begin
@@ -173,7 +204,6 @@ module dcc_top_response (
         else if (select_hold[s])
           hold_valid[s] <= 1'b0;
       end
-      clear_first <= (|hold_eligible) && !(|select_hold);
     end
   end
 

@@ -563,6 +563,8 @@ module phobos_dcc (
   logic [3:0] beat_number;
   logic       beat_last;
   logic       entry_freed;
+  logic       read_issued;
+  logic [1:0] issued_slice;
 
   dcc_link u_link (
     .clk           (clk),
@@ -599,7 +601,9 @@ module phobos_dcc (
     .beat_kind     (beat_kind),
     .beat_number   (beat_number),
     .beat_last     (beat_last),
-    .entry_freed   (entry_freed)
+    .entry_freed   (entry_freed),
+    .read_issued   (read_issued),
+    .issued_slice  (issued_slice)
   );
 
   dcc_top_response u_response (
@@ -619,6 +623,8 @@ module phobos_dcc (
     .answer_slot (answer_slot),
     .answer_depth(answer_depth),
     .clear_sent  (clear_sent),
+    .read_issued (read_issued),
+    .issued_slice(issued_slice),
     .rsp_ready   (rsp_ready),
     .rsp_valid   (rsp_valid),
     .rsp_slot    (rsp_slot),
