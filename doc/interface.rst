@@ -465,19 +465,13 @@ entries (two keys that no earlier sample of the tile had). The bound applies
 to every compressible tile, the first after idle included, with write data
 always valid, the command's plane beats sent straight after its first beat,
 and every ready and credit of the RB interface and the L2 link serviced at
-once. It holds only while the slice's command order queue has room for the
-write command when it arrives. A write behind a full queue, for example
-behind eight reads that wait for palette slots, waits with no bound.
+once. The slice holds ``rbN_wdata_ready`` low before a tile's first data beat
+until the tile can stream to its end, so the time that a write waits before
+its first data beat is not counted. A write waits there behind a full command
+order queue, after a tile with held beats, and while its slice's earlier
+tiles wait for the link, for example when all four slices send raw bursts.
 
 Encode rate is measured under the same conditions: the mean interval between
 the first data beats of consecutive tiles at one RB is at most 40 cycles on
-compressible tiles.
-
-Known limitations. The present design misses the encode-time bound for two
-kinds of tile that follow another tile at the same RB:
-
-* a tile after a raw tile while all four slices send raw bursts, which offer
-  the L2 link two beats a cycle (up to 63 cycles in the testbench);
-* a tile after a tile whose last beats bring two or more new entries, whose
-  held cycles reach the RB during the next tile (33 cycles where the bound
-  is 32, and 45 where it is 40).
+compressible tiles. Back to back, tiles start 34 or 35 cycles apart, plus the
+held cycles of the earlier tile.

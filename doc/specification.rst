@@ -71,8 +71,8 @@ Tile ingest
 
 ``dcc_ingest`` registers the RB command and write-data pins, so that
 ``rb_cmd_ready`` and ``rb_wdata_ready`` are register outputs. Commands pass a
-two-entry skid buffer and write data a buffer of ``2 * NUM_PLANES + 5`` beats
-(7 at ``NUM_PLANES`` = 1), both bypassed when empty. It parses each
+two-entry skid buffer and write data a buffer of nine beats, both bypassed
+when empty. It parses each
 command with its plane beats (two beats a plane, keeping planes below
 ``NUM_PLANES`` and dropping the rest). Every command enters an order queue of
 eight entries (operation, tile, clear slot) that feeds the request sequencer,
@@ -85,17 +85,26 @@ open descriptor, counted by a beat counter. A command is accepted as soon as
 there is room for it, so the RB can send the next command while the current
 tile's data streams.
 
-Write-data buffer. The first beat of a tile can leave ingest only when the
-plane evaluator has loaded the tile's start values. After idle that is
-``2 * NUM_PLANES + 4`` cycles after the write command's first beat (see Encode
-time), and the RB sends a beat in each of those cycles. Because
-``rb_wdata_ready`` is a register output, the buffer raises it only while it
-has room for the beat in flight and the next one (entries used after this
-cycle, plus the present ready, at most the depth less one). The depth is
-therefore one more than the beats that arrive before the first pop. After a
-tile that started this way the buffer keeps five beats as long as data stays
-valid, and empties only when the RB pauses. This costs no throughput, but it
-puts five more cycles between the RB and the merge loop.
+Write-data buffer. Ingest takes the first beat of a tile only when the tile
+can stream at full rate (``tile_open``): every beat of the previous tile has
+left the buffer, the tile's descriptor is complete, the plane evaluator has
+loaded its start values, and at most one other tile holds an encode staging
+place (``staging_free``, see Index packer). Until then ``rb_wdata_ready``
+stays low before the tile's first beat. The ready is a register output, so
+ingest counts the beats taken at the pins and treats the next beat as a
+possible first beat when the beats taken so far close a tile, or when the beat
+in flight under a high ready would close one. Within a tile the buffer raises
+the ready while it has room for the beat in flight and the next one (entries
+used after this cycle, plus the present ready, at most the depth less one).
+
+The merge loop can still spend up to seven held cycles on the previous tile's
+last beats after the next tile's first beat is taken. The buffer's nine
+entries hold the beats that arrive meanwhile, seven for the held cycles and
+two for the registered ready, so a tile without held beats of its own is never
+stalled at the RB. Back to back, the first beat of a tile is taken two cycles
+after the previous tile's last beat leaves the buffer, or three when the packer
+is still reading the tile two places back, so tiles start every 34 or 35
+cycles plus their held cycles.
 
 Plane evaluator
 ~~~~~~~~~~~~~~~
@@ -149,8 +158,7 @@ instead, and the tile is stored raw. Each remaining beat of that tile takes one
 cycle. The loop writes one 256-bit word per beat into encode staging, holding
 each sample's depth in bits 23:0 and its index in bits 26:24 of its 32-bit
 container. The palette is held in two banks. The loop fills one while the packer
-reads the finished palette of the previous tile from the other, so consecutive
-tiles follow without a bubble.
+reads the finished palette of the previous tile from the other.
 
 Encode cycle count. A beat whose samples bring ``k`` new keys stays in the loop
 for ``max(1, k)`` cycles, so a tile takes
@@ -202,16 +210,16 @@ buffers, so the merge loop writes one buffer while the packer reads the other.
 The four tile places are used in the order A, B, A, B. The merge loop holds
 the first staging write of a tile while the tile two places back, in the same
 SRAM, still has words for the packer to read, so the loop and the packer never
-meet on one port. While the packer keeps pace, a tile that brings no held
-beats still takes 32 cycles, because the hold acts at the first write rather
-than at the start of the tile. When the packer falls behind, the held cycles
-reach the RB (see Encode time).
+meet on one port. Ingest takes a tile's first beat only while at most one
+other tile holds a place, so the hold never acts on a tile whose beats have
+started at the RB. When the packer falls behind, the next tile waits before
+its first beat (see Encode time).
 
 Beat register. With tiles back to back, both staging SRAMs are busy in every
 cycle, and the hold on a tile's first write is released in exactly the cycle
 in which the write needs it. The packer reads at most one word a cycle and can
 never make up a lost read, so every cycle in which it waits for the request
-port becomes a held cycle at the RB two tiles later. The request port holds
+port delays the first beat of the tile two places later. The request port holds
 the packer often. The sequencer takes no beat in the cycle after a write burst
 while it loads its next command, nor while a read or clear ahead of the write
 waits for its grant, nor while its output and skid registers wait for
@@ -322,8 +330,8 @@ them straight from the intake register.
 
 Intake. ``rsp_ready`` is a register output and stays high until a beat is
 transferred. The slice raises it only when its intake register is free, and
-the top leaves two cycles after each beat it sends to a slice (see Response
-buffer), so a slice receives at most one beat every three cycles.
+the top leaves three cycles after each beat it sends to a slice (see Response
+buffer), so a slice receives at most one beat every four cycles.
 
 Ring node and registers
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -360,8 +368,8 @@ returned. A burst therefore leaves as fast as the packer forms its beats, and
 a raw burst alone on the link keeps the packer's pace of one beat in two
 cycles. Slices in bursts at the same time share the one grant a cycle. Four
 slices that write raw tiles together offer two beats a cycle to a link that
-takes one, so their bursts slow down, and with them the tiles that follow at
-their RBs (see Encode time).
+takes one, so their bursts slow down, and the tiles that follow at their RBs
+start later (see Encode time).
 
 A request is eligible when the link is up and none of the order rules below
 holds it back. A write beat also needs a request credit. Each write beat carries
@@ -439,11 +447,25 @@ registers are clock-gated on their write.
 One beat a cycle goes out on the response broadcast: a 523-bit bus (data,
 slot, kind, beat, last) to all slices with a ``rsp_valid`` for each. The top
 registers each slice's ``rsp_ready``. A slice is open when its registered ready
-is high and it took no beat in the last two cycles, because a ready seen before
-a transfer says nothing about the cycle after it. The oldest entry of an open
-slice goes out first, so a slice that takes beats slowly never holds another
-slice's beats. L2 beats go before clear answers, but a clear answer that was
-passed over once goes next.
+is high and it took no beat in the last three cycles. Two of these cycles are
+needed because a ready seen before a transfer says nothing about the cycle
+after it. The slice lowers its ready after every transfer, so the third is
+closed anyway, and the top closes it as well so that the bounds below hold
+whatever the slice does.
+
+The oldest entry of an open slice goes out first, so a slice that takes beats
+slowly never holds another slice's beats. A clear answer goes out only in a
+cycle in which no entry waits for an open slice, and only once every L2 read
+of its slice that was issued before it has had its last beat sent. The top
+counts each slice's reads from their issue in ``dcc_link`` until their last
+beat is on the broadcast (``reads_open``), and a held answer waits until its
+slice's count is zero. The arbiter grants a slice nothing while its clear
+answer is held, so the count then holds exactly the earlier reads. A read is
+counted one edge after its issue, and the clear answer of the slice's next
+request reaches its hold register five edges after that issue at the
+earliest, so no earlier read is missed. The other three slices take at most
+three beats in any four cycles, so a held answer whose slice is open and whose
+earlier reads are sent goes out within four cycles.
 
 Decode credits
 ~~~~~~~~~~~~~~
@@ -520,68 +542,33 @@ encode time of each compressible tile to 40 cycles, and to 32 when no beat
 brings two new palette entries. It counts from the transfer of the tile's
 first data beat, or of its write command's first beat when that is later, to
 the transfer of its last data beat. Write data must be always valid and every
-ready serviced at once, and the slice's order queue must have room.
+ready serviced at once.
 
-A tile that directly follows another needs no setup time of its own. Its
-descriptor is complete while the previous tile streams, its start values are
-loaded at that tile's last beat, and its first beat leaves ingest in the next
-cycle. It then takes the merge loop's count, 32 cycles plus its held cycles.
+Ingest takes a tile's first beat only when nothing ahead of the tile can stall
+it (see Tile ingest). Whatever the tile waits for before that delays its first
+beat and not its count: the command waiting for room in the order queue, the
+plane setup after idle (see Plane evaluator), the previous tile's beats in the
+write-data buffer, or a packer that has fallen behind, for example on raw
+bursts of all four slices that offer the link two beats a cycle. Ingest also
+takes no data beat before the tile's descriptor is complete, so the count
+always starts at the first data beat.
 
-The first tile after idle waits for its plane setup. With ``NUM_PLANES`` = 1,
-one plane sent, and the command's first beat and data beat 0 transferred in
-cycle 0:
+From its first beat a tile streams at one beat a cycle. The merge loop may
+still hold the previous tile's last beats for up to seven cycles, and the
+write-data buffer takes the tile's beats meanwhile. The tile's own held cycles
+(at most seven, see Palette merge loop) reach the RB only when the buffer is
+full, so a tile takes 32 cycles when no beat brings two new keys and at most
+39 otherwise. The staging hold never acts on such a tile, because a staging
+place was free when its first beat was taken.
 
-===== ============================================ ========================================== =====================================
-cycle command and descriptor                       plane evaluator                            write data
-===== ============================================ ========================================== =====================================
-0     command beat transferred                                                                beat 0 transferred
-1     write started                                                                           beat 0 enters the buffer
-2     ``z0`` stored                                                                           beat 1 enters the buffer
-3     ``{dzdx, dzdy}`` stored, descriptor complete                                            beat 2 enters the buffer
-4                                                  descriptor ready, sum and carry registered beat 3 enters the buffer
-5                                                  accumulators load                          beat 4 enters the buffer
-6                                                  start values loaded                        beat 0 leaves ingest, five beats held
-31                                                                                            beat 31 transferred
-===== ============================================ ========================================== =====================================
+The price is a gap between tiles. Back to back, a tile's first beat is taken
+two cycles after the previous tile's last beat leaves the write-data buffer,
+or three while the packer still reads the tile two places back, so the encode
+rate is 34 to 35 cycles a tile plus held cycles against the interface's 40.
 
-Each plane kept adds two cycles before the first beat leaves, and the
-write-data buffer's depth of ``2 * NUM_PLANES + 5`` beats covers them (see
-Tile ingest), so the RB is never stalled. Plane beats that are not kept add
-nothing. The tile then takes the merge loop's count as well: 32 cycles with
-one entry and 39 with eight new keys in beat 0.
-
-Commands ahead of the write. A NOP, read or clear that reaches the slice just
-before the write delays the write's first beat at the parser by one cycle for
-each command beat. The count starts at the write's command beat when that is
-later than the first data beat, so the table holds from there. When the order
-queue is full, for example with eight reads that wait for palette slots, the
-write waits in the command skid buffer with no bound. The interface therefore
-gives the bound only while the queue has room.
-
-Known limitations. The design still misses the bound for some tiles that
-follow another tile at the same RB. The testbench shows two groups.
-
-* Tiles after a raw tile while all four slices send raw bursts. The link is
-  offered two beats a cycle and takes one, the packers fall behind on the raw
-  tiles, and the tiles that follow wait at the merge loop's staging hold. Such
-  tiles take up to 63 cycles (runs ``+test=raw`` and ``+test=cases``). The
-  L2 credits still come at their nominal pace, so these tiles are judged.
-* Tiles after a tile with held beats. The write-data buffer, the pin register,
-  the plane evaluator and the pre-loop stage keep the merge loop about nine
-  beats behind the RB pin, so held cycles in the last beats of a tile reach
-  the RB during the next tile. A tile without held beats of its own then
-  takes 33 cycles against 32 (run ``+test=planes``). A tile whose beat 0
-  brings eight keys after a tile whose beat 31 brings seven takes
-  32 + 7 + 6 = 45 cycles against 40 (the held pairs of run ``+test=cases``).
-
-The second group needs the held cycles of a tile kept out of the next tile's
-count, for example by holding ``rb_wdata_ready`` low before a tile's first
-data beat until the write-data buffer is back at its usual fill. Tiles after a
-tile whose packer waited at the request port meet the bound since the packer's
-beat register was added (see Index packer). The testbench judges every
-compressible tile whose RB and L2 were serviced throughout, fails a run on
-each tile over the bound and prints the longest tile as
-``FIGURE tile_longest`` and ``FIGURE tile_longest_no_double``.
+The testbench judges every compressible tile whose RB and L2 were serviced
+throughout, fails a run on each tile over the bound and prints the longest
+tile as ``FIGURE tile_longest`` and ``FIGURE tile_longest_no_double``.
 
 
 Decode latency
@@ -590,18 +577,17 @@ Decode latency
 The Phobos-DCC interface specification, section Latency and rate, limits the
 decode latency to 12 cycles. The budget is split between the levels:
 
-* top: a beat transferred on ``l2_rsp_`` at edge ``E`` is presented on its
-  slice's ``rsp_valid`` after edge ``E + 2`` at the latest when no older beat
-  for an open slice is ahead of it, and at most two cycles later behind such
-  beats;
+* top: the first beat of a tile, transferred on ``l2_rsp_`` and written into
+  the response buffer at edge ``E``, is presented on its slice's ``rsp_valid``
+  after edge ``E + 1 + k`` at the latest, where ``k`` is the number of older L2
+  beats of other slices still in the buffer, so after ``E + 4`` at the latest;
 * slice: the first RB beat of a tile whose decoder is idle, with
   ``rb_rdata_ready`` high, is valid after edge ``S + 5`` (``S + 6`` for a tile
   of seven entries), where ``S`` is the edge at which the tile's first ``rsp_``
   beat transferred.
 
-The design meets both with a stage to spare on each side. The top has no
-register on the RB paths, so a tile with no older beat ahead of it is counted
-as follows:
+The top has no register on the RB paths, so a tile with no older beat ahead
+of it is counted as follows:
 
 ========= ============================= ==============================================
 edge      place                         event
@@ -622,30 +608,43 @@ Counted as the interface specification counts, from the cycle that ends at
 allow a register to be added on the broadcast or in the decoder if the flat
 timing needs one.
 
-Each older beat of an open slice that goes out first delays the tile's beat by
-one cycle. The buffer has four entries, so at most three beats are older, and
-``rsp_valid`` rises after ``E + 4`` at the latest, which is the top's budget.
+The tile's slice is open from ``E + 1``, since its decoder is idle. A clear
+answer of an earlier read of the slice was sent before the tile's read was
+granted, and a clear answer of a later read waits for the tile's last beat. In
+each cycle after ``E`` only an older L2 beat of another slice can go out ahead
+of the tile's beat, because a younger beat loses by age and a clear answer
+waits for a cycle in which no beat waits for an open slice. Each older beat
+costs one cycle, and the buffer has four entries, so ``rsp_valid`` rises after
+``E + 4`` at the latest, which is the top's budget.
 Taking both budgets in full, ``S = E + 5`` and the RB beat is valid after
 ``E + 10``: 11 cycles, or 12 for a tile of seven entries (10 and 12 with the
 design's own slice stages).
 
 Another slice's raw tile just before. Say slice A's raw beats fill three
-entries when slice B's first beat arrives. A is open at most once every three
+entries when slice B's first beat arrives. A takes at most one beat in four
 cycles, so at most one of A's beats goes out ahead of B's, and B's first RB
 beat is valid after ``E + 7``, 8 cycles. A's staging and its RB's pace are
 A's own, so however slowly A drains its raw tile, the tile costs B at most that
 one cycle.
 
 For a tile with eight entries the first index field is in the tile's second L2
-beat, which reaches the slice three cycles after the first at the earliest.
-Counted from that beat (the first index beat, as the requirements count), the
-same table and bound apply, and this is how the interface specification counts.
-Counted from the tile's first beat instead, such a tile could pass 12 cycles
-when the L2 leaves a gap between its first two beats.
+beat, and the interface specification counts from that beat. The tile's first
+beat goes out ahead of it, and the slice is then closed for three cycles. With
+the second beat written at ``E`` and the first at ``E - d``, the second goes
+out after ``E - d + 5 + k`` or after ``E + 1 + k``, whichever is later, where
+``k`` counts the older beats of other slices in the buffer at ``E - d``. With
+three such beats the buffer is full, and a freed entry's credit reaches the L2
+two edges after the entry goes out, so ``d`` is then at least 4. The worst
+case is two older beats with the tile's beats back to back: ``rsp_valid`` of
+the second beat rises after ``E + 6``. The slice takes that beat on its idle
+path (``S + 4``), so the first RB beat is valid after ``E + 11``, 12 cycles.
+With the slice's general budget of ``S + 5`` it would be 13, so this bound
+rests on the slice's own stages.
 
 The testbench measures the bound this way on every qualifying tile. The
-workload gives 10 cycles and the latency run, over seeds 1 to 40, at most 11
-(runs ``+test=workload`` and ``+test=latency`` of ``make bench``).
+workload gives 9 cycles, and the latency run at most 11 over seeds 1 to 40,
+also in its rounds of clear reads beside an eight-entry tile (runs
+``+test=workload`` and ``+test=latency`` of ``make bench``).
 
 The figures above count register stages only. The paths between them are timed
 at sign-off, and the ones that end at an SRAM use its typical-only Liberty view,
