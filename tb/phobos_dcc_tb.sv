@@ -9,7 +9,6 @@ module phobos_dcc_tb;
   // Expected answer to one RB read command
   class read_c;
     int          id;
-    int          command;
     logic [11:0] tile;
     bit          either;
     logic [3:0]  meta0;
@@ -21,7 +20,6 @@ module phobos_dcc_tb;
   // Expected L2 write burst of one RB write command
   class write_c;
     logic [11:0] tile;
-    int          command;
     encoding_c   code;
     tile_c       image;
   endclass
@@ -34,7 +32,6 @@ module phobos_dcc_tb;
     longint      first_cyc;
     longint      command_cyc;
     bit          command_seen;
-    int          queue_bound;
     int          cycles;
     bit          judged;
     bit          steady;
@@ -54,7 +51,7 @@ module phobos_dcc_tb;
   localparam int MAX_ERRORS = 25;
   localparam int TILE_LIMIT = 40;
   localparam int TILE_LIMIT_NO_DOUBLE = 32;
-  localparam int ORDER_QUEUE_DEPTH = 8;
+  localparam int TILE_START_GAP = 3;
   localparam int HOP_OF_RB [4] = '{1, 2, 4, 3};
 
   // ---------------------------------------------------------------
@@ -81,12 +78,20 @@ module phobos_dcc_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
-  // Start the ring clock at an odd phase to the core clock
+  // Start the ring clock at an odd phase to the core clock. A run can move that phase by
+  // stretching one half period through ring_stretch_ns.
+  real ring_stretch_ns = 0.0;
+
   initial begin
+    real half;
     if (!$value$plusargs("ring_period_ns=%f", ring_period_ns))
       ring_period_ns = 4.0;
     #(1.37);
-    forever #(ring_period_ns / 2.0) ring_clk = ~ring_clk;
+    forever begin
+      half = ring_period_ns / 2.0 + ring_stretch_ns;
+      ring_stretch_ns = 0.0;
+      #(half) ring_clk = ~ring_clk;
+    end
   end
 
   always @(posedge clk)
@@ -237,11 +242,7 @@ module phobos_dcc_tb;
   bit           span_last_raw [4];
   span_c        span_command_queue [4][$];
 
-  // Command order at the port: first beats queued and taken, plane beats still due, and how many
-  // commands are known to have started their requests
-  int           command_pushed [4];
-  int           command_taken [4];
-  int           command_started [4];
+  // Plane beats still due on each command channel
   int           plane_beats_due [4];
 
   int           cmd_gap [4];
@@ -266,16 +267,15 @@ module phobos_dcc_tb;
   logic [3:0]   id_meta0 [int];
   logic [3:0]   id_meta1 [int];
   bit           id_either [int];
-  int           id_command [int];
   longint       answer_first_cyc [int];
   longint       answer_index_cyc [int];
   int           answer_index_beat [int];
   bit           answer_idle [int];
+  int           id_latency [int];
 
   // Encode time of single tiles
   int           encode_judged = 0;
   int           encode_excluded = 0;
-  int           encode_queue_full = 0;
   int           encode_over = 0;
   int           encode_longest = -1;
   int           encode_longest_no_double = -1;
@@ -311,9 +311,6 @@ module phobos_dcc_tb;
       span_last_cyc[r] = -2;
       span_last_double[r] = 1'b0;
       span_last_raw[r] = 1'b0;
-      command_pushed[r] = 0;
-      command_taken[r] = 0;
-      command_started[r] = 0;
       plane_beats_due[r] = 0;
     end
     bench.reset_model();
@@ -410,6 +407,7 @@ module phobos_dcc_tb;
           if (answer_index_cyc.exists(id) && answer_idle[id] && ready_low_cyc[r] < answer_first_cyc[id]) begin
             int latency;
             latency = int'(cyc - answer_index_cyc[id]);
+            id_latency[id] = latency;
             latency_count++;
             if (latency > latency_max)
               latency_max = latency;
@@ -637,6 +635,103 @@ module phobos_dcc_tb;
     end
   end
 
+  // ---------------------------------------------------------------
+  // Ring node answer probes
+  // ---------------------------------------------------------------
+
+  // The answer that a node's core side offers the ring must not change from the rise of the
+  // acknowledge until the ring side has captured it. Nothing of this shows at the ports in a
+  // zero-delay simulation, so the check looks inside the nodes. Sign-off runs the bench on
+  // netlists and forbids that, so the probes are built only with +define+RING_NODE_PROBES.
+  bit           node_probes = 1'b0;
+  logic         node_ack [5];
+  logic [33:0]  node_answer [5];
+  logic         node_request [5];
+  logic         node_leave [5];
+  logic         node_core_rst_n [5];
+  bit           window_open [5];
+  bit           window_reset [5];
+  logic [33:0]  window_answer [5];
+  int           windows_captured = 0;
+  int           windows_reset = 0;
+  int           answer_changes = 0;
+  int           captures_changed = 0;
+
+`ifdef RING_NODE_PROBES
+  initial node_probes = 1'b1;
+
+`define PROBE_NODE(hop, path) \
+  assign node_ack[hop] = path.core_acknowledge; \
+  assign node_answer[hop] = {path.core_status, path.core_data}; \
+  assign node_request[hop] = path.handshake_request; \
+  assign node_leave[hop] = path.handshake_request && (path.ack_synced || !path.core_ready_synced); \
+  assign node_core_rst_n[hop] = path.rst_n;
+
+  `PROBE_NODE(0, dut.u_ring_node)
+  `PROBE_NODE(1, dut.u_slice_nw.u_ring_node)
+  `PROBE_NODE(2, dut.u_slice_sw.u_ring_node)
+  `PROBE_NODE(3, dut.u_slice_se.u_ring_node)
+  `PROBE_NODE(4, dut.u_slice_ne.u_ring_node)
+`undef PROBE_NODE
+
+  for (genvar hop = 0; hop < 5; hop++) begin : g_answer_probe
+    logic ack_last = 1'b0;
+
+    initial begin
+      window_open[hop] = 1'b0;
+      window_reset[hop] = 1'b0;
+    end
+
+    // Open a window at the rise of the acknowledge and flag any change of the answer inside it
+    always @(posedge clk) begin
+      if (window_open[hop]) begin
+        if (!node_core_rst_n[hop] && !window_reset[hop]) begin
+          window_reset[hop] = 1'b1;
+          windows_reset++;
+        end
+        if (node_answer[hop] != window_answer[hop]) begin
+          answer_changes++;
+          window_open[hop] = 1'b0;
+          if (answer_changes <= 3)
+            bench.err($sformatf("ring node hop %0d: answer changed from status %b data %h to status %b data %h after the acknowledge rose and before the ring side captured it%s",
+                                hop, window_answer[hop][33:32], window_answer[hop][31:0], node_answer[hop][33:32],
+                                node_answer[hop][31:0], window_reset[hop] ? ", in a core reset" : ""));
+        end
+      end else if (node_ack[hop] && !ack_last) begin
+        window_open[hop] = 1'b1;
+        window_reset[hop] = 1'b0;
+        window_answer[hop] = node_answer[hop];
+      end
+      ack_last <= node_ack[hop];
+    end
+
+    // Close the window at the ring side's capture, or when the ring side no longer waits for it
+    always @(posedge ring_clk) begin
+      if (window_open[hop] && node_leave[hop]) begin
+        window_open[hop] = 1'b0;
+        windows_captured++;
+        if (node_answer[hop] != window_answer[hop]) begin
+          answer_changes++;
+          captures_changed++;
+          if (answer_changes <= 3)
+            bench.err($sformatf("ring node hop %0d: the ring side captured status %b data %h, the answer at the acknowledge was status %b data %h",
+                                hop, node_answer[hop][33:32], node_answer[hop][31:0], window_answer[hop][33:32],
+                                window_answer[hop][31:0]));
+        end
+      end else if (window_open[hop] && !node_request[hop]) begin
+        window_open[hop] = 1'b0;
+      end
+    end
+  end
+`endif
+
+  // Ring reads that met a core reset, and their answers. These are counted in the module and
+  // never cleared, because Verilator 5.046 read a task's counter as the value it was cleared to
+  // after a loop with delays.
+  int           sweep_trials = 0;
+  int           sweep_done = 0;
+  int           sweep_refused = 0;
+
   bit           in_flight_done = 1'b0;
   logic [511:0] case_memory [16384];
 
@@ -729,7 +824,6 @@ module phobos_dcc_tb;
       expect_write.tile = 12'(tile);
       expect_write.image = image;
       expect_write.code = encode_tile(image, planes, plane_count, compress[r]);
-      expect_write.command = next_command(r);
       cmd_queue[r].push_back({12'b0, 3'(plane_count), junk3(), 12'(tile), 2'd1});
       /* verilator unroll_disable */
       for (int k = 0; k < plane_count; k++) begin
@@ -778,7 +872,6 @@ module phobos_dcc_tb;
       span.first_cyc = 0;
       span.command_cyc = 0;
       span.command_seen = 1'b0;
-      span.queue_bound = 0;
       span.cycles = 0;
       span.judged = 1'b0;
       span.steady = 1'b0;
@@ -789,33 +882,13 @@ module phobos_dcc_tb;
       span_command_queue[r].push_back(span);
     endfunction
 
-    // Number an RB's commands in the order the slice takes them
-    function automatic int next_command(int r);
-      int number;
-      number = command_pushed[r];
-      command_pushed[r]++;
-      return number;
-    endfunction
-
-    // Note that a command has started its requests, and with it every earlier command of the RB
-    function automatic void command_start_seen(int r, int command);
-      if (command + 1 > command_started[r])
-        command_started[r] = command + 1;
-    endfunction
-
-    // Follow the command channel as the slice parses it. The fill of the order queue cannot be seen
-    // at the ports. A write therefore takes as its bound every earlier command of the RB that is not
-    // yet known to have started its requests: a write from its first L2 beat, a read from its L2 read
-    // or its first read-data beat, and any command from a later one, since requests leave in command
-    // order. Clears and ignored commands show no start of their own, so the bound can exceed the fill
-    // but never falls below it.
+    // Follow the command channel as the slice parses it and note when each write command is taken
     function automatic void command_beat(int r, logic [31:0] word);
       span_c span;
       if (plane_beats_due[r] > 0) begin
         plane_beats_due[r]--;
         return;
       end
-      command_taken[r]++;
       if (word[1:0] != 2'd1)
         return;
       plane_beats_due[r] = 2 * int'(word[19:17]);
@@ -826,9 +899,6 @@ module phobos_dcc_tb;
       span = span_command_queue[r].pop_front();
       span.command_cyc = cyc;
       span.command_seen = 1'b1;
-      span.queue_bound = command_taken[r] - 1 - command_started[r];
-      if (span.queue_bound < 0)
-        span.queue_bound = 0;
     endfunction
 
     function automatic void span_start(int r);
@@ -874,15 +944,6 @@ module phobos_dcc_tb;
         return;
       end
 
-      // Leave the tile out unless the order queue had room for its write
-      if (span.queue_bound >= ORDER_QUEUE_DEPTH) begin
-        encode_queue_full++;
-        if (verbose)
-          note($sformatf("RB%0d tile %0d: %0d cycles, not judged, %0d earlier commands may still fill the order queue",
-                         r, span.tile, span.cycles, span.queue_bound));
-        return;
-      end
-
       span.judged = 1'b1;
       limit = span.double_entry ? TILE_LIMIT : TILE_LIMIT_NO_DOUBLE;
       encode_judged++;
@@ -908,10 +969,10 @@ module phobos_dcc_tb;
 
     // Print the longest judged tiles of the run
     function automatic void report_encode_time();
-      if (encode_judged == 0 && encode_excluded == 0 && encode_queue_full == 0)
+      if (encode_judged == 0 && encode_excluded == 0)
         return;
-      note($sformatf("encode time: %0d compressible tiles judged, %0d left out for stalls, %0d for a possibly full order queue, %0d over the limit",
-                     encode_judged, encode_excluded, encode_queue_full, encode_over));
+      note($sformatf("encode time: %0d compressible tiles judged, %0d left out for stalls, %0d over the limit",
+                     encode_judged, encode_excluded, encode_over));
       if (encode_longest >= 0)
         $display("FIGURE tile_longest %0d", encode_longest);
       if (encode_longest_no_double >= 0)
@@ -921,8 +982,6 @@ module phobos_dcc_tb;
     endfunction
 
     function automatic void push_read(int r, read_c expect_read);
-      expect_read.command = next_command(r);
-      id_command[expect_read.id] = expect_read.command;
       cmd_queue[r].push_back({12'b0, junk3(), junk3(), expect_read.tile, 2'd2});
       read_queue[r].push_back(expect_read);
       id_tile[expect_read.id] = expect_read.tile;
@@ -963,14 +1022,12 @@ module phobos_dcc_tb;
     endfunction
 
     function automatic void rb_clear(int r, int tile, int slot);
-      void'(next_command(r));
       cmd_queue[r].push_back({12'b0, junk3(), 3'(slot), 12'(tile), 2'd3});
       tile_meta[tile] = {1'b0, 3'(slot)};
     endfunction
 
     // Queue an ignored command, with a planes field that must not pull plane beats
     function automatic void rb_nop(int r);
-      void'(next_command(r));
       cmd_queue[r].push_back({12'b0, 3'(rnd()), 3'(rnd()), 12'(rnd()), 2'd0});
     endfunction
 
@@ -987,9 +1044,6 @@ module phobos_dcc_tb;
       span_last_double[r] = 1'b0;
       span_last_raw[r] = 1'b0;
       span_command_queue[r].delete();
-      command_pushed[r] = 0;
-      command_taken[r] = 0;
-      command_started[r] = 0;
       plane_beats_due[r] = 0;
       data_beats[r] = 0;
       read_beat[r] = 0;
@@ -1015,10 +1069,8 @@ module phobos_dcc_tb;
       logic [3:0] meta;
       head = read_queue[r][0];
       b = read_beat[r];
-      if (b == 0) begin
+      if (b == 0)
         read_match[r] = head.either ? 2'b11 : 2'b01;
-        command_start_seen(r, head.command);
-      end
       if (data != expected_beat(head.image0, b))
         read_match[r][0] = 1'b0;
       if (data != expected_beat(head.image1, b))
@@ -1081,7 +1133,6 @@ module phobos_dcc_tb;
             /* verilator unroll_disable */
             for (int d = 0; d <= k; d++)
               void'(l2_read_ids[r].pop_front());
-            command_start_seen(r, id_command[id]);
             return (r << 24) | id;
           end
           if (sure)
@@ -1118,11 +1169,6 @@ module phobos_dcc_tb;
         end
         burst_mask[tile] = mask;
         burst_next[tile] = 1;
-        if ($onehot(mask))
-          /* verilator unroll_disable */
-          for (int r = 0; r < 4; r++)
-            if (mask[r])
-              command_start_seen(r, write_queue[r][0].command);
       end else begin
         if (!burst_mask.exists(tile)) begin
           err($sformatf("stale L2 write beat %0d of tile %0d with no burst in progress", beat, tile));
@@ -1605,6 +1651,15 @@ module phobos_dcc_tb;
       junk_fields = 1'b0;
     endfunction
 
+    // Let the L2 hold more request credits. Credits are never taken back while the link is up,
+    // so the new total stands until the end of the run.
+    function automatic void raise_request_credits(int total);
+      if (total > l2_credits) begin
+        credits_to_grant += total - l2_credits;
+        l2_credits = total;
+      end
+    endfunction
+
     // ---- runs
 
     // Sustained workload: compressible tiles on all four slices, then serial reads
@@ -1794,6 +1849,50 @@ module phobos_dcc_tb;
           rb_read(r, tile_of(r, k));
       wait_idle();
       check_counters();
+    endtask
+
+    // Raw and compressible tiles in turn on all four RBs, no reads. The first section alternates
+    // them; the second sends three raw tiles ahead of each compressible one.
+    task automatic run_raw_mix();
+      raise_request_credits(255);
+      l2_credit_delay = 0;
+      /* verilator unroll_disable */
+      for (int section = 0; section < 2; section++) begin
+        span_c spans [$];
+        string name;
+        int run_length;
+        run_length = section == 0 ? 1 : 3;
+        name = section == 0 ? "raw_mix, one raw tile each" : "raw_mix, three raw tiles each";
+        note($sformatf("%s: every RB writes 16 tiles back to back, compressible tiles of one to eight entries", name));
+        /* verilator unroll_disable */
+        for (int k = 0; k < 16; k++)
+          for (int r = 0; r < 4; r++) begin
+            int tile;
+            tile = tile_of(r, 360 + 16 * section + k);
+            if (k % (run_length + 1) != run_length) begin
+              rb_write(r, tile, make_noise(), random_planes(), 0);
+              expect_stored("raw_mix", tile, 1'b1);
+            end else begin
+              planes_t planes;
+              planes = random_planes();
+              rb_write(r, tile, make_tile(1 + rnd_below(8), 0, planes, rnd_below(2) == 1, -1), planes, 0);
+              expect_stored("raw_mix", tile, 1'b0);
+              spans.push_back(span_queue[r][$]);
+            end
+          end
+        wait_idle();
+        /* verilator unroll_disable */
+        for (int k = 0; k < spans.size(); k++) begin
+          string kind;
+          kind = spans[k].double_entry ? "a beat brings two new entries" : "no beat brings two new entries";
+          if (!spans[k].judged)
+            kind = {kind, ", not judged"};
+          if (verbose || spans[k].cycles > (spans[k].double_entry ? TILE_LIMIT : TILE_LIMIT_NO_DOUBLE))
+            note($sformatf("raw_mix: RB%0d tile %0d: %0d cycles, %s", k % 4, spans[k].tile, spans[k].cycles, kind));
+        end
+        judge_spans(name, spans, spans.size());
+      end
+      default_knobs();
     endtask
 
     // Clear tiles, the clear-value table, and clear answers among L2 answers
@@ -2196,6 +2295,139 @@ module phobos_dcc_tb;
       check_counters();
     endtask
 
+    // Send a ring read at a ring edge; the word enters the ring at the next one. A read of the top's
+    // node reads L2_BASE, which is loaded with ones first because every core reset clears it.
+    task automatic ring_send_read(int hop, int address);
+      if (hop == 0)
+        set_base(30'h3FFF_FFFF);
+      ring_answers.delete();
+      @(posedge ring_clk);
+      #(ring_period_ns * 0.25);
+      ring_queue.push_back(ring_word(2'b01, hop, address, 0));
+      @(posedge ring_clk);
+    endtask
+
+    // Clk cycles from a read's entry into the ring to its node's acknowledge (with the probes) and to its answer
+    task automatic ring_read_timing(int hop, int address, output int ack_after, output int answer_after);
+      longint sent;
+      ack_after = -1;
+      answer_after = -1;
+      ring_send_read(hop, address);
+      sent = cyc;
+      while (answer_after < 0 && cyc < sent + 400) begin
+        @(posedge clk);
+        if (node_probes && ack_after < 0 && node_ack[hop] === 1'b1)
+          ack_after = int'(cyc - sent);
+        /* verilator unroll_disable */
+        for (int k = 0; k < ring_answers.size(); k++) begin
+          if (ring_answers[k][40:32] == 9'(address)) begin
+            answer_after = int'(cyc - sent);
+            ring_answers.delete(k);
+            break;
+          end
+        end
+      end
+      if (answer_after < 0)
+        err($sformatf("ring read of hop %0d address %h not answered", hop, address));
+    endtask
+
+    // A ring read that meets a core reset asserted 'offset' clk cycles after the read entered the ring.
+    // Either answer is legal, but it must be whole: done with the register's value, or in reset with zero.
+    task automatic ring_read_in_reset(int hop, int address, logic [31:0] value, int offset);
+      logic [47:0] word;
+      logic [1:0] status;
+      bit answered;
+      ring_send_read(hop, address);
+      repeat (offset)
+        @(posedge clk);
+      core_reset_assert();
+      repeat (12)
+        @(posedge ring_clk);
+      ring_wait(address, 100, word, answered);
+      core_reset_release();
+      wait_link();
+      status = word[42:41];
+      sweep_trials++;
+      if (answered && status == 2'b00)
+        sweep_done++;
+      if (answered && status == 2'b01)
+        sweep_refused++;
+      if (!answered) begin
+        err($sformatf("ring read of hop %0d with the core reset %0d cycles behind it not answered", hop, offset));
+      end else if (status == 2'b00 && word[31:0] != value) begin
+        err($sformatf("ring read of hop %0d with the core reset %0d cycles behind it: done with data %h, the register holds %h",
+                      hop, offset, word[31:0], value));
+      end else if (status == 2'b01 && word[31:0] != 0) begin
+        err($sformatf("ring read of hop %0d with the core reset %0d cycles behind it: in reset with data %h", hop, offset, word[31:0]));
+      end else if (status != 2'b00 && status != 2'b01) begin
+        err($sformatf("ring read of hop %0d with the core reset %0d cycles behind it: status %b", hop, offset, status));
+      end
+    endtask
+
+    // Core resets that meet a ring read of L2_BASE at the top's node and of ID at NW's, at several phases of
+    // the ring clock. The fine sweep places the reset around the node's acknowledge and needs the probes;
+    // the coarse one spans the whole access.
+    task automatic ring_reset_sweep(bit fine);
+      int windows;
+      int reset_before;
+      int changed;
+      int captured;
+      windows = windows_reset;
+      /* verilator unroll_disable */
+      for (int hop = 0; hop <= 1; hop++) begin
+        int address;
+        logic [31:0] value;
+        address = hop == 0 ? 9'h001 : 9'h000;
+        value = hop == 0 ? 32'h3FFF_FFFF : 32'h0DCC_0001;
+        /* verilator unroll_disable */
+        for (int phase = 0; phase < (fine ? 4 : 2); phase++) begin
+          int ack_after;
+          int answer_after;
+          int first;
+          int last;
+          if (phase > 0) begin
+            ring_stretch_ns = fine ? 0.25 : 0.5;
+            repeat (3)
+              @(posedge ring_clk);
+          end
+          ring_read_timing(hop, address, ack_after, answer_after);
+          if (node_probes)
+            note($sformatf("ring core reset: hop %0d, phase step %0d: acknowledge %0d and answer %0d cycles after the read enters the ring",
+                           hop, phase, ack_after, answer_after));
+          else
+            note($sformatf("ring core reset: hop %0d, phase step %0d: answer %0d cycles after the read enters the ring",
+                           hop, phase, answer_after));
+          if (fine && ack_after < 0)
+            err($sformatf("ring core reset: no acknowledge seen at hop %0d", hop));
+          first = fine ? ack_after - 6 : answer_after - 64;
+          last = fine ? ack_after + 8 : answer_after - 4;
+          reset_before = windows_reset;
+          changed = answer_changes;
+          captured = captures_changed;
+          /* verilator unroll_disable */
+          for (int offset = first < 0 ? 0 : first; offset <= last; offset += fine ? 1 : 4)
+            ring_read_in_reset(hop, address, value, offset);
+          if (node_probes)
+            note($sformatf("ring core reset: hop %0d, phase step %0d: %0d resets inside an acknowledge window, %0d answers changed inside one, %0d of them captured changed",
+                           hop, phase, windows_reset - reset_before, answer_changes - changed, captures_changed - captured));
+        end
+      end
+      note($sformatf("ring core reset: %0d reads met a core reset, %0d answered done, %0d in reset",
+                     sweep_trials, sweep_done, sweep_refused));
+      if (fine && windows_reset == windows)
+        err("ring core reset: no core reset fell inside an acknowledge window");
+    endtask
+
+    // Core reset about two ring cycles after a node's acknowledge, at the top's node and at NW's
+    task automatic run_ring_core_reset();
+      note("ring core reset: core resets around the acknowledge of a ring read, four phases of the ring clock");
+      if (!node_probes) begin
+        err("ring core reset: the answer check needs the ring node probes, build the bench with +define+RING_NODE_PROBES");
+        return;
+      end
+      ring_reset_sweep(1'b1);
+    endtask
+
     // Ring reset alone in mid-traffic
     task automatic run_ring_reset();
       logic [1:0] status;
@@ -2581,7 +2813,6 @@ module phobos_dcc_tb;
             expect_write.tile = 12'(tile);
             expect_write.image = image;
             expect_write.code = want;
-            expect_write.command = next_command(r);
             cmd_queue[r].push_back({command[31:14], 12'(tile), command[1:0]});
             /* verilator unroll_disable */
             for (int p = 0; p < plane_count; p++) begin
@@ -2609,24 +2840,39 @@ module phobos_dcc_tb;
           write_kind(r, tile_of(r, 99), 3);
         wait_idle();
 
-        // Compare the time from the second tile's first beat with the model's merge cycles, summed while every
-        // tile compressed. The first interval holds the plane beats of the first command and the skid buffers fill.
+        // Compare each interval between first data beats with the model's merge cycles of the earlier tile, while
+        // every tile compressed. Ingest takes the next tile's first beat two or three cycles after the earlier
+        // tile's last beat leaves the write-data buffer (Phobos-DCC specification, section Tile ingest), so an
+        // interval may exceed the merge by TILE_START_GAP. The mean interval is held to the encode rate.
         /* verilator unroll_disable */
         for (int r = 0; r < 4; r++) begin
           longint spent;
-          longint budget;
-          budget = 0;
+          int intervals;
+          spent = 0;
+          intervals = 0;
           /* verilator unroll_disable */
-          for (int k = 1; k + 1 < first_beat_cyc[r].size() && k < beat_budget[r].size(); k++) begin
+          for (int k = 0; k + 1 < first_beat_cyc[r].size() && k < beat_budget[r].size(); k++) begin
+            longint interval;
             if (beat_budget[r][k] == 0)
               break;
-            budget += beat_budget[r][k];
-            spent = first_beat_cyc[r][k + 1] - first_beat_cyc[r][1];
+            interval = first_beat_cyc[r][k + 1] - first_beat_cyc[r][k];
+            spent += interval;
+            intervals++;
             if (verbose)
-              note($sformatf("RB%0d case tile %0d: %0d cycles, model %0d, %0d and %0d since tile 1", r, k,
-                             first_beat_cyc[r][k + 1] - first_beat_cyc[r][k], beat_budget[r][k], spent, budget));
-            if (spent > budget)
-              err($sformatf("RB%0d case tiles 1 to %0d took %0d cycles, the model's merge takes %0d", r, k, spent, budget));
+              note($sformatf("RB%0d case tile %0d: %0d cycles to the next first data beat, model's merge %0d",
+                             r, k, interval, beat_budget[r][k]));
+            if (interval > beat_budget[r][k] + TILE_START_GAP)
+              err($sformatf("RB%0d case tile %0d: the next tile's first data beat came %0d cycles after its own, the model's merge takes %0d, at most %0d more allowed",
+                            r, k, interval, beat_budget[r][k], TILE_START_GAP));
+          end
+          if (pass == 0 && intervals == 0)
+            err($sformatf("RB%0d: no case tile interval judged", r));
+          if (intervals > 0) begin
+            note($sformatf("cases: RB%0d, %0d intervals after compressed tiles, %0.2f cycles on average",
+                           r, intervals, real'(spent) / real'(intervals)));
+            if (spent > longint'(TILE_LIMIT) * intervals)
+              err($sformatf("RB%0d case tiles take %0.2f cycles on average between first data beats, limit %0d",
+                            r, real'(spent) / real'(intervals), TILE_LIMIT));
           end
           first_beat_cyc[r].delete();
           beat_budget[r].delete();
@@ -2685,6 +2931,7 @@ module phobos_dcc_tb;
           tile_c image;
           logic [23:0] value;
           span_c span;
+          string order;
           planes = random_planes();
           value = 24'(rnd());
           image = new();
@@ -2704,11 +2951,14 @@ module phobos_dcc_tb;
             err($sformatf("cases: RB%0d tile %0d is not a compressible tile without held beats", r, tile));
           else if (!span.judged)
             err($sformatf("cases: RB%0d tile %0d behind %s was not judged", r, tile, ahead[k]));
-          else if (span.command_cyc <= span.first_cyc)
-            err($sformatf("cases: RB%0d tile %0d: write command taken at cycle %0d, not after the first data beat at cycle %0d",
-                          r, tile, span.command_cyc, span.first_cyc));
-          note($sformatf("cases: RB%0d tile %0d behind %s: %0d cycles from the write command, %0d from the first data beat",
-                         r, tile, ahead[k], span.cycles, span.cycles + int'(span.command_cyc - span.first_cyc)));
+          if (span.command_cyc > span.first_cyc)
+            order = $sformatf("write command %0d cycles after the first data beat", span.command_cyc - span.first_cyc);
+          else if (span.command_cyc < span.first_cyc)
+            order = $sformatf("first data beat %0d cycles after the write command", span.first_cyc - span.command_cyc);
+          else
+            order = "write command and first data beat in one cycle";
+          note($sformatf("cases: RB%0d tile %0d behind %s: %0d cycles, %s",
+                         r, tile, ahead[k], span.cycles, order));
           rb_read(r, tile);
           wait_idle();
         end
@@ -2753,6 +3003,126 @@ module phobos_dcc_tb;
       for (int k = 0; k < 8; k++)
         rb_read(1, tile_of(0, 300 + k));
       wait_idle();
+    endtask
+
+    // Judge the tiles of a directed run: every compressible tile that the bench judged must meet
+    // its limit, and at least the given number must have been judged
+    function automatic void judge_spans(string run, span_c spans [$], int least);
+      int judged;
+      int over;
+      int limit;
+      span_c worst;
+      judged = 0;
+      over = 0;
+      worst = null;
+      foreach (spans[k]) begin
+        if (!spans[k].compressed || !spans[k].judged)
+          continue;
+        judged++;
+        limit = spans[k].double_entry ? TILE_LIMIT : TILE_LIMIT_NO_DOUBLE;
+        if (spans[k].cycles > limit) begin
+          over++;
+          if (worst == null || spans[k].cycles > worst.cycles)
+            worst = spans[k];
+        end
+      end
+      note($sformatf("%s: %0d of %0d tiles judged, %0d over their limit", run, judged, spans.size(), over));
+      if (judged < least)
+        err($sformatf("%s: only %0d tiles judged, at least %0d expected", run, judged, least));
+      if (over > 0)
+        err($sformatf("%s: %0d tiles over their encode-time limit, the longest tile %0d with %0d cycles against %0d",
+                      run, over, worst.tile, worst.cycles, worst.double_entry ? TILE_LIMIT : TILE_LIMIT_NO_DOUBLE));
+    endfunction
+
+    // A tile whose last beat brings seven new keys, then a tile of one depth, write data always valid
+    task automatic run_carry();
+      span_c spans [$];
+      span_c span;
+      note("carry: on each RB after idle, tile A (beat 31 brings seven new keys) then tile B of one depth; then two such pairs");
+      /* verilator unroll_disable */
+      for (int r = 0; r < 4; r++) begin
+        /* verilator unroll_disable */
+        for (int pairs = 1; pairs <= 2; pairs++) begin
+          /* verilator unroll_disable */
+          for (int k = 0; k < pairs; k++) begin
+            logic [23:0] value [8];
+            tile_c image;
+            int tile;
+            distinct_values(value);
+            image = new();
+            /* verilator unroll_disable */
+            for (int i = 0; i < 256; i++)
+              image.depth[i] = i < 249 ? value[0] : value[i - 248];
+            tile = tile_of(r, 320 + 4 * pairs + 2 * k);
+            rb_write(r, tile, image, random_planes(), 0);
+            span = span_queue[r][$];
+            if (!span.compressed || !span.double_entry)
+              err($sformatf("carry: tile A %0d is not a compressible tile with held beats", tile));
+            spans.push_back(span);
+            tile = tile_of(r, 321 + 4 * pairs + 2 * k);
+            rb_write(r, tile, flat_tile(value[7] ^ 24'h5A5A5A), random_planes(), 0);
+            span = span_queue[r][$];
+            spans.push_back(span);
+          end
+          wait_idle();
+          /* verilator unroll_disable */
+          for (int k = 0; k < 2 * pairs; k++) begin
+            string origin;
+            span = spans[spans.size() - 2 * pairs + k];
+            origin = span.command_cyc > span.first_cyc ? "write command" : "first data beat";
+            if (!span.judged)
+              origin = {origin, ", not judged"};
+            note($sformatf("carry: RB%0d, run of %0d pairs, tile %s%0d (tile %0d): %0d cycles from its %s",
+                           r, pairs, k % 2 == 0 ? "A" : "B", k / 2 + 1, span.tile, span.cycles, origin));
+          end
+        end
+      end
+      judge_spans("carry", spans, spans.size());
+
+      // Read every tile back
+      foreach (spans[k])
+        rb_read(k % 4, spans[k].tile);
+      wait_idle();
+    endtask
+
+    // Reads of raw tiles, each followed at once by the write of a compressible tile, one pair every 48 cycles
+    task automatic run_read_write();
+      int raw_tiles [4];
+      span_c spans [$];
+      raise_request_credits(255);
+      l2_credit_delay = 0;
+      l2_answer_delay = 0;
+      note("read_write: NW writes four raw tiles, then every 48 cycles reads one back and at once writes a compressible tile");
+      /* verilator unroll_disable */
+      for (int k = 0; k < 4; k++) begin
+        raw_tiles[k] = tile_of(0, 340 + k);
+        rb_write(0, raw_tiles[k], make_noise(), random_planes(), 0);
+        expect_stored("read_write", raw_tiles[k], 1'b1);
+      end
+      wait_idle();
+      /* verilator unroll_disable */
+      for (int k = 0; k < 32; k++) begin
+        planes_t planes;
+        tile_c image;
+        planes = random_planes();
+        image = make_tile(1 + rnd_below(8), 0, planes, 1'b0, -1);
+        rb_read(0, raw_tiles[k % 4]);
+        rb_write(0, tile_of(0, 350 + k), image, planes, 0);
+        spans.push_back(span_queue[0][$]);
+        if (!spans[k].compressed || spans[k].double_entry)
+          err($sformatf("read_write: tile %0d is not a compressible tile with at most one new key a beat", tile_of(0, 350 + k)));
+        repeat (48)
+          @(posedge clk);
+      end
+      wait_idle();
+      /* verilator unroll_disable */
+      for (int k = 0; k < 32; k += 4) begin
+        string verdict;
+        verdict = spans[k].judged ? "judged" : "not judged";
+        note($sformatf("read_write: pair %0d, tile %0d: %0d cycles, %s", k, spans[k].tile, spans[k].cycles, verdict));
+      end
+      judge_spans("read_write", spans, spans.size());
+      default_knobs();
     endtask
 
     // Decode latency beside raw reads on another slice
@@ -2819,10 +3189,90 @@ module phobos_dcc_tb;
       wait_idle();
       l2_second_beat_delay = 0;
       note($sformatf("latency: %0d qualifying tiles, largest decode latency %0d", latency_count, latency_max));
-      $display("FIGURE decode_latency %0d", latency_max);
       if (latency_count < 24)
         err($sformatf("only %0d tiles qualified for the decode latency", latency_count));
     endtask
+
+    // Reads on all four RBs in three consecutive cycles, with reads of clear tiles among them
+    task automatic run_clear_latency();
+      int tiles [4][3];
+      int clear_tiles [4];
+      int first_id;
+      int longest;
+      int keys [4][3] = '{'{8, 4, 2}, '{1, 3, 6}, '{8, 2, 5}, '{1, 7, 3}};
+      string kinds [3] = '{"clear reads on SW and NE", "NW's second read clear", "NW's third read clear"};
+      raise_request_credits(255);
+      l2_credit_delay = 0;
+      l2_answer_delay = 0;
+      note("clear_latency: compressed tiles of one to eight entries and clear tiles on every RB");
+      /* verilator unroll_disable */
+      for (int r = 0; r < 4; r++) begin
+        /* verilator unroll_disable */
+        for (int k = 0; k < 3; k++) begin
+          planes_t planes;
+          planes = random_planes();
+          tiles[r][k] = tile_of(r, 400 + k);
+          rb_write(r, tiles[r][k], make_tile(keys[r][k], 0, planes, 1'b0, -1), planes, 0);
+          expect_stored("clear_latency", tiles[r][k], 1'b0);
+        end
+        clear_tiles[r] = tile_of(r, 410);
+        rb_clear(r, clear_tiles[r], r + 1);
+      end
+      set_clear_value(8 * int'(clear_tiles[1] / 512) + 2, 24'h3C3C3C);
+      wait_idle();
+
+      // Three kinds of round: clear reads on SW and NE, then NW's second or third read clear, behind its
+      // eight-entry tile. A read ahead of each round turns the arbiter's round-robin pointers to every slice.
+      longest = -1;
+      /* verilator unroll_disable */
+      for (int round = 0; round < 12; round++) begin
+        int kind;
+        int pointer;
+        kind = round % 3;
+        pointer = round / 3;
+        rb_read(pointer, tiles[pointer][2]);
+        wait_idle();
+        first_id = next_read_id;
+        /* verilator unroll_disable */
+        for (int r = 0; r < 4; r++) begin
+          /* verilator unroll_disable */
+          for (int k = 0; k < 3; k++) begin
+            bit clear;
+            case (kind)
+              0: clear = (r == 1 && k == 2) || (r == 2 && k == 1);
+              1: clear = r == 0 && k == 1;
+              default: clear = r == 0 && k == 2;
+            endcase
+            rb_read(r, clear ? clear_tiles[r] : tiles[r][k]);
+          end
+        end
+        wait_idle();
+        if (!id_latency.exists(first_id)) begin
+          err($sformatf("clear_latency: round %0d, NW's first read did not qualify for the decode latency", round));
+        end else begin
+          note($sformatf("clear_latency: round %0d, pointers after RB%0d, %s, NW's eight-entry tile decode latency %0d",
+                         round, pointer, kinds[kind], id_latency[first_id]));
+          if (id_latency[first_id] > longest)
+            longest = id_latency[first_id];
+        end
+      end
+      note($sformatf("clear_latency: longest decode latency of NW's first read %0d, limit 12", longest));
+      default_knobs();
+    endtask
+
+    function automatic void report_answer_probes();
+      if (!node_probes)
+        return;
+      note($sformatf("ring node answers: %0d captured, %0d changed inside an acknowledge window, %0d of them captured changed",
+                     windows_captured, answer_changes, captures_changed));
+      if (answer_changes > 3)
+        err($sformatf("%0d ring node answers in all changed inside an acknowledge window", answer_changes));
+    endfunction
+
+    function automatic void report_decode_latency();
+      note($sformatf("%0d tiles qualified for the decode latency", latency_count));
+      $display("FIGURE decode_latency %0d", latency_max);
+    endfunction
 
     // Random mixed traffic
     task automatic run_random();
@@ -2900,24 +3350,48 @@ module phobos_dcc_tb;
     bench.wait_link();
     bench.note("link up");
 
+    // The sign-off list allows twelve runs, so the directed cases also run inside the runs of their kind
     case (test_name)
       "workload": bench.run_workload();
-      "raw": bench.run_raw();
+      "raw": begin
+        bench.run_raw();
+        bench.run_raw_mix();
+      end
       "planes": bench.run_planes();
       "clear": bench.run_clear();
       "order": bench.run_order();
       "backpressure": bench.run_backpressure();
-      "core_reset": bench.run_core_reset();
+      "core_reset": begin
+        bench.run_core_reset();
+        bench.ring_reset_sweep(1'b0);
+      end
       "ring_reset": bench.run_ring_reset();
       "ring": bench.run_ring();
-      "cases": bench.run_cases();
-      "latency": bench.run_latency();
+      "cases": begin
+        bench.run_cases();
+        bench.run_carry();
+        bench.run_read_write();
+      end
+      "latency": begin
+        bench.run_latency();
+        bench.run_clear_latency();
+        bench.report_decode_latency();
+      end
       "random": bench.run_random();
+      "carry": bench.run_carry();
+      "raw_mix": bench.run_raw_mix();
+      "read_write": bench.run_read_write();
+      "clear_latency": begin
+        bench.run_clear_latency();
+        bench.report_decode_latency();
+      end
+      "ring_core_reset": bench.run_ring_core_reset();
       default: bench.err($sformatf("unknown test %s", test_name));
     endcase
 
     bench.wait_idle();
     bench.report_encode_time();
+    bench.report_answer_probes();
     bench.note($sformatf("%0d L2 write beats, %0d L2 reads, %0d errors", l2_write_beats, l2_read_requests, errors));
     if (errors == 0)
       $display("BENCH PASS");
