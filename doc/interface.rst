@@ -214,10 +214,14 @@ the order of the read commands. A clear command sets the tile clear with the
 given slot and has no data.
 
 The command of a tile can be sent while the previous tile's data is still
-streaming. The slice accepts a command as soon as its command order queue,
-which holds up to eight commands whose L2 requests have not started, has
-room and, for a write, a tile descriptor is free. Section Latency and rate
-gives the encode time of a tile and the encode rate.
+streaming. The slice accepts a command as soon as its command order queue of
+eight entries has room and, for a write, a tile descriptor is free. While no
+L2 request of the RB can start (no request credit), the slice takes up to 14
+reads of compressed or raw tiles, or up to 8 writes of compressible tiles
+without planes (7 when each write sends two planes, the seventh stopping
+after its first plane beat, and 6 for raw tiles). Clears, reads of clear
+tiles and ignored commands need no L2 request and are taken without limit.
+Section Latency and rate gives the encode time of a tile and the encode rate.
 
 The interface has no other flow control. A command or beat that the RB has not
 had accepted must be held.
