@@ -9,7 +9,9 @@ tile ingest and the plane setup for the encode time of single tiles, which was
 reviewed in the same way. E0 is the case that called for the change, and E1 to
 E4 were found in its review. P0 to P4 concern a later change of the index
 packer for the encode time of tiles that follow another tile. P0 called for
-it, and P1 to P4 were found in its review. The last two
+it, and P1 to P4 were found in its review. E4, P1 and P2 were fixed by a
+later change of the ingest, which takes a tile's first data beat only when
+the tile can stream to its end. The last two
 columns name the testbench run (by its plusargs) or the flow run that covers
 each case, and its outcome in the last ``make bench`` and flow runs (see the
 README for the commit).
@@ -197,17 +199,16 @@ README for the commit).
        bound, which no buffer depth can cover.
      - medium
      - The interface counts a tile from the later of its first data beat and
-       the transfer of its write command's first beat, and gives the bound only
-       while the slice's command order queue has room. Its claim that the
-       command channel costs no cycles is removed.
+       the transfer of its write command's first beat. Since commit eb36d34
+       ingest takes a tile's first data beat only after its descriptor is
+       complete, so a full order queue delays the first beat and not the tile,
+       and the bound no longer depends on the queue.
      - ``+test=cases`` (a NOP, a read and a clear ahead of a write after idle
-       on each RB) and ``+test=core_reset`` (a read just ahead). The
-       testbench judges a write only while fewer than eight earlier commands
-       of its RB can still be queued, since the queue's fill is not seen at
-       the ports.
-     - passes: all 12 directed tiles take 32 cycles from the write command
-       (33 from the first data beat); RB2 tile 1502 of ``+test=core_reset``
-       takes 32.
+       on each RB), ``+test=core_reset`` (a read just ahead) and
+       ``+test=read_write``. Every tile whose RB and L2 were serviced is
+       judged.
+     - passes: every directed tile takes 32 cycles, its first data beat 7
+       cycles after the write command with one plane sent.
    * - E2
      - A risk, not shown to fail. Every write-data beat of the sustained
        workload passes a 192-bit buffer entry and the 7-to-1 select, where it
@@ -216,12 +217,14 @@ README for the commit).
        port band, where slice run 15 reads 6.7 mV against 7.0 mV (0.96%
        against 1.0%), so about 4.5% more band power breaks the limit.
      - medium
-     - The slice's workload power and its sign-off IR check are run again with
-       the change. If the band draws more than 8.5 mW, its M5 straps go to
-       0.984 um, as the specification's IR drop section gives.
-     - The slice's sign-off IR check with the workload's activity: slice run
-       17, pending.
-     - pending
+     - Since commit eb36d34 a tile's first beat is taken only when the previous
+       tile's beats have left the write-data buffer, so the buffer is empty at
+       each tile start and its entries hold only beats that arrive during held
+       cycles. The slice's workload power and its sign-off IR check are run
+       again.
+     - The slice's sign-off IR check with the workload's activity, slice run
+       21.
+     - pending (slice run 21)
    * - E3
      - The change adds about 2,900 cells and 530 um2 in a unit-level synthesis
        of both versions, and about 650 um2 with scan flops and the hold
@@ -242,15 +245,15 @@ README for the commit).
        tile's first staging write until the packer has read the tile two
        places back, and the packer loses every cycle that it waits.
      - high
-     - None in this change, since the cause lies in the staging hold and the
-       packer. The specification and the interface list these tiles as known
-       limitations.
-     - The testbench's encode-time check in ``+test=workload``, ``planes``,
-       ``raw``, ``order``, ``backpressure``, ``ring_reset``, ``cases`` and
-       ``latency``.
-     - fails: 27 tiles over the bound in these runs, 8 after a raw tile, 3
-       after a tile with held beats and 16 behind the request arbiter. The
-       last group is fixed by P0, and the others stand as P1 to P3.
+     - Ingest takes a tile's first beat only when the tile can stream to its
+       end (commit eb36d34): the previous tile's beats have left the write-data
+       buffer, the descriptor is complete, the start values are loaded and at
+       most one other tile holds a staging place. The wait falls before the
+       first beat.
+     - The testbench's encode-time check in every run, with ``+test=carry``,
+       ``raw_mix`` and ``read_write`` added for the three groups.
+     - passes: no tile over the bound in any run, longest 32 cycles without
+       held beats and 38 with them (``+test=cases``).
    * - P0
      - Tiles that follow a tile whose packer waited at the request port. The
        sequencer takes no beat in the cycle after each write burst, while a
@@ -282,15 +285,13 @@ README for the commit).
        32 + 7 + 6 = 45 cycles against 40. The beat register does not change
        this.
      - high
-     - None yet. The held cycles of a tile must be kept out of the next
-       tile's count, for example by holding ``rb_wdata_ready`` low before a
-       tile's first data beat until the write-data buffer is back at its
-       usual fill, with about seven spare entries for the end of the tile
-       ahead. The total of cycles, and so the rate, stays the same. The fix
-       needs its own prototype and review.
-     - ``+test=cases``, held pairs on RB0.
-     - fails: 4 of 8 tiles over the bound, 42 and three times 45 cycles
-       (open)
+     - The ingest change of E4 (commit eb36d34). The nine-entry write-data
+       buffer takes the beats that arrive during the previous tile's last held
+       cycles, at most seven, and the registered ready needs two more. The rate
+       goes from 32.13 to 34.67 cycles a tile in the workload, against 40.
+     - ``+test=cases``, held pairs on RB0, and ``+test=carry``.
+     - passes: tile B 32 cycles after a tile whose beat 31 brings seven keys
+       (35 and 38 before), held pairs at most 38 cycles.
    * - P2
      - A proposed exclusion would leave unjudged every tile during which raw
        bursts of two or more slices are in progress at the L2 port. In the
@@ -301,12 +302,10 @@ README for the commit).
        subsystem's ports, where the L2 credits come at their nominal pace.
      - high
      - Not adopted, because it relaxes the requirement. Every tile stays
-       judged, and the misses after a raw tile while all four slices send
-       raw bursts stay listed.
-     - ``+test=raw`` and ``+test=cases``.
-     - fails: 8 of 9 tiles after a raw tile over the bound, 41 to 54 cycles in
-       ``+test=raw`` and 37 to 63 in ``+test=cases``, each with the raw
-       bursts of all four slices in progress. The R7 mix passes.
+       judged. The ingest change of E4 moves the wait behind the raw bursts
+       before the tile's first beat.
+     - ``+test=raw``, ``+test=raw_mix`` and ``+test=cases``.
+     - passes: every tile after a raw tile takes 32 cycles (up to 64 before).
    * - P3
      - A proposed rule would hold a tile to 40 cycles instead of 32 when it
        directly follows a tile with held beats. The requirement's condition
@@ -315,9 +314,9 @@ README for the commit).
        32 and is a miss. P1 shows that 40 cycles do not hold either.
      - medium
      - Not adopted, because it relaxes the requirement. The fix of P1 also
-       removes this case. The miss stays listed.
+       removes this case.
      - ``+test=planes``.
-     - fails: RB0 tile 1204, 33 cycles against 32
+     - passes: RB0 tile 1204 takes 32 cycles.
    * - P4
      - The description of P0's change stated that at least 19 words lie
        between the beats of a compressed tile. A tile of four entries forms
