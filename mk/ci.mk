@@ -2,21 +2,27 @@
 
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 TARGETS_ODB ?= $(BUILD)/dcc_slice/results/3_3_place_gp.odb
-TARGETS_ENV = TARGET_CONFIG=$(ROOT)/flow/dcc_slice/config.mk TARGET_SYNTH=$(BUILD)/dcc_slice/reports/synth_figures.txt
+TARGETS_ENV = TARGET_CONFIG=$(ROOT)/flow/dcc_slice/config.mk TARGET_SYNTH=$(BUILD)/dcc_slice/reports/synth_figures.txt \
+  TARGET_PENDING=$(ROOT)/signoff/pending
 
 # Threads of one sign-off run, fewer when make test runs the levels side by side
 SIGNOFF_CI_CORES ?= $(shell nproc)
 
-# Hold the placed slice to its floorplan and scan targets
+# Hold the placed slice to its floorplan and scan targets. A missed target
+# passes only under its key in signoff/pending.
 check-targets: flow-slice-place
 	@echo "targets: checking $(TARGETS_ODB)"
 	@$(TARGETS_ENV) TARGET_ODB=$(TARGETS_ODB) openroad -exit -no_init $(ROOT)/scripts/check_slice_targets.tcl 2>&1 \
 	  | grep '^targets' | tee $(BUILD)/check_targets.log; \
-	  test "$$(tail -n 1 $(BUILD)/check_targets.log)" = "targets: all targets met"
+	  case "$$(tail -n 1 $(BUILD)/check_targets.log)" in \
+	    "targets: all targets met"|"targets: every other target met, "*" pending ("*")") ;; \
+	    *) exit 1;; \
+	  esac
 
-# The targets check must fail on a bad setting and on a database without chains
+# The targets check must fail on a bad setting, on a database without chains
+# and on a starting utilization off 54% without its pending row
 check-targets-selftest: flow-slice-place
-	@echo "targets: self-test on a wrong routing layer and an unstitched floorplan"
+	@echo "targets: self-test on a wrong routing layer, an unstitched floorplan and an unlisted utilization"
 	@TARGET_CONFIG=$(ROOT)/tests/cases/targets_bad_config.mk TARGET_SYNTH=$(BUILD)/dcc_slice/reports/synth_figures.txt \
 	  TARGET_ODB=$(TARGETS_ODB) openroad -exit -no_init $(ROOT)/scripts/check_slice_targets.tcl > $(BUILD)/targets_bad_layer.log 2>&1; \
 	  test $$? -ne 0 && grep -q 'FAIL MAX_ROUTING_LAYER' $(BUILD)/targets_bad_layer.log \
@@ -25,7 +31,30 @@ check-targets-selftest: flow-slice-place
 	  openroad -exit -no_init $(ROOT)/scripts/check_slice_targets.tcl > $(BUILD)/targets_no_chains.log 2>&1; \
 	  test $$? -ne 0 && grep -q 'FAIL chain 0' $(BUILD)/targets_no_chains.log \
 	  || { echo "targets: the check passed a database without chains"; exit 1; }
+	@$(TARGETS_ENV) TARGET_ODB=$(TARGETS_ODB) TARGET_SYNTH=$(ROOT)/tests/cases/targets_large_synth.txt \
+	  TARGET_PENDING=$(ROOT)/tests/cases/targets_pending \
+	  openroad -exit -no_init $(ROOT)/scripts/check_slice_targets.tcl > $(BUILD)/targets_unlisted.log 2>&1; \
+	  test $$? -ne 0 && grep -q 'FAIL starting utilization' $(BUILD)/targets_unlisted.log \
+	  || { echo "targets: the check passed a starting utilization of 64.1% without its pending row"; exit 1; }
 	@echo "targets: self-test passed"
+
+# The derate check of written constraints and the budget table's verdict must
+# pass a good input and fail a bad one
+checks-selftest:
+	@mkdir -p $(BUILD)
+	@echo "checks: derates of written constraints, kept and cleared"
+	@tclsh $(ROOT)/scripts/check_derates.tcl $(ROOT)/constraints/dcc_slice.sdc $(ROOT)/tests/cases/derates_written.sdc
+	@tclsh $(ROOT)/scripts/check_derates.tcl $(ROOT)/constraints/dcc_slice.sdc $(ROOT)/tests/cases/derates_cleared.sdc \
+	  > $(BUILD)/derates_cleared.log 2>&1; \
+	  test $$? -ne 0 && grep -q 'FAIL design cell_delay early 0.95 is not set' $(BUILD)/derates_cleared.log \
+	  || { echo "checks: the derate check passed constraints without derates"; exit 1; }
+	@echo "checks: budget table verdict, met and missed"
+	@tclsh $(ROOT)/scripts/budget_judge.tcl $(ROOT)/tests/cases/budget_table_met.csv
+	@tclsh $(ROOT)/scripts/budget_judge.tcl $(ROOT)/tests/cases/budget_table_missed.csv > $(BUILD)/budget_missed.log 2>&1; \
+	  test $$? -ne 0 && grep -q 'FAIL rb_rdata_ready of u_slice_ne has -4.2 ps of setup slack' $(BUILD)/budget_missed.log \
+	  && grep -q 'FAIL rsp_inputs of u_slice_nw uses 34.3 ps outside the slice, under its 40-ps minimum' $(BUILD)/budget_missed.log \
+	  || { echo "checks: the budget table verdict passed a negative group"; exit 1; }
+	@echo "checks: self-test passed"
 
 # Sign-off groups that need only the sources, at both levels (make -j2 runs
 # them side by side, each in its own folder)
@@ -54,12 +83,13 @@ signoff-early-phobos_dcc: flow-slice-place flow-top-synth
 	  > $(BUILD)/early_phobos_dcc.log 2>&1; \
 	  code=$$?; grep -E '^(PASS|FAIL|SIGNOFF)' $(BUILD)/early_phobos_dcc.log; test $$code -eq 0
 
-.PHONY: check-targets check-targets-selftest signoff-ci signoff-early \
+.PHONY: check-targets check-targets-selftest checks-selftest signoff-ci signoff-early \
   $(SIGNOFF_CI_LEVELS:%=signoff-ci-%) signoff-early-dcc_slice signoff-early-phobos_dcc
 
 # Everything CI runs, with a tally of the stages. The stages run side by side
 # as far as the flow allows, each into its own log in build/test.
-TEST_STAGES ?= model-test cases bench-iverilog signoff-ci check-targets check-targets-selftest signoff-early
+TEST_STAGES ?= model-test cases bench-iverilog bench-probes signoff-ci check-targets check-targets-selftest checks-selftest \
+  signoff-early
 TEST_LOGS := $(BUILD)/test
 
 # Flow stages that the later stages share. Each runs once, as a stage of its

@@ -121,9 +121,13 @@ flow-slice-grt: flow-slice-cts
 	$(call slice_stage,grt,$(SLICE_BACK) $(addprefix $(ROOT)/flow/dcc_slice/,pre_grt.tcl post_global_route.tcl) \
   $(ROOT)/flow/common/repair_slews.tcl $(ROOT)/flow/eco/hold.tcl $(ROOT)/flow/common/wide_legalise.tcl,cts,\
   $(SLICE_RESULTS)/5_1_grt.odb)
+	@echo "flow: dcc_slice derates of 5_1_grt.sdc"
+	@tclsh $(ROOT)/scripts/check_derates.tcl $(ROOT)/constraints/dcc_slice.sdc $(SLICE_RESULTS)/5_1_grt.sdc
 
 flow-slice-route: flow-slice-grt
 	$(call slice_stage,route,$(SLICE_BACK),grt,$(SLICE_RESULTS)/5_route.odb)
+	@echo "flow: dcc_slice derates of 5_route.sdc"
+	@tclsh $(ROOT)/scripts/check_derates.tcl $(ROOT)/constraints/dcc_slice.sdc $(SLICE_RESULTS)/5_route.sdc
 
 # ECO on the routed database: net names, SLVT swaps and the repair of the
 # last slew nets. The stages from here on keep their results, reports and

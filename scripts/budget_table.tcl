@@ -1,7 +1,7 @@
 # Slice port budgets in the four places
 
 # Sourced by scripts/flat_timing.tcl in a func session. The SS session writes
-# the setup half, and the FF session the hold half and the table.
+# the setup half, and the FF session the hold half, the table and its verdict.
 
 set budget_groups {
   rb_inputs      {rb_cmd_valid rb_cmd_data[*] rb_wdata_valid rb_wdata_data[*]}
@@ -304,3 +304,9 @@ foreach {group patterns} $budget_groups {
 close $table
 close $csv
 puts "budget: table in $out/budget_table.txt and $out/budget_table.csv"
+
+# Judge the written table
+source $root/scripts/budget_judge.tcl
+set misses [budget_judge $out/budget_table.csv]
+foreach message $misses { fail "budget: $message" }
+if {![llength $misses]} { puts "budget: every group within its budget, no negative slack" }

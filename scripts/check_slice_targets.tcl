@@ -2,14 +2,27 @@
 
 # Usage: openroad -exit -no_init scripts/check_slice_targets.tcl
 # with TARGET_ODB (a placed database with stitched chains), TARGET_CONFIG
-# (the slice's flow config.mk) and TARGET_SYNTH (its synthesis figures).
+# (the slice's flow config.mk), TARGET_SYNTH (its synthesis figures) and
+# TARGET_PENDING (the pending list, signoff/pending unless set).
 
 set failures 0
+set pending_misses {}
 
 proc fail {message} {
   global failures
   puts "targets: FAIL $message"
   incr failures
+}
+
+# Report a missed target, as pending when the pending list holds its key.
+proc miss {key message} {
+  global pending_keys pending_misses
+  if {$key in $pending_keys} {
+    puts "targets: pending $key: $message"
+    lappend pending_misses $key
+  } else {
+    fail $message
+  }
 }
 
 proc pass {message} {
@@ -33,12 +46,24 @@ proc config_value {name} {
   return $value
 }
 
-foreach name {TARGET_ODB TARGET_CONFIG TARGET_SYNTH} {
+if {![info exists ::env(TARGET_PENDING)]} {
+  set ::env(TARGET_PENDING) [file normalize [file dirname [info script]]/../signoff/pending]
+}
+foreach name {TARGET_ODB TARGET_CONFIG TARGET_SYNTH TARGET_PENDING} {
   if {![info exists ::env($name)] || ![file readable $::env($name)]} {
     puts "targets: FAIL $name is not set or not readable"
     exit 1
   }
 }
+
+# Read the keys of the pending list
+set pending_keys {}
+set file [open $::env(TARGET_PENDING)]
+foreach line [split [read $file] "\n"] {
+  if {[string trim $line] eq "" || [string match #* $line]} continue
+  lappend pending_keys [lindex [regexp -inline {^\S+} $line] 0]
+}
+close $file
 
 read_db $::env(TARGET_ODB)
 set block [ord::get_db_block]
@@ -66,22 +91,14 @@ if {$aspect <= 1.3} {
 # Check the outline fixed at RTL freeze and its starting utilization
 
 # The outline was derived at 54% from the trial synthesis of slice run 05
-# (6,832 um2 of cells and 5,029 um2 of SRAM, specification, Floorplan) and is
-# fixed since, so a later RTL change moves the utilization. The target is
-# judged on that synthesis, and the present one is reported.
+# and is fixed since, so an RTL change moves the utilization. The present
+# synthesis is judged on the fixed core.
 set fixed_width 169.711
 set fixed_height 132.85
-set trial_area [expr {6832.0 + 5029.0}]
 if {abs($die_width - $fixed_width) <= 0.01 && abs($die_height - $fixed_height) <= 0.01} {
   pass [format "outline %.3f x %.3f um, as fixed at RTL freeze" $die_width $die_height]
 } else {
   fail [format "outline %.3f x %.3f um, not the fixed %.3f x %.3f um" $die_width $die_height $fixed_width $fixed_height]
-}
-set start_utilization [expr {100.0 * $trial_area / $core_area}]
-if {abs($start_utilization - 54.0) <= 1.0} {
-  pass [format "starting utilization %.1f%% of the trial synthesis (target 54%%)" $start_utilization]
-} else {
-  fail [format "starting utilization %.1f%% of the trial synthesis, target 54%% within 1 point" $start_utilization]
 }
 
 set synth [open $::env(TARGET_SYNTH)]
@@ -92,8 +109,16 @@ if {![regexp {cell_area_um2\s+([0-9.]+)} $synth_text -> cell_area] ||
   puts "targets: FAIL no cell_area_um2 or macro_area_um2 in $::env(TARGET_SYNTH)"
   exit 1
 }
-puts [format "targets: note: the present synthesis fills %.1f%% of the core (%.0f + %.0f um2)" \
-  [expr {100.0 * ($cell_area + $macro_area) / $core_area}] $cell_area $macro_area]
+set start_utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+set utilization_text [format "starting utilization %.1f%% (%.0f um2 of cells and %.0f um2 of SRAM on %.0f um2 of core)" \
+  $start_utilization $cell_area $macro_area $core_area]
+if {abs($start_utilization - 54.0) > 1.0} {
+  miss start_utilization "$utilization_text, target 54% within 1 point"
+} elseif {"start_utilization" in $pending_keys} {
+  fail "$utilization_text meets 54% within 1 point, but the pending list still holds start_utilization"
+} else {
+  pass "$utilization_text, target 54% within 1 point"
+}
 
 # Check the routing layers
 
@@ -334,5 +359,9 @@ if {$scan_flops == 0 || $chained != $scan_flops} {
 if {$failures > 0} {
   puts "targets: $failures target(s) missed"
   exit 1
+}
+if {[llength $pending_misses]} {
+  puts "targets: every other target met, [llength $pending_misses] pending ([join $pending_misses {, }])"
+  exit 0
 }
 puts "targets: all targets met"
