@@ -551,7 +551,10 @@ plane setup after idle (see Plane evaluator), the previous tile's beats in the
 write-data buffer, or a packer that has fallen behind, for example on raw
 bursts of all four slices that offer the link two beats a cycle. Ingest also
 takes no data beat before the tile's descriptor is complete, so the count
-always starts at the first data beat.
+always starts at the first data beat. After idle, with write data valid from
+the command's cycle, the first data beat is transferred 4 cycles after the
+write command's first beat when the command keeps no plane, and 7 cycles
+after it when it keeps one (``NUM_PLANES`` = 1).
 
 From its first beat a tile streams at one beat a cycle. The merge loop may
 still hold the previous tile's last beats for up to seven cycles, and the
