@@ -32,6 +32,10 @@ module phobos_dcc_tb;
     longint      first_cyc;
     longint      command_cyc;
     bit          command_seen;
+    bit          started;
+    int          plane_field;
+    int          kept_planes;
+    bit          data_at_command;
     int          cycles;
     bit          judged;
     bit          steady;
@@ -52,6 +56,8 @@ module phobos_dcc_tb;
   localparam int TILE_LIMIT = 40;
   localparam int TILE_LIMIT_NO_DOUBLE = 32;
   localparam int TILE_START_GAP = 3;
+  localparam int FIRST_BEAT_NO_PLANE = 4;
+  localparam int FIRST_BEAT_ONE_PLANE = 7;
   localparam int HOP_OF_RB [4] = '{1, 2, 4, 3};
 
   // ---------------------------------------------------------------
@@ -872,6 +878,10 @@ module phobos_dcc_tb;
       span.first_cyc = 0;
       span.command_cyc = 0;
       span.command_seen = 1'b0;
+      span.started = 1'b0;
+      span.plane_field = 0;
+      span.kept_planes = 0;
+      span.data_at_command = 1'b0;
       span.cycles = 0;
       span.judged = 1'b0;
       span.steady = 1'b0;
@@ -882,16 +892,20 @@ module phobos_dcc_tb;
       span_command_queue[r].push_back(span);
     endfunction
 
-    // Follow the command channel as the slice parses it and note when each write command is taken
+    // Follow the command channel as the slice parses it and note when each write command is taken.
+    // Another process samples the data channel at the same edge and may not have noted a first beat
+    // of this edge yet, so only a first beat of an earlier cycle counts as data ahead of its command.
     function automatic void command_beat(int r, logic [31:0] word);
       span_c span;
+      int planes;
       if (plane_beats_due[r] > 0) begin
         plane_beats_due[r]--;
         return;
       end
       if (word[1:0] != 2'd1)
         return;
-      plane_beats_due[r] = 2 * int'(word[19:17]);
+      planes = int'(word[19:17]);
+      plane_beats_due[r] = 2 * planes;
       if (span_command_queue[r].size() == 0) begin
         err($sformatf("RB%0d write command taken with no write queued", r));
         return;
@@ -899,6 +913,40 @@ module phobos_dcc_tb;
       span = span_command_queue[r].pop_front();
       span.command_cyc = cyc;
       span.command_seen = 1'b1;
+      span.plane_field = planes;
+      span.kept_planes = planes < NUM_PLANES ? planes : NUM_PLANES;
+      span.data_at_command = span.started
+                             || (wdata_valid[r] && data_beats[r] % 32 == 0 && span_queue[r].size() > 0
+                                 && span_queue[r][0] == span);
+      if (span.started && span.first_cyc < cyc)
+        err($sformatf("RB%0d tile %0d: first data beat taken at cycle %0d, ahead of its write command's first beat at cycle %0d",
+                      r, span.tile, span.first_cyc, cyc));
+    endfunction
+
+    // Time the first data beat of a write after idle whose data was valid from its command's cycle
+    function automatic void check_first_beat(string run, int r, span_c span);
+      int expected;
+      int delay;
+      if (!span.command_seen || !span.started) begin
+        err($sformatf("%s: RB%0d tile %0d has no write command or first data beat", run, r, span.tile));
+        return;
+      end
+      if (!span.data_at_command) begin
+        err($sformatf("%s: RB%0d tile %0d had no write data valid at its write command's first beat", run, r, span.tile));
+        return;
+      end
+      if (span.kept_planes > 1) begin
+        err($sformatf("%s: RB%0d tile %0d keeps %0d planes, no first-beat time is given for more than one",
+                      run, r, span.tile, span.kept_planes));
+        return;
+      end
+      expected = span.kept_planes == 0 ? FIRST_BEAT_NO_PLANE : FIRST_BEAT_ONE_PLANE;
+      delay = int'(span.first_cyc - span.command_cyc);
+      note($sformatf("%s: RB%0d tile %0d, planes field %0d, %0d kept: first data beat %0d cycles after the write command's first beat, %0d expected",
+                     run, r, span.tile, span.plane_field, span.kept_planes, delay, expected));
+      if (delay != expected)
+        err($sformatf("%s: RB%0d tile %0d, planes field %0d, %0d kept: first data beat %0d cycles after the write command's first beat, not %0d",
+                      run, r, span.tile, span.plane_field, span.kept_planes, delay, expected));
     endfunction
 
     function automatic void span_start(int r);
@@ -909,6 +957,7 @@ module phobos_dcc_tb;
       end
       span_now[r] = span_queue[r].pop_front();
       span_now[r].first_cyc = cyc;
+      span_now[r].started = 1'b1;
       span_now[r].steady = serviced(r);
       span_now[r].after_idle = cyc > span_last_cyc[r] + 1;
       span_now[r].after_raw = !span_now[r].after_idle && span_last_raw[r];
@@ -2917,6 +2966,23 @@ module phobos_dcc_tb;
       int tile;
       set_compress(3, 1'b1);
 
+      // Send a write alone after idle, its command and first data beat valid from one edge
+      note("cases: a write after idle with write data valid from the command's cycle, planes field 0, 1 and 2");
+      /* verilator unroll_disable */
+      for (int field = 0; field < 3; field++)
+        for (int r = 0; r < 4; r++) begin
+          planes_t planes;
+          span_c span;
+          planes = random_planes();
+          tile = tile_of(r, 296 + field);
+          rb_write(r, tile, make_tile(3, field == 0 ? 0 : 1, planes, 1'b0, -1), planes, field);
+          span = span_queue[r][$];
+          wait_idle();
+          check_first_beat("cases after idle", r, span);
+          rb_read(r, tile);
+          wait_idle();
+        end
+
       // Write tiles for the reads ahead of the writes
       /* verilator unroll_disable */
       for (int r = 0; r < 4; r++)
@@ -2931,7 +2997,6 @@ module phobos_dcc_tb;
           tile_c image;
           logic [23:0] value;
           span_c span;
-          string order;
           planes = random_planes();
           value = 24'(rnd());
           image = new();
@@ -2951,14 +3016,8 @@ module phobos_dcc_tb;
             err($sformatf("cases: RB%0d tile %0d is not a compressible tile without held beats", r, tile));
           else if (!span.judged)
             err($sformatf("cases: RB%0d tile %0d behind %s was not judged", r, tile, ahead[k]));
-          if (span.command_cyc > span.first_cyc)
-            order = $sformatf("write command %0d cycles after the first data beat", span.command_cyc - span.first_cyc);
-          else if (span.command_cyc < span.first_cyc)
-            order = $sformatf("first data beat %0d cycles after the write command", span.first_cyc - span.command_cyc);
-          else
-            order = "write command and first data beat in one cycle";
-          note($sformatf("cases: RB%0d tile %0d behind %s: %0d cycles, %s",
-                         r, tile, ahead[k], span.cycles, order));
+          note($sformatf("cases: RB%0d tile %0d behind %s: %0d cycles", r, tile, ahead[k], span.cycles));
+          check_first_beat($sformatf("cases behind %s", ahead[k]), r, span);
           rb_read(r, tile);
           wait_idle();
         end
@@ -3065,6 +3124,7 @@ module phobos_dcc_tb;
             spans.push_back(span);
           end
           wait_idle();
+          check_first_beat("carry", r, spans[spans.size() - 2 * pairs]);
           /* verilator unroll_disable */
           for (int k = 0; k < 2 * pairs; k++) begin
             string origin;
