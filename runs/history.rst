@@ -237,3 +237,18 @@ Slice run 18 also showed where the slice's hold buffers come from. About
 stitched by location alone alternated between gated branches. With each
 clock's registers kept together in the chains (commit 19976c3) the same
 floorplan needs 572.
+
+
+Slice run 21
+------------
+
+The encode-time misses had one root: the slice took a tile's first data
+beats before it could take the rest at full rate, so the previous tile's held
+cycles, the staging hold behind a slow packer and a full order queue all fell
+inside the tile. Commit eb36d34 holds ``rb_wdata_ready`` low before a tile's
+first beat until the tile can stream to its end. Every tile in the testbench
+now meets its bound, for a gap of two or three cycles between back-to-back
+tiles (34.67 cycles a tile in the workload). The same commit holds the ring
+node's answer until the ring side has captured it, and commit 7b7f9aa keeps
+clear answers behind older L2 beats. Slice run 21 (``slice-21.rst``) lays
+out that RTL.

@@ -38,11 +38,11 @@ and are estimates.
 | hold at FF, 8 ps uncertainty | slice: -8.0 ps at FF at one RB input register (1 of 16,560 endpoints), +8.7 ps at TT, +5.2 ps at SS, both modes; top: -4.2 ps at FF at 10 slice input pins (top run 9: -19.3 ps at 366) | slice `signoff` (run 15), top `signoff` (top run 10) |
 | flat timing, both levels, every mode and corner | setup at SS in func -45.5 ps at 71 endpoints from `l2_rsp_valid`; hold at FF -7.8 ps at 21 response data paths into the slices, both modes; setup at FF and shift at SS met | `make flat-timing` (top run 10, slice run 15) |
 | port budgets and rebudget table | top run 10 with slice run 15 (budgets RB in 740 ps, RB out 780 ps, response in 620 ps): every group positive in all four instances except setup at SS -4.2 ps for `rb_rdata_ready` into `u_slice_ne` and hold at FF down to -7.8 ps for the response inputs of three slices; top run 8 had every group positive (least +0.5 ps) | `make budget-table` (top runs 8 and 10) |
-| encode rate at most 40 cycles a tile, sustained | 32.13 (worst slice, sustained workload) | testbench at commit c1ba89f, `+test=workload` |
-| encode time of one tile at most 40 cycles, 32 where no beat brings two new entries | 32 for the first tile after idle (43 before); misses up to 63 cycles for tiles after a raw tile while all four slices send raw bursts (`+test=raw`, `+test=cases`), and 33 against 32 (`+test=planes`) and 45 against 40 (held pairs of `+test=cases`) for tiles after a tile whose last beats bring new entries | testbench at commit c1ba89f |
-| decode latency at most 12 cycles | 9 in the workload, at most 11 in the latency run | testbench at commit c1ba89f, `+test=workload`, `+test=latency` |
+| encode rate at most 40 cycles a tile, sustained | 34.67 (worst slice, sustained workload); back to back, tiles start 34 or 35 cycles apart plus held cycles | testbench at commit c25db51, `+test=workload`, `+test=cases` |
+| encode time of one tile at most 40 cycles, 32 where no beat brings two new entries | met in every run: longest 32 cycles where no beat brings two new entries and 38 otherwise, also after a tile with held beats (`+test=carry`), after raw tiles on all four RBs (`+test=raw_mix`) and behind reads at the same RB (`+test=read_write`) | testbench at commit c25db51 |
+| decode latency at most 12 cycles | 9 in the workload, at most 11 in the latency run, also with clear reads beside an eight-entry tile (`+test=clear_latency`) | testbench at commit c25db51, `+test=workload`, `+test=latency` |
 | planned 52,000 cells a slice and 19,000 at the top (first estimates 27,000 and 14,000), at most 104,000 and 38,000 | slice 51,828 synthesized, 61,210 routed (run 15), 58,331 synthesized (run 18, new encode RTL); top 19,089 synthesized, 37,982 at global route with taps, fill and port buffers (top run 10) | `signoff` figures, `make level-figures`, flow reports |
-| slice aspect at most 1.3, starting utilization 54% | 1.28 (169.7 x 132.9 um, 22,554 um2), 54.2% | `make check-targets` |
+| slice aspect at most 1.3, starting utilization 54% | aspect 1.28 (169.7 x 132.9 um, 22,554 um2); starting utilization 59.0% against 54% (7,896 um2 of cells and 5,029 um2 of SRAM on 21,890 um2 of core), missed (`start_utilization`) | `make check-targets` (synthesis of commit eb36d34) |
 | top plain channels at most 10 um | 7.985 um; die 347.4 x 335.9 um (116,697 um2) | top run 5 |
 | slice M1 to M6, a third of M6 left to the top | met: no slice M6 in the lower 44.3 um of 132.9 um | `make check-targets`, slice `signoff` routing |
 | SLVT at most 32% of cells per level | slice 17.3% of 61,210 cells (run 15); top 12.6% of 33,204 logic cells at global route (top run 10) | `make level-figures`, flow report |
@@ -50,7 +50,7 @@ and are estimates.
 | static IR drop 2.5% (1.0% slice, 1.5% top) | slice 0.96% (6.7 mV) on the worse rail at 35.5 mW (run 15); top 0.86% (6.05 mV) on VDD and 1.25% (8.77 mV) on VSS on the 2.0-um M9 grid | slice `signoff` (run 15), top `signoff` (top run 10) |
 | full scan, 100 MHz shift | slice chains 2,572, 2,575, 2,573 on clk and 152 on ring_clk; top chains, through all four slices, 12,135, 12,146, 12,139 on clk and 791 on ring_clk; all shift through the final netlists (top run 10: 12,135, 12,145, 12,139 and 791) | `make scan-shift` (top runs 8 and 10, slice run 15) |
 | top global route without overflow (review R8), DRC | 0 overflow with the slice's views; detailed route clean after 12 iterations; DRC and LVS pass | top run 10 |
-| testbench, coverage and mutants | bench, coverage and mutants pass at both levels on commit aba61b6 (top: 97.4% of lines, 97.2% of branches); since c1ba89f three runs fail the per-tile encode check | slice `signoff` (run 15), top `signoff` (top runs 8 and 10) |
+| testbench, coverage and mutants | bench, coverage and mutants pass at both levels on commit c25db51, 16 runs each. Six mutants survive, none visible at the ports under the interface's rules: at the slice the tile gate's descriptor term (implied by the plane setup's ready) and the merge loop's staging hold (unreachable behind the tile gate); at the top bit 27 of a slice's raw-tile counter (2^27 tiles), an inverted clock on one entry of the packer's two-entry buffer (loads half a cycle early, never while read), the decoder's `captured` flag stuck at 1 (the top never sends to a slice whose ready is low), and an inverted `in_done` that delays clear-tile reads by up to 7 cycles, for which the interface gives no bound | `signoff run --only lock,design,bench,coverage,mutants` at both levels |
 | protocol models | message model 3.8 M states, pipeline model 1.5 M states, no error | `make model` |
 
 ## Sign-off status
