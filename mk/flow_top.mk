@@ -38,7 +38,7 @@ TOP_SDC := $(ROOT)/flow/phobos_dcc/flow.sdc $(ROOT)/constraints/phobos_dcc.sdc $
 
 # A stage runs again only when the hash of its inputs' contents, the ORFS
 # command lines and the stage before it differs from that of its last good run.
-TOP_BACK_STAGES := cts grt route final
+TOP_BACK_STAGES := cts grt route eco final
 # $(1) stage, $(2) input files, $(3) earlier stage or empty, $(4) result
 define top_stage
 	@mkdir -p $(TOP_STAMPS)
@@ -166,7 +166,11 @@ flow-top-cts: flow-top-dplace
 
 TOP_grt_RUN = $(TOP_BACK_ORFS) do-5_1_grt && \
   $(TOP_BACK_ORFS) RUN_SCRIPT=$(ROOT)/flow/phobos_dcc/report_stage.tcl RUN_LOG_NAME_STEM=5_1_report STAGE_ODB=5_1_grt run
-TOP_route_RUN = $(TOP_BACK_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+# The routed database is kept as 5_route_routed, the ECO stage's input, and
+# the ECO writes 5_route, which the final stage reads.
+TOP_route_RUN = $(TOP_BACK_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
+  cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_routed.odb && \
+  cp $(TOP_RESULTS)/5_route.sdc $(TOP_RESULTS)/5_route_routed.sdc
 
 flow-top-grt: flow-top-cts
 	$(call top_stage,grt,$(addprefix $(ROOT)/flow/phobos_dcc/,post_global_route.tcl clock_balance.tcl) $(TOP_BACK),cts,\
@@ -174,19 +178,32 @@ flow-top-grt: flow-top-cts
 	@grep -A12 "Final congestion report" $(TOP_LOGS)/5_1_grt.log
 
 flow-top-route: flow-top-grt
-	$(call top_stage,route,$(TOP_BACK),grt,$(TOP_RESULTS)/5_route.odb)
+	$(call top_stage,route,$(TOP_BACK),grt,$(TOP_RESULTS)/5_route_routed.odb)
+
+# ECO on the routed database: threshold voltage swaps for setup, hold and
+# slew, chosen on its extraction at both corners in the functional mode.
+# A swap keeps every cell's layout, so no wire moves.
+TOP_eco_RUN = mkdir -p $(TOP_BUILD)/eco/results && \
+  $(TOP_BACK_ORFS) RUN_SCRIPT=$(ROOT)/flow/phobos_dcc/eco_swaps.tcl RUN_LOG_NAME_STEM=5_4_eco_swaps \
+    ECO_RESULTS=$(TOP_BUILD)/eco/results run && \
+  $(TOP_BACK_ORFS) RUN_SCRIPT=$(ROOT)/flow/phobos_dcc/eco.tcl RUN_LOG_NAME_STEM=5_5_eco run
+
+flow-top-eco: flow-top-route
+	$(call top_stage,eco,$(TOP_BACK) $(TOP_SDC) $(addprefix $(ROOT)/flow/,phobos_dcc/eco_swaps.tcl \
+  phobos_dcc/eco.tcl eco/rename_nets.tcl eco/repair.tcl),route,$(TOP_RESULTS)/5_route.odb)
+	@grep "^eco:" $(TOP_LOGS)/5_4_eco_swaps.log | tail -12
 
 # Metal fill, extraction, final report and GDS with the slices merged
 
 TOP_final_RUN = $(TOP_BACK_ORFS) do-finish && $(TOP_BACK_ORFS) do-gds
 
-flow-top-final: flow-top-route
+flow-top-final: flow-top-eco
 	@test -f $(TOP_SLICE_GDS) || { echo "flow: no slice GDS at $(TOP_SLICE_GDS)"; exit 1; }
 	$(call top_stage,final,$(ROOT)/flow/phobos_dcc/pre_final_report.tcl $(ROOT)/flow/eco/rename_nets.tcl \
   $(ROOT)/flow/phobos_dcc/final_figures.tcl \
-  $(ROOT)/flow/phobos_dcc/bumps.tcl $(TOP_SLICE_GDS) $(TOP_BACK),route,$(TOP_RESULTS)/6_final.gds)
+  $(ROOT)/flow/phobos_dcc/bumps.tcl $(TOP_SLICE_GDS) $(TOP_BACK),eco,$(TOP_RESULTS)/6_final.gds)
 
-.PHONY: flow-top-dplace flow-top-cts flow-top-grt flow-top-route flow-top-final
+.PHONY: flow-top-dplace flow-top-cts flow-top-grt flow-top-route flow-top-eco flow-top-final
 
 # Small picture of the routed top for the README, from the flow's own
 # final image
