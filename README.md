@@ -62,14 +62,10 @@ key.
 
 | pending row | what is open |
 |---|---|
-| `encode_tile` | Some tiles still exceed the per-tile encode bound (see the table above), and the fix for tiles after held beats is not yet designed. |
-| `*:bench` | The runs `+test=planes`, `+test=raw` and `+test=cases` fail on the per-tile encode-time check alone. |
-| `*:coverage` | Coverage cannot run while a bench run fails. It passed on the RTL and bench of commit 03c21f8. |
-| `*:mutants` | Mutants cannot run while a bench run fails. |
-| `*:gatesim` | The gate-level runs fail on the same per-tile encode-time check. Slice run 17's other gate-level failures came from state machine recoding, now off. |
 | `flat_timing` | Flat setup at SS misses by 45.5 ps on `l2_rsp_valid` paths and flat hold at FF by 7.8 ps on response data into the slices (top run 10). |
 | `budget_table` | The budget table's after column is negative for `rb_rdata_ready` at `u_slice_ne` (setup -4.2 ps) and for the response inputs of three slices (hold down to -7.8 ps), top run 10. |
 | `rb_read_rate` | A raw tile reads back in about 64 to 80 cycles, where the RB could take it in 32. No rate is specified. |
+| `start_utilization` | The slice's synthesis fills 59.0% of the fixed core against a 54% start (7,896 um2 of cells and 5,029 um2 of SRAM on 21,890 um2); the encode-time repairs added 1,064 um2 after the outline was fixed. |
 | `dcc_slice:slack:*` | Slice run 17 misses setup by 18.3 ps at one endpoint and hold at FF by 10.5 ps at 20 RB input registers. In slice run 18 the RB pin registers were clocked far from the budgets' reference register, and hold repair could not close them. |
 | `slice_skew` | Each slice's registers spread 50.2 ps at SS against the 40 ps that the slice keeps. |
 | `phobos_dcc:slack:*` | Top setup at SS misses by 18.1 ps at 5 `u_link` registers, and hold at FF by 4.2 ps at 10 slice inputs. |
@@ -93,7 +89,7 @@ Python 3 with pytest, rumur for `make model` and ImageMagick for the pictures.
 | `make model` | Both Murphi models in rumur, outside CI (about 3 minutes, 300 s limit each). |
 | `make bench`, `make bench-iverilog`, `make model-test`, `make cases` | The 12 testbench runs in Verilator, the four-state Icarus run, the reference model tests, and the case files generated again and compared. |
 | `make flow-slice-place`, `make flow-slice-views`, `make flow-slice-routed-image` | Slice synthesis to global placement, then detailed placement, clock tree, routing, the ECO stage, GDS and views in `build/dcc_slice/views/`, and the routed picture. |
-| `make flow-top-place`, `make flow-top-final`, `make flow-top-routed-image` | Top synthesis with the slice as a block to placement, then routing and GDS with the slice merged in all four places, and the routed picture. |
+| `make flow-top-place`, `make flow-top-final`, `make flow-top-routed-image` | Top synthesis with the slice as a block to placement, then routing, the ECO stage (threshold voltage swaps only), and GDS with the slice merged in all four places, and the routed picture. |
 | `make check-targets`, `make scan-shift`, `make level-figures` | Floorplan and scan targets of the placed slice, the shift through every chain of both final netlists, and cells, SLVT share and utilization of each level. |
 | `make flat-timing`, `make budget-table`, `make clock-skew` | Flat setup and hold of both levels in both modes at SS and FF, the slices' port-group slack against their budgets, and clock arrival over every register and SRAM. |
 
