@@ -48,3 +48,11 @@ buffer needs. Hold then read +5.0 ps.
 ::
 
    grt: 5 hold buffers, hold 5.0 ps with the constraints' derates
+
+Detailed route
+--------------
+
+Detailed route went from 31,064 violations after its first iteration to
+8,828, 7,590, 929, 483, 410, 249, 192 and 161 after the ninth, 67 minutes in.
+The machine was then replaced and the build folder lost, so the run ended
+there. Slice run 22 builds the same slice inputs again from synthesis.
