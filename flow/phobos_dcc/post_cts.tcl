@@ -113,10 +113,35 @@ for {set index 1} {$index <= $repeaters} {incr index} {
 [$slice_root findITerm A] connect $feed
 puts [format "clock: %d repeaters on the %.1f-um run from the entry to the root" $repeaters [to_um $run]]
 
-# Place each side's node 10.8 um in from the pins' column toward the
-# centre, since the clear-value SRAM stands on the west pins' column at the
-# centre line. Both sides use the same offset, so the tree stays mirrored.
+# Place each side's node at least 10.8 um in from the pins' column toward
+# the centre, since the clear-value SRAM stands on the west pins' column at
+# the centre line, and further in by whole sites until neither side's node
+# nor middle repeater lies on a macro. Both sides use the same offset, so
+# the tree stays mirrored. The SRAM's place follows the slice's write-data
+# pins: with slice run 22's pins it reached 97.6 um, and a node at 10.8 um
+# (95.7 um) lay on it.
+proc lies_on_macro {x y} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {$x >= [$box xMin] - [to_dbu 1.0] && $x <= [$box xMax] + [to_dbu 1.0] && $y >= [$box yMin] && $y <= [$box yMax]} { return 1 }
+  }
+  return 0
+}
 set node_offset [to_dbu 10.8]
+while 1 {
+  set clear 1
+  foreach north {u_slice_nw u_slice_ne} {
+    set pin_x [lindex [slice_clock_pin $north] 0]
+    set direction [expr {$pin_x < $centre_x ? 1 : -1}]
+    set node_x [expr {$pin_x + $direction * $node_offset}]
+    if {[lies_on_macro $node_x $centre_y] || [lies_on_macro [expr {($centre_x + $node_x) / 2}] $centre_y]} { set clear 0 }
+  }
+  if {$clear} break
+  set node_offset [expr {$node_offset + [to_dbu 0.54]}]
+  if {$node_offset > [to_dbu 40.0]} { error "clock: no node place clear of the macros within 40 um of the slice pins" }
+}
+puts [format "clock: slice branch nodes %.2f um in from the pins' column" [to_um $node_offset]]
 set end_gap [to_dbu 2.16]
 set slice_pins {}
 foreach {side north south} {west u_slice_nw u_slice_sw east u_slice_ne u_slice_se} {
