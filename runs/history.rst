@@ -252,3 +252,18 @@ tiles (34.67 cycles a tile in the workload). The same commit holds the ring
 node's answer until the ring side has captured it, and commit 7b7f9aa keeps
 clear answers behind older L2 beats. Slice run 21 (``slice-21.rst``) lays
 out that RTL.
+
+Slice run 21 ended in detailed route when its build folder was lost, and
+slice run 22 (``slice-22.rst``) built the same inputs again. It is the first
+slice since run 15 to meet setup and hold at sign-off (+2.5 ps at SS, +2.7 ps
+at FF), with power, IR drop, clocks, the bench, coverage, mutants and the
+gate-level runs passing. Its detailed route stopped at the 40-iteration limit
+with 7 violations among the hold buffers by the response-data pins, so
+routing and LVS stay open.
+
+Top run 11 (``top_route_11.rst``) is built on slice run 22's views. Its first
+start stopped in the tree stage, where the slice branch's west node fell on
+the clear-value SRAM, whose place follows the slice's write-data pins and
+now reaches 97.6 um; commit a7d9ba2 steps the nodes in until they are clear of the macros.
+The top also gained an ECO stage of threshold voltage swaps on the routed
+database.

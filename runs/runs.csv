@@ -31,3 +31,5 @@ slice-17,GDS and full sign-off (new encode RTL; FAIL: netlist differs from RTL),
 slice-18,clock tree (figures); global route stopped with 15764 overflows after hold repair at the RB pins (no state machine recoding),-200.6,-7760.7,,-2.4,grt 15764,,14441,700f2ad
 top_10,GDS and full sign-off (slice views of run 15; slice clock branch repeated and balanced at SS and FF),-18.1,,,-4.2,grt 0 / drt 0,,,94f1882
 slice-19,global route (scan chains kept by clock; hold with sign-off derates; detailed route stopped at 393 violations in its 14th iteration),10.0,0.0,,1.3,grt 0,,13864,b5b1f31
+slice-21,detailed route (repaired encode and ring-node RTL; ended at 161 violations in its ninth iteration when the build folder was lost),10.0,0.0,,5.0,grt 0,,,eb36d34
+slice-22,GDS and full sign-off (slice inputs of run 21; SIGNOFF OPEN: 7 detailed-route violations, rtl and electrical open),2.5,0.0,2.5,2.7,grt 0 / drt 7,,14183,de071af

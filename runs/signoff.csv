@@ -1,19 +1,21 @@
 name,figure,value
-dcc_slice,bench_decode_latency,10
-dcc_slice,bench_tile_cycles,33
-dcc_slice,cell_area_um2,8225.54
+dcc_slice,bench_decode_latency,9
+dcc_slice,bench_tile_cycles,34.67
+dcc_slice,bench_tile_longest,32
+dcc_slice,bench_tile_longest_no_double,32
+dcc_slice,cell_area_um2,9086.45
 dcc_slice,core_area_um2,21889.9
 dcc_slice,die_area_um2,22546.1
 dcc_slice,excepted_endpoints,196
 dcc_slice,exceptions,8
-dcc_slice,hold_slack_ns,-0.008045
+dcc_slice,hold_slack_ns,0.002738
 dcc_slice,max_delays_ns,1
 dcc_slice,period_ns,1
-dcc_slice,power_mw,35.4619
-dcc_slice,setup_slack_ns,0.00297
-dcc_slice,synth_cells,51828
-dcc_slice,timed_endpoints,34710
-dcc_slice,wire_length_um,491309
+dcc_slice,power_mw,34.6249
+dcc_slice,setup_slack_ns,0.002525
+dcc_slice,synth_cells,59649
+dcc_slice,timed_endpoints,42388
+dcc_slice,wire_length_um,513478
 phobos_dcc,bench_decode_latency,9
 phobos_dcc,bench_tile_cycles,32.13
 phobos_dcc,bench_tile_longest,34

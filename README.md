@@ -34,20 +34,20 @@ and are estimates.
 
 | target (specification) | measured | source |
 |---|---|---|
-| core clock 1.0 GHz at SS 0.63 V 100 C, 30 ps setup uncertainty, 5% OCV | slice: setup +3.0 ps at SS in func, +64.2 ps at TT, +95.0 ps at FF, +759.8 ps in shift; top: -18.1 ps at SS at 5 endpoints (`l2_rsp_valid` into `u_link`), slices timed by their views | slice `signoff` (run 15), top `signoff` (top run 10) |
-| hold at FF, 8 ps uncertainty | slice: -8.0 ps at FF at one RB input register (1 of 16,560 endpoints), +8.7 ps at TT, +5.2 ps at SS, both modes; top: -4.2 ps at FF at 10 slice input pins (top run 9: -19.3 ps at 366) | slice `signoff` (run 15), top `signoff` (top run 10) |
+| core clock 1.0 GHz at SS 0.63 V 100 C, 30 ps setup uncertainty, 5% OCV | slice: setup +2.5 ps at SS in func, +76.6 ps at TT, +115.2 ps at FF, +823.6 ps in shift at SS; top: -18.1 ps at SS at 5 endpoints (`l2_rsp_valid` into `u_link`), slices timed by their views | slice `signoff` (run 22), top `signoff` (top run 10) |
+| hold at FF, 8 ps uncertainty | slice: +2.7 ps at FF, +12.2 ps at TT, +11.9 ps at SS, both modes; top: -4.2 ps at FF at 10 slice input pins (top run 9: -19.3 ps at 366) | slice `signoff` (run 22), top `signoff` (top run 10) |
 | flat timing, both levels, every mode and corner | setup at SS in func -45.5 ps at 71 endpoints from `l2_rsp_valid`; hold at FF -7.8 ps at 21 response data paths into the slices, both modes; setup at FF and shift at SS met | `make flat-timing` (top run 10, slice run 15) |
 | port budgets and rebudget table | top run 10 with slice run 15 (budgets RB in 740 ps, RB out 780 ps, response in 620 ps): every group positive in all four instances except setup at SS -4.2 ps for `rb_rdata_ready` into `u_slice_ne` and hold at FF down to -7.8 ps for the response inputs of three slices; top run 8 had every group positive (least +0.5 ps) | `make budget-table` (top runs 8 and 10) |
 | encode rate at most 40 cycles a tile, sustained | 34.67 (worst slice, sustained workload); back to back, tiles start 34 or 35 cycles apart plus held cycles | testbench at commit c25db51, `+test=workload`, `+test=cases` |
 | encode time of one tile at most 40 cycles, 32 where no beat brings two new entries | met in every run: longest 32 cycles where no beat brings two new entries and 38 otherwise, also after a tile with held beats (`+test=carry`), after raw tiles on all four RBs (`+test=raw_mix`) and behind reads at the same RB (`+test=read_write`) | testbench at commit c25db51 |
 | decode latency at most 12 cycles | 9 in the workload, at most 11 in the latency run, also with clear reads beside an eight-entry tile (`+test=clear_latency`) | testbench at commit c25db51, `+test=workload`, `+test=latency` |
-| planned 52,000 cells a slice and 19,000 at the top (first estimates 27,000 and 14,000), at most 104,000 and 38,000 | slice 51,828 synthesized, 61,210 routed (run 15), 58,331 synthesized (run 18, new encode RTL); top 19,089 synthesized, 37,982 at global route with taps, fill and port buffers (top run 10) | `signoff` figures, `make level-figures`, flow reports |
+| planned 52,000 cells a slice and 19,000 at the top (first estimates 27,000 and 14,000), at most 104,000 and 38,000 | slice 59,649 synthesized, 64,505 placed after routing, taps and fill aside (run 22); top 19,089 synthesized, 37,982 at global route with taps, fill and port buffers (top run 10) | `signoff` figures, `make level-figures`, flow reports |
 | slice aspect at most 1.3, starting utilization 54% | aspect 1.28 (169.7 x 132.9 um, 22,554 um2); starting utilization 59.0% against 54% (7,896 um2 of cells and 5,029 um2 of SRAM on 21,890 um2 of core), missed (`start_utilization`) | `make check-targets` (synthesis of commit eb36d34) |
 | top plain channels at most 10 um | 7.985 um; die 347.4 x 335.9 um (116,697 um2) | top run 5 |
 | slice M1 to M6, a third of M6 left to the top | met: no slice M6 in the lower 44.3 um of 132.9 um | `make check-targets`, slice `signoff` routing |
 | SLVT at most 32% of cells per level | slice 17.3% of 61,210 cells (run 15); top 12.6% of 33,204 logic cells at global route (top run 10) | `make level-figures`, flow report |
 | skew 100 ps across the hierarchy (40 ps inside the slice) | 80.0 ps at SS and 85.1 ps at FF over every register and SRAM of both levels (top run 8: 117.6 and 136.0); each slice's registers spread 50.2 ps at SS against 40 ps (run 15) | `make clock-skew` (top run 10, slice run 15) |
-| static IR drop 2.5% (1.0% slice, 1.5% top) | slice 0.96% (6.7 mV) on the worse rail at 35.5 mW (run 15); top 0.86% (6.05 mV) on VDD and 1.25% (8.77 mV) on VSS on the 2.0-um M9 grid | slice `signoff` (run 15), top `signoff` (top run 10) |
+| static IR drop 2.5% (1.0% slice, 1.5% top) | slice 0.76% (5.34 mV) on the worse rail at 34.6 mW (run 22); top 0.86% (6.05 mV) on VDD and 1.25% (8.77 mV) on VSS on the 2.0-um M9 grid | slice `signoff` (run 22), top `signoff` (top run 10) |
 | full scan, 100 MHz shift | slice chains 2,572, 2,575, 2,573 on clk and 152 on ring_clk; top chains, through all four slices, 12,135, 12,146, 12,139 on clk and 791 on ring_clk; all shift through the final netlists (top run 10: 12,135, 12,145, 12,139 and 791) | `make scan-shift` (top runs 8 and 10, slice run 15) |
 | top global route without overflow (review R8), DRC | 0 overflow with the slice's views; detailed route clean after 12 iterations; DRC and LVS pass | top run 10 |
 | testbench, coverage and mutants | bench, coverage and mutants pass at both levels on commit c25db51, 16 runs each. Six mutants survive, none visible at the ports under the interface's rules: at the slice the tile gate's descriptor term (implied by the plane setup's ready) and the merge loop's staging hold (unreachable behind the tile gate); at the top bit 27 of a slice's raw-tile counter (2^27 tiles), an inverted clock on one entry of the packer's two-entry buffer (loads half a cycle early, never while read), the decoder's `captured` flag stuck at 1 (the top never sends to a slice whose ready is low), and an inverted `in_done` that delays clear-tile reads by up to 7 cycles, for which the interface gives no bound | `signoff run --only lock,design,bench,coverage,mutants` at both levels |
@@ -55,10 +55,10 @@ and are estimates.
 
 ## Sign-off status
 
-Nothing is signed off yet. Slice run 15 gave SIGNOFF OPEN (26 groups passed)
-and top run 10 SIGNOFF OPEN (21 groups passed, on commit a863c7a, recorded in
-`runs/signoff.csv`). Each open item stands in `signoff/pending` under its
-key.
+Nothing is signed off yet. Slice run 22 gave SIGNOFF OPEN (24 groups passed,
+on commit dd9c961) and top run 10 SIGNOFF OPEN (21 groups passed, on commit
+a863c7a); both are recorded in `runs/signoff.csv`. Each open item stands in
+`signoff/pending` under its key.
 
 | pending row | what is open |
 |---|---|
@@ -66,12 +66,12 @@ key.
 | `budget_table` | The budget table's after column is negative for `rb_rdata_ready` at `u_slice_ne` (setup -4.2 ps) and for the response inputs of three slices (hold down to -7.8 ps), top run 10. |
 | `rb_read_rate` | A raw tile reads back in about 64 to 80 cycles, where the RB could take it in 32. No rate is specified. |
 | `start_utilization` | The slice's synthesis fills 59.0% of the fixed core against a 54% start (7,896 um2 of cells and 5,029 um2 of SRAM on 21,890 um2); the encode-time repairs added 1,064 um2 after the outline was fixed. |
-| `dcc_slice:slack:*` | Slice run 17 misses setup by 18.3 ps at one endpoint and hold at FF by 10.5 ps at 20 RB input registers. In slice run 18 the RB pin registers were clocked far from the budgets' reference register, and hold repair could not close them. |
 | `slice_skew` | Each slice's registers spread 50.2 ps at SS against the 40 ps that the slice keeps. |
 | `phobos_dcc:slack:*` | Top setup at SS misses by 18.1 ps at 5 `u_link` registers, and hold at FF by 4.2 ps at 10 slice inputs. |
 | `phobos_dcc:electrical:*`, `phobos_dcc:clocks:*` | One pin in `u_link` at 0.350 ns of slew against 0.32 ns, and two ring_clk pins of the ring reset synchronizer at 159.4 ps of clock slew at TT against 60 ps (top run 10). |
-| `dcc_slice:rtl:*`, `dcc_slice:power:*`, `dcc_slice:ir:*` | Slice run 17's netlist differs from the RTL where synthesis recoded state machines, so no power figure was made. Recoding is off since bc4773c; no slice has been signed off with it. |
-| `dcc_slice:clocks:*`, `dcc_slice:electrical:*`, `dcc_slice:record:*` | Slice run 17: port register skew 54.1 ps against 50 ps, three clock pins at 68.1 ps of slew at TT, one pin 0.5 fF over its capacitance limit, and its figures are not in runs/signoff.csv. |
+| `dcc_slice:routing:*`, `dcc_slice:lvs:*` | Slice run 22's detailed route stopped at its 40-iteration limit with 7 violations on M3 (4 shorts to the supplies) among the hold buffers by the response-data pins. |
+| `dcc_slice:rtl:*` | 2 outputs, 17 macro inputs and 5,017 of 9,876 registers' next states of slice run 22's final netlist differ from the RTL as the check reads it, while equivalence to the synthesized netlist and every gate-level run pass; the cause is not yet read. |
+| `dcc_slice:electrical:*` | Four pins of one net in the decoder at up to 0.3395 ns of slew at SS against 0.32 ns (slice run 22); its driver is a register, which the ECO's swaps keep. |
 | `phobos_dcc:levels:*` | The top cannot take the slice's GDS as judged while the slice's own sign-off is open. |
 
 ## Tools and commands
