@@ -98,7 +98,7 @@ On a copy of the ECO database, the wires of the five nets were removed and
 ``detailed_route`` run again on ten threads (the procedures are in
 ``flow/eco/drc_repair.tcl``). The first try stopped with DRT-1231 on two
 scan-enable pins that had lost their access points; the second also
-removed those two nets' wires.
+removed those two nets' wires (``flow/eco/drc_repair_trial.tcl``).
 Its first iteration, which took 28 minutes, left 411 violations where there
 had been 7, and the trial was stopped there to give the cores to the top's
 routing. Rerouting single nets through that crowd does not converge within
