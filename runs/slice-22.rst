@@ -45,8 +45,10 @@ database, made 30 SLVT swaps on late paths (setup 10.4 ps), slowed no cell
 for hold and left one net over the slew limit (``net6634``, driven by the
 register ``u_decoder/in_data[379]``, which keeps its variant).
 
-Final figures: 66,808 instances with 79,136 fill cells, 9,153 um2 of
-standard cells and 5,029 um2 of SRAM, 64.8% of the core.
+``make level-figures`` on the final database: 64,505 standard cells
+(9,086 um2, 16.9% SLVT) with 2,299 taps, 5,029 um2 of SRAM, 54.3% of the
+core outside the SRAMs with taps and without fill. Of its 2,145 hold buffers, 1,463 are
+on port paths, 657 on scan shift paths and 25 on functional paths inside.
 
 Sign-off
 --------

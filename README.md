@@ -45,7 +45,7 @@ and are estimates.
 | slice aspect at most 1.3, starting utilization 54% | aspect 1.28 (169.7 x 132.9 um, 22,554 um2); starting utilization 59.0% against 54% (7,896 um2 of cells and 5,029 um2 of SRAM on 21,890 um2 of core), missed (`start_utilization`) | `make check-targets` (synthesis of commit eb36d34) |
 | top plain channels at most 10 um | 7.985 um; die 347.4 x 335.9 um (116,697 um2) | top run 5 |
 | slice M1 to M6, a third of M6 left to the top | met: no slice M6 in the lower 44.3 um of 132.9 um | `make check-targets`, slice `signoff` routing |
-| SLVT at most 32% of cells per level | slice 17.3% of 61,210 cells (run 15); top 12.6% of 33,204 logic cells at global route (top run 10) | `make level-figures`, flow report |
+| SLVT at most 32% of cells per level | slice 16.9% of 64,505 cells (run 22); top 12.6% of 33,204 logic cells at global route (top run 10) | `make level-figures`, flow report |
 | skew 100 ps across the hierarchy (40 ps inside the slice) | 80.0 ps at SS and 85.1 ps at FF over every register and SRAM of both levels (top run 8: 117.6 and 136.0); each slice's registers spread 50.2 ps at SS against 40 ps (run 15) | `make clock-skew` (top run 10, slice run 15) |
 | static IR drop 2.5% (1.0% slice, 1.5% top) | slice 0.76% (5.34 mV) on the worse rail at 34.6 mW (run 22); top 0.86% (6.05 mV) on VDD and 1.25% (8.77 mV) on VSS on the 2.0-um M9 grid | slice `signoff` (run 22), top `signoff` (top run 10) |
 | full scan, 100 MHz shift | slice chains 2,572, 2,575, 2,573 on clk and 152 on ring_clk; top chains, through all four slices, 12,135, 12,146, 12,139 on clk and 791 on ring_clk; all shift through the final netlists (top run 10: 12,135, 12,145, 12,139 and 791) | `make scan-shift` (top runs 8 and 10, slice run 15) |
