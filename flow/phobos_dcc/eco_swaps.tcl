@@ -17,7 +17,12 @@ rename_shared_nets
 # The flow's own constraints time scan paths at the functional clock, which
 # would call for swaps that sign-off does not need. The constraints carry
 # the sign-off derates.
+# The port budgets count from the registers' mean clock arrival only once
+# the tree is marked as built; without it they count from the ideal clock,
+# and top run 11's first ECO read setup -461 ps and hold -416 ps at the ports
+# and swapped 2,563 cells for misses that sign-off does not have.
 set ::env(SIGNOFF_MODE) func
+set ::clock_tree_built 1
 source $::env(PROJECT_ROOT)/constraints/phobos_dcc.sdc
 source $::env(PROJECT_ROOT)/constraints/phobos_dcc_scan.sdc
 set_propagated_clock [all_clocks]
@@ -32,6 +37,13 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ECO_RESULTS)/5_4_eco_routed.spef
 }
 eco_report "routed"
+
+# Stop when the routed timing is far from what global route left (top run
+# 11: setup +0.6 ps and hold +10 ps), which means the session's constraints
+# are not the flow's.
+if {[sta::worst_slack -max] < -100 || [sta::worst_slack -min] < -50} {
+  error "eco: routed setup [sta::worst_slack -max] ps or hold [sta::worst_slack -min] ps is far from the flow's; the constraints were not read as sign-off reads them"
+}
 set hold_before [eco_hold_slacks $::env(HOLD_SLACK_MARGIN)]
 
 # Swap slew drivers and late paths to SLVT
