@@ -1,0 +1,61 @@
+Top run 11: the repaired top on slice run 22
+============================================
+
+Top run 11 takes the top from synthesis to GDS on twelve threads, on slice
+run 22's views and GDS, in slice run 22's build folder. It carries the
+repaired top RTL (7b7f9aa: clear answers wait behind the slice's older L2
+beats), a new ECO stage on the routed database (80e0278, corrected in
+124b885), and a fix in the slices' clock branch
+(a7d9ba2).
+
+Start and restart
+-----------------
+
+The first start, on commit 9f54a82, stopped in the tree stage: the slices'
+clock branch puts each side's node 10.8 um in from the slice clock pins'
+column, and the west node, at x = 95.7 um, fell on the clear-value SRAM
+(83.0 to 97.6 um), whose place follows the slice's write-data pins. Commit
+a7d9ba2 steps both nodes in by whole sites until neither node nor middle
+repeater is within 1 um of a macro; they now stand 14.04 um in. The run went
+on from the tree stage, since synthesis, floorplan and placement were
+unchanged.
+
+Figures by stage
+----------------
+
+=================== ============ ============ ============ ============
+stage               setup SS     hold FF      cells        SLVT
+=================== ============ ============ ============ ============
+synthesis                                     19,182       26.5%
+placement           +14.0 ps     -19.9 ps     30,482       15.9%
+clock tree          -7.5 ps      +9.7 ps      33,888       14.1%
+global route        +0.6 ps      +10.0 ps     35,164       13.6%
+=================== ============ ============ ============ ============
+
+Cells count taps, fill and port buffers; the SLVT share is of the logic
+cells. The tree stage added 2,996 hold buffers, and the repair after global
+route 695 more. The slices' clock branch took 8 delay cells at the tree
+stage; after global route the slice registers' mean was 4.2 ps early at SS
+and 13.8 ps late at FF, with the four slice pins within 1.7 ps of each other
+at SS.
+
+Global route needed 17 of its 30 extra iterations to remove overflow on the
+RB 1 write-data wires that cross the south-west slice near the die's west
+edge, and ended with none (34.0% of resources, 937,416 um). Detailed route
+reached 0 violations in its 13th iteration after 48 min, with 866,443 um of
+wire and 395,562 vias.
+
+ECO
+---
+
+The first ECO read the constraints without marking the tree as built, so
+the port budgets counted from the ideal clock: it read setup -461.2 ps and
+hold -416.0 ps and listed 2,563 swaps. The final stage that followed was
+stopped, and the ECO was run again from the kept routed database with the
+constraints read as sign-off reads them; it now stops when the routed
+timing is that far from global route's. The second ECO read setup +25.0 ps
+at SS and hold -3.9 ps at FF in the functional mode, swapped no cell for
+setup, and slowed 3 cells for hold, which left hold at -1.9 ps. The hold
+search named 7 cells that it could not find in the database by those
+names, all of them response data registers (``u_response/rsp_data[*]``),
+which keep their variant in any case.
