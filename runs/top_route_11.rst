@@ -59,3 +59,39 @@ setup, and slowed 3 cells for hold, which left hold at -1.9 ps. The hold
 search named 7 cells that it could not find in the database by those
 names, all of them response data registers (``u_response/rsp_data[*]``),
 which keep their variant in any case.
+
+Final and quick sign-off
+------------------------
+
+The final stage with the three swaps wrote the GDS at 18:37. A sign-off of
+the groups slack, clocks, electrical, levels, structure and grid on commit
+124b885 passed structure, grid, clocks and electrical (the last two against
+the pending rows of top run 10, which commit 335747c removes). Setup is met
+in both modes at every corner (+32.5 ps at SS, ``l2_rsp_valid`` into
+``u_response/entry_slice[3][0]``; top run 10: -18.1 ps). Hold at FF misses
+by 3.1 ps at 22 of 14,846 endpoints in both modes, on the top's RB
+write-data paths into the slice pins (worst ``rb0_wdata_data[141]`` to
+``u_slice_nw/rb_wdata_data[109]``). Clock slew is at most 39.2 ps at TT,
+and the top's port registers spread at most 22.0 ps from their mean at SS.
+Levels stays open while the slice's own sign-off is open.
+
+Flat timing
+-----------
+
+``make flat-timing`` on both final netlists with slice run 22's SPEF in every
+slice::
+
+   func   SS      setup          -0.2           -0.2            1
+   func   SS      hold           22.5            0.0            0
+   func   FF      setup         152.6            0.0            0
+   func   FF      hold          -12.1         -305.6           66
+   shift  SS      setup          63.1            0.0            0
+   shift  SS      hold           22.5            0.0            0
+   shift  FF      setup         359.7            0.0            0
+
+The setup miss is ``l2_rsp_valid`` into ``u_response/entry_slice[3][0]``
+(top run 10: -45.5 ps at 71 endpoints). The hold misses run from the top's
+response data registers into the slices' decoder input registers (worst
+``u_response/rsp_data[135]`` to ``u_slice_se/u_decoder/in_data[135]``), as
+in top run 10 (-7.8 ps), and the top's own sign-off, timing the slices by
+their views, does not show them.

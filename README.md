@@ -18,25 +18,19 @@ the spine's west end, and the centre channel. The routed slice is in
 
 ## Targets and measured results
 
-Slice run 15 (commit aba61b6) is the routed slice in use. Top run 10
-(commit 94f1882) is the routed top, built on slice run 15's views and GDS,
-with the slices' clock branch balanced at SS and FF. Rows that cite top run 8
-were not measured again. The encode and decode rows come from the testbench
-at commit c1ba89f. Slice run 17 routed that RTL, but synthesis had recoded an
-unreset register as a state machine, which failed gate-level runs from one
-random start (runs/slice-17.rst); commit bc4773c turns recoding off. Slice
-run 18, the first with that fix, stopped at global route, crowded by hold
-buffers on scan paths (runs/slice-18.rst). Slice run 19 keeps each clock's
-registers together in the scan chains and needs 572 hold buffers after the
-tree instead of 7,768; its detailed route had not finished (runs/slice-19.rst).
-Figures on paths through an SRAM rest on the kit's typical-only Liberty view
-and are estimates.
+Slice run 22 (commit de071af) is the routed slice in use, built on the
+repaired encode and ring-node RTL. Top run 11 (commits 124b885 and 335747c)
+is the routed top, built on slice run 22's views and GDS, with an ECO stage
+of threshold voltage swaps after routing. Rows that cite older runs were not
+measured again. The encode and decode rows come from the testbench at commit
+c25db51, whose slice and top RTL both runs carry. Figures on paths through an
+SRAM rest on the kit's typical-only Liberty view and are estimates.
 
 | target (specification) | measured | source |
 |---|---|---|
-| core clock 1.0 GHz at SS 0.63 V 100 C, 30 ps setup uncertainty, 5% OCV | slice: setup +2.5 ps at SS in func, +76.6 ps at TT, +115.2 ps at FF, +823.6 ps in shift at SS; top: -18.1 ps at SS at 5 endpoints (`l2_rsp_valid` into `u_link`), slices timed by their views | slice `signoff` (run 22), top `signoff` (top run 10) |
-| hold at FF, 8 ps uncertainty | slice: +2.7 ps at FF, +12.2 ps at TT, +11.9 ps at SS, both modes; top: -4.2 ps at FF at 10 slice input pins (top run 9: -19.3 ps at 366) | slice `signoff` (run 22), top `signoff` (top run 10) |
-| flat timing, both levels, every mode and corner | setup at SS in func -45.5 ps at 71 endpoints from `l2_rsp_valid`; hold at FF -7.8 ps at 21 response data paths into the slices, both modes; setup at FF and shift at SS met | `make flat-timing` (top run 10, slice run 15) |
+| core clock 1.0 GHz at SS 0.63 V 100 C, 30 ps setup uncertainty, 5% OCV | slice: setup +2.5 ps at SS in func, +76.6 ps at TT, +115.2 ps at FF, +823.6 ps in shift at SS; top: +32.5 ps at SS (`l2_rsp_valid` into `u_response`), +131.5 ps at TT, +183.2 ps at FF, slices timed by their views | slice `signoff` (run 22), top `signoff` (top run 11, groups slack to levels) |
+| hold at FF, 8 ps uncertainty | slice: +2.7 ps at FF, +12.2 ps at TT, +11.9 ps at SS, both modes; top: -3.1 ps at FF at 22 of 14,846 endpoints, RB write data into the slice pins, both modes (top run 10: -4.2 ps at 10) | slice `signoff` (run 22), top `signoff` (top run 11, groups slack to levels) |
+| flat timing, both levels, every mode and corner | setup at SS in func -0.2 ps at one endpoint from `l2_rsp_valid` (top run 10: -45.5 ps at 71); hold at FF -12.1 ps at 66 response data paths into the slices' decoder inputs, both modes; setup at FF and shift met | `make flat-timing` (top run 11, slice run 22) |
 | port budgets and rebudget table | top run 10 with slice run 15 (budgets RB in 740 ps, RB out 780 ps, response in 620 ps): every group positive in all four instances except setup at SS -4.2 ps for `rb_rdata_ready` into `u_slice_ne` and hold at FF down to -7.8 ps for the response inputs of three slices; top run 8 had every group positive (least +0.5 ps) | `make budget-table` (top runs 8 and 10) |
 | encode rate at most 40 cycles a tile, sustained | 34.67 (worst slice, sustained workload); back to back, tiles start 34 or 35 cycles apart plus held cycles | testbench at commit c25db51, `+test=workload`, `+test=cases` |
 | encode time of one tile at most 40 cycles, 32 where no beat brings two new entries | met in every run: longest 32 cycles where no beat brings two new entries and 38 otherwise, also after a tile with held beats (`+test=carry`), after raw tiles on all four RBs (`+test=raw_mix`) and behind reads at the same RB (`+test=read_write`) | testbench at commit c25db51 |
