@@ -106,3 +106,11 @@ had been 7, and the trial was stopped there to give the cores to the top's
 routing. Rerouting single nets through that crowd does not converge within
 a session; the crowd itself, the hold buffers by the response-data pins,
 is the cause to remove in the next slice run.
+
+After sign-off, ``make flow-slice-routed-image`` was called without
+``SLICE_CORES=10``. The thread count is part of every stage's hash, so it
+started the slice flow again from synthesis on eleven threads in the same
+build folder, and it was stopped in global route. It rewrote the databases
+of synthesis to the tree stage; the ECO database, the final database, the
+GDS and the views of run 22 were not touched, and the picture was drawn
+from the final image with ``convert`` instead.

@@ -88,6 +88,7 @@ slice::
    shift  SS      setup          63.1            0.0            0
    shift  SS      hold           22.5            0.0            0
    shift  FF      setup         359.7            0.0            0
+   shift  FF      hold          -12.1         -305.6           66
 
 The setup miss is ``l2_rsp_valid`` into ``u_response/entry_slice[3][0]``
 (top run 10: -45.5 ps at 71 endpoints). The hold misses run from the top's
