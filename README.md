@@ -56,17 +56,16 @@ a863c7a); both are recorded in `runs/signoff.csv`. Each open item stands in
 
 | pending row | what is open |
 |---|---|
-| `flat_timing` | Flat setup at SS misses by 45.5 ps on `l2_rsp_valid` paths and flat hold at FF by 7.8 ps on response data into the slices (top run 10). |
+| `flat_timing` | Flat hold at FF misses by 12.1 ps at 66 response data paths into the slices' decoder inputs, and flat setup at SS by 0.2 ps at one `l2_rsp_valid` path (top run 11 with slice run 22). |
 | `budget_table` | The budget table's after column is negative for `rb_rdata_ready` at `u_slice_ne` (setup -4.2 ps) and for the response inputs of three slices (hold down to -7.8 ps), top run 10. |
 | `rb_read_rate` | A raw tile reads back in about 64 to 80 cycles, where the RB could take it in 32. No rate is specified. |
 | `start_utilization` | The slice's synthesis fills 59.0% of the fixed core against a 54% start (7,896 um2 of cells and 5,029 um2 of SRAM on 21,890 um2); the encode-time repairs added 1,064 um2 after the outline was fixed. |
 | `slice_skew` | Each slice's registers spread 50.2 ps at SS against the 40 ps that the slice keeps. |
-| `phobos_dcc:slack:*` | Top setup at SS misses by 18.1 ps at 5 `u_link` registers, and hold at FF by 4.2 ps at 10 slice inputs. |
-| `phobos_dcc:electrical:*`, `phobos_dcc:clocks:*` | One pin in `u_link` at 0.350 ns of slew against 0.32 ns, and two ring_clk pins of the ring reset synchronizer at 159.4 ps of clock slew at TT against 60 ps (top run 10). |
+| `phobos_dcc:slack:*` | Top hold at FF misses by 3.1 ps at 22 RB write-data paths into the slice pins, both modes (top run 11); setup is met. |
 | `dcc_slice:routing:*`, `dcc_slice:lvs:*` | Slice run 22's detailed route stopped at its 40-iteration limit with 7 violations on M3 (4 shorts to the supplies) among the hold buffers by the response-data pins. |
 | `dcc_slice:rtl:*` | 2 outputs, 17 macro inputs and 5,017 of 9,876 registers' next states of slice run 22's final netlist differ from the RTL as the check reads it, while equivalence to the synthesized netlist and every gate-level run pass; the cause is not yet read. |
 | `dcc_slice:electrical:*` | Four pins of one net in the decoder at up to 0.3395 ns of slew at SS against 0.32 ns (slice run 22); its driver is a register, which the ECO's swaps keep. |
-| `phobos_dcc:levels:*` | The top cannot take the slice's GDS as judged while the slice's own sign-off is open. |
+| `phobos_dcc:levels:*` | The top cannot take the slice's GDS as judged while the slice's own sign-off (slice run 22) is open. |
 
 ## Tools and commands
 
