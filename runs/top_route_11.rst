@@ -96,3 +96,16 @@ response data registers into the slices' decoder input registers (worst
 ``u_response/rsp_data[135]`` to ``u_slice_se/u_decoder/in_data[135]``), as
 in top run 10 (-7.8 ps), and the top's own sign-off, timing the slices by
 their views, does not show them.
+
+Budget table
+------------
+
+``make budget-table`` on the same netlists fails ten items, all at FF or on
+the outside delay: hold slack -7.6 and -12.1 ps for the response inputs of
+``u_slice_ne`` and ``u_slice_se``; outside delay under the minimum for the
+response inputs of those two slices (0.7 and -8.0 ps against 40 ps), the RB
+inputs of ``u_slice_nw`` and ``u_slice_sw`` (-9.6 and -12.1 ps against
+10 ps) and the request outputs of ``u_slice_nw`` (-2.6 ps against 0 ps);
+and over the budget for ``rb_rdata_ready`` of ``u_slice_ne`` and
+``u_slice_se`` (628.7 and 614.6 ps against 550 ps) and the ring outputs of
+``u_slice_ne`` (2,202.7 ps against 2,000 ps).

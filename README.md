@@ -31,7 +31,7 @@ SRAM rest on the kit's typical-only Liberty view and are estimates.
 | core clock 1.0 GHz at SS 0.63 V 100 C, 30 ps setup uncertainty, 5% OCV | slice: setup +2.5 ps at SS in func, +76.6 ps at TT, +115.2 ps at FF, +823.6 ps in shift at SS; top: +32.5 ps at SS (`l2_rsp_valid` into `u_response`), +131.5 ps at TT, +183.2 ps at FF, slices timed by their views | slice `signoff` (run 22), top `signoff` (top run 11, groups slack to levels) |
 | hold at FF, 8 ps uncertainty | slice: +2.7 ps at FF, +12.2 ps at TT, +11.9 ps at SS, both modes; top: -3.1 ps at FF at 22 of 14,846 endpoints, RB write data into the slice pins, both modes (top run 10: -4.2 ps at 10) | slice `signoff` (run 22), top `signoff` (top run 11, groups slack to levels) |
 | flat timing, both levels, every mode and corner | setup at SS in func -0.2 ps at one endpoint from `l2_rsp_valid` (top run 10: -45.5 ps at 71); hold at FF -12.1 ps at 66 response data paths into the slices' decoder inputs, both modes; setup at FF and shift met | `make flat-timing` (top run 11, slice run 22) |
-| port budgets and rebudget table | top run 10 with slice run 15 (budgets RB in 740 ps, RB out 780 ps, response in 620 ps): every group positive in all four instances except setup at SS -4.2 ps for `rb_rdata_ready` into `u_slice_ne` and hold at FF down to -7.8 ps for the response inputs of three slices; top run 8 had every group positive (least +0.5 ps) | `make budget-table` (top runs 8 and 10) |
+| port budgets and rebudget table | top run 11 with slice run 22 (budgets RB in 740 ps, RB out 780 ps, response in 620 ps): hold at FF -7.6 and -12.1 ps at the response inputs of `u_slice_ne` and `u_slice_se`; `rb_rdata_ready` uses up to 628.7 ps against 550 ps, and four other groups fall outside their budget or minimum; every other group in all four instances within its budget | `make budget-table` (top run 11) |
 | encode rate at most 40 cycles a tile, sustained | 34.67 (worst slice, sustained workload); back to back, tiles start 34 or 35 cycles apart plus held cycles | testbench at commit c25db51, `+test=workload`, `+test=cases` |
 | encode time of one tile at most 40 cycles, 32 where no beat brings two new entries | met in every run: longest 32 cycles where no beat brings two new entries and 38 otherwise, also after a tile with held beats (`+test=carry`), after raw tiles on all four RBs (`+test=raw_mix`) and behind reads at the same RB (`+test=read_write`) | testbench at commit c25db51 |
 | decode latency at most 12 cycles | 9 in the workload, at most 11 in the latency run, also with clear reads beside an eight-entry tile (`+test=clear_latency`) | testbench at commit c25db51, `+test=workload`, `+test=latency` |
@@ -57,7 +57,7 @@ a863c7a); both are recorded in `runs/signoff.csv`. Each open item stands in
 | pending row | what is open |
 |---|---|
 | `flat_timing` | Flat hold at FF misses by 12.1 ps at 66 response data paths into the slices' decoder inputs, and flat setup at SS by 0.2 ps at one `l2_rsp_valid` path (top run 11 with slice run 22). |
-| `budget_table` | The budget table's after column is negative for `rb_rdata_ready` at `u_slice_ne` (setup -4.2 ps) and for the response inputs of three slices (hold down to -7.8 ps), top run 10. |
+| `budget_table` | Top run 11 with slice run 22: hold at FF misses by up to 12.1 ps at the response inputs of two slices, and seven groups use more than their budget or less than their minimum outside the slices (see the row in `signoff/pending`). |
 | `rb_read_rate` | A raw tile reads back in about 64 to 80 cycles, where the RB could take it in 32. No rate is specified. |
 | `start_utilization` | The slice's synthesis fills 59.0% of the fixed core against a 54% start (7,896 um2 of cells and 5,029 um2 of SRAM on 21,890 um2); the encode-time repairs added 1,064 um2 after the outline was fixed. |
 | `slice_skew` | Each slice's registers spread 50.2 ps at SS against the 40 ps that the slice keeps. |
