@@ -100,8 +100,8 @@ their views, does not show them.
 Budget table
 ------------
 
-``make budget-table`` on the same netlists fails ten items, all at FF or on
-the outside delay: hold slack -7.6 and -12.1 ps for the response inputs of
+``make budget-table`` on the same netlists fails ten items in its FF
+session and none at SS: hold slack -7.6 and -12.1 ps for the response inputs of
 ``u_slice_ne`` and ``u_slice_se``; outside delay under the minimum for the
 response inputs of those two slices (0.7 and -8.0 ps against 40 ps), the RB
 inputs of ``u_slice_nw`` and ``u_slice_sw`` (-9.6 and -12.1 ps against
