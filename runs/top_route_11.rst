@@ -109,3 +109,16 @@ inputs of ``u_slice_nw`` and ``u_slice_sw`` (-9.6 and -12.1 ps against
 and over the budget for ``rb_rdata_ready`` of ``u_slice_ne`` and
 ``u_slice_se`` (628.7 and 614.6 ps against 550 ps) and the ring outputs of
 ``u_slice_ne`` (2,202.7 ps against 2,000 ps).
+
+Skew across the hierarchy
+-------------------------
+
+``make clock-skew`` on both final netlists with slice run 22's SPEF::
+
+   clk       all levels  all         44130      454.4      532.4      503.5       78.0
+   skew: PASS within 100.0 ps at SS
+   clk       all levels  all         44130      262.7      335.9      307.1       73.2
+   skew: PASS within 100.0 ps at FF
+
+Each slice's registers spread 51.1 ps at SS and 41.8 ps at FF against the
+slice's 40 ps.

@@ -40,7 +40,7 @@ SRAM rest on the kit's typical-only Liberty view and are estimates.
 | top plain channels at most 10 um | 7.985 um; die 347.4 x 335.9 um (116,697 um2) | top run 5 |
 | slice M1 to M6, a third of M6 left to the top | met: no slice M6 in the lower 44.3 um of 132.9 um | `make check-targets`, slice `signoff` routing |
 | SLVT at most 32% of cells per level | slice 16.9% of 64,505 cells (run 22); top 12.6% of 33,204 logic cells at global route (top run 10) | `make level-figures`, flow report |
-| skew 100 ps across the hierarchy (40 ps inside the slice) | 80.0 ps at SS and 85.1 ps at FF over every register and SRAM of both levels (top run 8: 117.6 and 136.0); each slice's registers spread 50.2 ps at SS against 40 ps (run 15) | `make clock-skew` (top run 10, slice run 15) |
+| skew 100 ps across the hierarchy (40 ps inside the slice) | 78.0 ps at SS and 73.2 ps at FF over every register and SRAM of both levels (top run 10: 80.0 and 85.1); each slice's registers spread 51.1 ps at SS and 41.8 ps at FF against 40 ps | `make clock-skew` (top run 11, slice run 22) |
 | static IR drop 2.5% (1.0% slice, 1.5% top) | slice 0.76% (5.34 mV) on the worse rail at 34.6 mW (run 22); top 0.86% (6.05 mV) on VDD and 1.25% (8.77 mV) on VSS on the 2.0-um M9 grid | slice `signoff` (run 22), top `signoff` (top run 10) |
 | full scan, 100 MHz shift | slice chains 2,572, 2,575, 2,573 on clk and 152 on ring_clk; top chains, through all four slices, 12,135, 12,146, 12,139 on clk and 791 on ring_clk; all shift through the final netlists (top run 10: 12,135, 12,145, 12,139 and 791) | `make scan-shift` (top runs 8 and 10, slice run 15) |
 | top global route without overflow (review R8), DRC | 0 overflow with the slice's views; detailed route clean after 12 iterations; DRC and LVS pass | top run 10 |
@@ -60,11 +60,12 @@ a863c7a); both are recorded in `runs/signoff.csv`. Each open item stands in
 | `budget_table` | Top run 11 with slice run 22: hold at FF misses by up to 12.1 ps at the response inputs of two slices, and seven groups use more than their budget or less than their minimum outside the slices (see the row in `signoff/pending`). |
 | `rb_read_rate` | A raw tile reads back in about 64 to 80 cycles, where the RB could take it in 32. No rate is specified. |
 | `start_utilization` | The slice's synthesis fills 59.0% of the fixed core against a 54% start (7,896 um2 of cells and 5,029 um2 of SRAM on 21,890 um2); the encode-time repairs added 1,064 um2 after the outline was fixed. |
-| `slice_skew` | Each slice's registers spread 50.2 ps at SS against the 40 ps that the slice keeps. |
+| `slice_skew` | Each slice's registers spread 51.1 ps at SS and 41.8 ps at FF against the 40 ps that the slice keeps (top run 11 with slice run 22). |
 | `phobos_dcc:slack:*` | Top hold at FF misses by 3.1 ps at 22 RB write-data paths into the slice pins, both modes (top run 11); setup is met. |
 | `dcc_slice:routing:*`, `dcc_slice:lvs:*` | Slice run 22's detailed route stopped at its 40-iteration limit with 7 violations on M3 (4 shorts to the supplies) among the hold buffers by the response-data pins. |
 | `dcc_slice:rtl:*` | 2 outputs, 17 macro inputs and 5,017 of 9,876 registers' next states of slice run 22's final netlist differ from the RTL as the check reads it, while equivalence to the synthesized netlist and every gate-level run pass; the cause is not yet read. |
 | `dcc_slice:electrical:*` | Four pins of one net in the decoder at up to 0.3395 ns of slew at SS against 0.32 ns (slice run 22); its driver is a register, which the ECO's swaps keep. |
+| `phobos_dcc:lvs:*` | The top's LVS shorts are slice run 22's routing violations, seen again in the merged slice GDS. |
 | `phobos_dcc:levels:*` | The top cannot take the slice's GDS as judged while the slice's own sign-off (slice run 22) is open. |
 
 ## Tools and commands
