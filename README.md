@@ -65,7 +65,7 @@ a863c7a); both are recorded in `runs/signoff.csv`. Each open item stands in
 | `dcc_slice:routing:*`, `dcc_slice:lvs:*` | Slice run 22's detailed route stopped at its 40-iteration limit with 7 violations on M3 (4 shorts to the supplies) among the hold buffers by the response-data pins. |
 | `dcc_slice:rtl:*` | 2 outputs, 17 macro inputs and 5,017 of 9,876 registers' next states of slice run 22's final netlist differ from the RTL as the check reads it, while equivalence to the synthesized netlist and every gate-level run pass; the cause is not yet read. |
 | `dcc_slice:electrical:*` | Four pins of one net in the decoder at up to 0.3395 ns of slew at SS against 0.32 ns (slice run 22); its driver is a register, which the ECO's swaps keep. |
-| `phobos_dcc:lvs:*` | The top's LVS shorts are slice run 22's routing violations, seen again in the merged slice GDS. |
+| `phobos_dcc:lvs:*` | Two supply shorts in the top's LVS, one reaching `rsp_data[163]`, a net that slice run 22's own shorts name; whether both come from the merged slice GDS was not read further. |
 | `phobos_dcc:levels:*` | The top cannot take the slice's GDS as judged while the slice's own sign-off (slice run 22) is open. |
 
 ## Tools and commands
