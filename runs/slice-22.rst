@@ -114,3 +114,10 @@ build folder, and it was stopped in global route. It rewrote the databases
 of synthesis to the tree stage; the ECO database, the final database, the
 GDS and the views of run 22 were not touched, and the picture was drawn
 from the final image with ``convert`` instead.
+
+Scan shift
+----------
+
+``make scan-shift-slice`` on the final netlist shifted chains 0 to 2 on clk
+(3,211, 3,211 and 3,214 flip-flops) and chain 3 on ring_clk (152) in 194 s,
+none failed.
