@@ -122,3 +122,15 @@ Skew across the hierarchy
 
 Each slice's registers spread 51.1 ps at SS and 41.8 ps at FF against the
 slice's 40 ps.
+
+Sign-off
+--------
+
+The full sign-off ran on commit 335747c with ``--record`` on twelve jobs in
+about 30 minutes: SIGNOFF FAIL with 26 groups passed, among them drc,
+routing, equiv, rtl, structure, grid, IR, power, clocks, electrical, bench,
+coverage, mutants and gatesim. Slack (the hold miss above) and levels (the
+slice's sign-off is open) were open under their rows. LVS failed on two
+supply shorts, one of them on a net that reaches ``rsp_data[163]``, a net
+that slice run 22's own shorts name; no pending row covered it at that
+commit, and the row added afterwards has not been through a sign-off run.

@@ -28,8 +28,8 @@ SRAM rest on the kit's typical-only Liberty view and are estimates.
 
 | target (specification) | measured | source |
 |---|---|---|
-| core clock 1.0 GHz at SS 0.63 V 100 C, 30 ps setup uncertainty, 5% OCV | slice: setup +2.5 ps at SS in func, +76.6 ps at TT, +115.2 ps at FF, +823.6 ps in shift at SS; top: +32.5 ps at SS (`l2_rsp_valid` into `u_response`), +131.5 ps at TT, +183.2 ps at FF, slices timed by their views | slice `signoff` (run 22), top `signoff` (top run 11, groups slack to levels) |
-| hold at FF, 8 ps uncertainty | slice: +2.7 ps at FF, +12.2 ps at TT, +11.9 ps at SS, both modes; top: -3.1 ps at FF at 22 of 14,846 endpoints, RB write data into the slice pins, both modes (top run 10: -4.2 ps at 10) | slice `signoff` (run 22), top `signoff` (top run 11, groups slack to levels) |
+| core clock 1.0 GHz at SS 0.63 V 100 C, 30 ps setup uncertainty, 5% OCV | slice: setup +2.5 ps at SS in func, +76.6 ps at TT, +115.2 ps at FF, +823.6 ps in shift at SS; top: +32.5 ps at SS (`l2_rsp_valid` into `u_response`), +131.5 ps at TT, +183.2 ps at FF, slices timed by their views | slice `signoff` (run 22), top `signoff` (top run 11) |
+| hold at FF, 8 ps uncertainty | slice: +2.7 ps at FF, +12.2 ps at TT, +11.9 ps at SS, both modes; top: -3.1 ps at FF at 22 of 14,846 endpoints, RB write data into the slice pins, both modes (top run 10: -4.2 ps at 10) | slice `signoff` (run 22), top `signoff` (top run 11) |
 | flat timing, both levels, every mode and corner | setup at SS in func -0.2 ps at one endpoint from `l2_rsp_valid` (top run 10: -45.5 ps at 71); hold at FF -12.1 ps at 66 response data paths into the slices' decoder inputs, both modes; setup at FF and shift met | `make flat-timing` (top run 11, slice run 22) |
 | port budgets and rebudget table | top run 11 with slice run 22 (budgets RB in 740 ps, RB out 780 ps, response in 620 ps): hold at FF -7.6 and -12.1 ps at the response inputs of `u_slice_ne` and `u_slice_se`; `rb_rdata_ready` uses up to 628.7 ps against 550 ps, and four other groups fall outside their budget or minimum; every other group in all four instances within its budget | `make budget-table` (top run 11) |
 | encode rate at most 40 cycles a tile, sustained | 34.67 (worst slice, sustained workload); back to back, tiles start 34 or 35 cycles apart plus held cycles | testbench at commit c25db51, `+test=workload`, `+test=cases` |
@@ -50,9 +50,12 @@ SRAM rest on the kit's typical-only Liberty view and are estimates.
 ## Sign-off status
 
 Nothing is signed off yet. Slice run 22 gave SIGNOFF OPEN (24 groups passed,
-on commit dd9c961) and top run 10 SIGNOFF OPEN (21 groups passed, on commit
-a863c7a); both are recorded in `runs/signoff.csv`. Each open item stands in
-`signoff/pending` under its key.
+on commit dd9c961). Top run 11 gave SIGNOFF FAIL (26 groups passed, on
+commit 335747c): LVS failed on two supply shorts, one of them on a net that
+the slice's own shorts name, for which that commit had no pending row; slack
+and levels were open. Both runs are recorded in `runs/signoff.csv`. Each
+open item stands in `signoff/pending` under its key; the LVS row of the top
+was added after that run, which was not repeated.
 
 | pending row | what is open |
 |---|---|
