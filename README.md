@@ -35,13 +35,13 @@ SRAM rest on the kit's typical-only Liberty view and are estimates.
 | encode rate at most 40 cycles a tile, sustained | 34.67 (worst slice, sustained workload); back to back, tiles start 34 or 35 cycles apart plus held cycles | testbench at commit c25db51, `+test=workload`, `+test=cases` |
 | encode time of one tile at most 40 cycles, 32 where no beat brings two new entries | met in every run: longest 32 cycles where no beat brings two new entries and 38 otherwise, also after a tile with held beats (`+test=carry`), after raw tiles on all four RBs (`+test=raw_mix`) and behind reads at the same RB (`+test=read_write`) | testbench at commit c25db51 |
 | decode latency at most 12 cycles | 9 in the workload, at most 11 in the latency run, also with clear reads beside an eight-entry tile (`+test=clear_latency`) | testbench at commit c25db51, `+test=workload`, `+test=latency` |
-| planned 52,000 cells a slice and 19,000 at the top (first estimates 27,000 and 14,000), at most 104,000 and 38,000 | slice 59,649 synthesized, 64,505 placed after routing, taps and fill aside (run 22); top 19,089 synthesized, 37,982 at global route with taps, fill and port buffers (top run 10) | `signoff` figures, `make level-figures`, flow reports |
+| planned 52,000 cells a slice and 19,000 at the top (first estimates 27,000 and 14,000), at most 104,000 and 38,000 | slice 59,649 synthesized, 64,505 placed after routing, taps and fill aside (run 22); top 19,182 synthesized, 30,469 logic cells placed after routing (top run 11) | `signoff` figures, `make level-figures`, flow reports |
 | slice aspect at most 1.3, starting utilization 54% | aspect 1.28 (169.7 x 132.9 um, 22,554 um2); starting utilization 59.0% against 54% (7,896 um2 of cells and 5,029 um2 of SRAM on 21,890 um2 of core), missed (`start_utilization`) | `make check-targets` (synthesis of commit eb36d34) |
 | top plain channels at most 10 um | 7.985 um; die 347.4 x 335.9 um (116,697 um2) | top run 5 |
 | slice M1 to M6, a third of M6 left to the top | met: no slice M6 in the lower 44.3 um of 132.9 um | `make check-targets`, slice `signoff` routing |
-| SLVT at most 32% of cells per level | slice 16.9% of 64,505 cells (run 22); top 12.6% of 33,204 logic cells at global route (top run 10) | `make level-figures`, flow report |
+| SLVT at most 32% of cells per level | slice 16.9% of 64,505 cells (run 22); top 13.6% of 30,469 logic cells at global route (top run 11) | `make level-figures`, flow report |
 | skew 100 ps across the hierarchy (40 ps inside the slice) | 78.0 ps at SS and 73.2 ps at FF over every register and SRAM of both levels (top run 10: 80.0 and 85.1); each slice's registers spread 51.1 ps at SS and 41.8 ps at FF against 40 ps | `make clock-skew` (top run 11, slice run 22) |
-| static IR drop 2.5% (1.0% slice, 1.5% top) | slice 0.76% (5.34 mV) on the worse rail at 34.6 mW (run 22); top 0.86% (6.05 mV) on VDD and 1.25% (8.77 mV) on VSS on the 2.0-um M9 grid | slice `signoff` (run 22), top `signoff` (top run 10) |
+| static IR drop 2.5% (1.0% slice, 1.5% top) | slice 0.76% (5.34 mV) on the worse rail at 34.6 mW (run 22); top 1.27% (8.88 mV) on VDD and 1.24% (8.68 mV) on VSS on the 2.0-um M9 grid at 161 mW | slice `signoff` (run 22), top `signoff` (top run 11) |
 | full scan, 100 MHz shift | slice chains 3,211, 3,211, 3,214 on clk and 152 on ring_clk, all shift through the final netlist (slice run 22); top chains through all four slices shifted in top run 10 (12,135, 12,145, 12,139 and 791) | `make scan-shift-slice` (slice run 22), `make scan-shift-top` (top run 10) |
 | top global route without overflow (review R8), DRC | 0 overflow with the slice's views; detailed route clean after 12 iterations; DRC and LVS pass | top run 10 |
 | testbench, coverage and mutants | bench, coverage and mutants pass at both levels on commit c25db51, 16 runs each. Six mutants survive, none visible at the ports under the interface's rules: at the slice the tile gate's descriptor term (implied by the plane setup's ready) and the merge loop's staging hold (unreachable behind the tile gate); at the top bit 27 of a slice's raw-tile counter (2^27 tiles), an inverted clock on one entry of the packer's two-entry buffer (loads half a cycle early, never while read), the decoder's `captured` flag stuck at 1 (the top never sends to a slice whose ready is low), and an inverted `in_done` that delays clear-tile reads by up to 7 cycles, for which the interface gives no bound | `signoff run --only lock,design,bench,coverage,mutants` at both levels |
