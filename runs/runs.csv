@@ -33,3 +33,4 @@ top_10,GDS and full sign-off (slice views of run 15; slice clock branch repeated
 slice-19,global route (scan chains kept by clock; hold with sign-off derates; detailed route stopped at 393 violations in its 14th iteration),10.0,0.0,,1.3,grt 0,,13864,b5b1f31
 slice-21,detailed route (repaired encode and ring-node RTL; ended at 161 violations in its ninth iteration when the build folder was lost),10.0,0.0,,5.0,grt 0,,,eb36d34
 slice-22,GDS and full sign-off (slice inputs of run 21; SIGNOFF OPEN: 7 detailed-route violations, rtl and electrical open),2.5,0.0,2.5,2.7,grt 0 / drt 7,,14183,de071af
+top_11,GDS and full sign-off (slice views of run 22; ECO stage of threshold voltage swaps; SIGNOFF FAIL on LVS shorts of the merged slice GDS without a pending row),32.5,0.0,32.5,-3.1,grt 0 / drt 0,,,335747c
