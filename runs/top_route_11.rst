@@ -134,3 +134,10 @@ slice's sign-off is open) were open under their rows. LVS failed on two
 supply shorts, one of them on a net that reaches ``rsp_data[163]``, a net
 that slice run 22's own shorts name; no pending row covered it at that
 commit, and the row added afterwards has not been through a sign-off run.
+
+Scan shift
+----------
+
+``make scan-shift-top`` shifted every chain through the final netlists of
+top run 11 and slice run 22 in 4,242 s: chains 0 to 2 on clk with 14,700,
+14,700 and 14,711 flip-flops and chain 3 on ring_clk with 791, none failed.

@@ -42,7 +42,7 @@ SRAM rest on the kit's typical-only Liberty view and are estimates.
 | SLVT at most 32% of cells per level | slice 16.9% of 64,505 cells (run 22); top 13.6% of 30,469 logic cells at global route (top run 11) | `make level-figures`, flow report |
 | skew 100 ps across the hierarchy (40 ps inside the slice) | 78.0 ps at SS and 73.2 ps at FF over every register and SRAM of both levels (top run 10: 80.0 and 85.1); each slice's registers spread 51.1 ps at SS and 41.8 ps at FF against 40 ps | `make clock-skew` (top run 11, slice run 22) |
 | static IR drop 2.5% (1.0% slice, 1.5% top) | slice 0.76% (5.34 mV) on the worse rail at 34.6 mW (run 22); top 1.27% (8.88 mV) on VDD and 1.24% (8.68 mV) on VSS on the 2.0-um M9 grid at 161 mW | slice `signoff` (run 22), top `signoff` (top run 11) |
-| full scan, 100 MHz shift | slice chains 3,211, 3,211, 3,214 on clk and 152 on ring_clk, all shift through the final netlist (slice run 22); top chains through all four slices shifted in top run 10 (12,135, 12,145, 12,139 and 791) | `make scan-shift-slice` (slice run 22), `make scan-shift-top` (top run 10) |
+| full scan, 100 MHz shift | slice chains 3,211, 3,211, 3,214 on clk and 152 on ring_clk (slice run 22); top chains through all four slices 14,700, 14,700, 14,711 on clk and 791 on ring_clk (top run 11); all shift through the final netlists | `make scan-shift` (top run 11, slice run 22) |
 | top global route without overflow (review R8), DRC | 0 overflow with the slice's views; detailed route clean after 12 iterations; DRC and LVS pass | top run 10 |
 | testbench, coverage and mutants | bench, coverage and mutants pass at both levels on commit c25db51, 16 runs each. Six mutants survive, none visible at the ports under the interface's rules: at the slice the tile gate's descriptor term (implied by the plane setup's ready) and the merge loop's staging hold (unreachable behind the tile gate); at the top bit 27 of a slice's raw-tile counter (2^27 tiles), an inverted clock on one entry of the packer's two-entry buffer (loads half a cycle early, never while read), the decoder's `captured` flag stuck at 1 (the top never sends to a slice whose ready is low), and an inverted `in_done` that delays clear-tile reads by up to 7 cycles, for which the interface gives no bound | `signoff run --only lock,design,bench,coverage,mutants` at both levels |
 | protocol models | message model 3.8 M states, pipeline model 1.5 M states, no error | `make model` |
