@@ -76,15 +76,23 @@ proc slice_clock_pin {inst_name} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Fail when a tree buffer would land on a macro.
-proc check_clear_of_macros {name x y} {
+# Return the name of a macro that lies at a point, widened by a margin to
+# the east and west, or an empty string.
+proc macro_at {x y margin} {
   foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
-    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
-      error "clock: $name at ([to_um $x], [to_um $y]) lies on [$inst getName]"
+    if {$x >= [$box xMin] - $margin && $x <= [$box xMax] + $margin && $y >= [$box yMin] && $y <= [$box yMax]} {
+      return [$inst getName]
     }
   }
+  return ""
+}
+
+# Fail when a tree buffer would land on a macro.
+proc check_clear_of_macros {name x y} {
+  set macro [macro_at $x $y 0]
+  if {$macro ne ""} { error "clock: $name at ([to_um $x], [to_um $y]) lies on $macro" }
 }
 
 set slice_entry [clock_buffer slice_clock_entry $centre_x $entry_y]
@@ -120,14 +128,6 @@ puts [format "clock: %d repeaters on the %.1f-um run from the entry to the root"
 # the tree stays mirrored. The SRAM's place follows the slice's write-data
 # pins: with slice run 22's pins it reached 97.6 um, and a node at 10.8 um
 # (95.7 um) lay on it.
-proc lies_on_macro {x y} {
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    if {$x >= [$box xMin] - [to_dbu 1.0] && $x <= [$box xMax] + [to_dbu 1.0] && $y >= [$box yMin] && $y <= [$box yMax]} { return 1 }
-  }
-  return 0
-}
 set node_offset [to_dbu 10.8]
 while 1 {
   set clear 1
@@ -135,7 +135,7 @@ while 1 {
     set pin_x [lindex [slice_clock_pin $north] 0]
     set direction [expr {$pin_x < $centre_x ? 1 : -1}]
     set node_x [expr {$pin_x + $direction * $node_offset}]
-    if {[lies_on_macro $node_x $centre_y] || [lies_on_macro [expr {($centre_x + $node_x) / 2}] $centre_y]} { set clear 0 }
+    if {[macro_at $node_x $centre_y [to_dbu 1.0]] ne "" || [macro_at [expr {($centre_x + $node_x) / 2}] $centre_y [to_dbu 1.0]] ne ""} { set clear 0 }
   }
   if {$clear} break
   set node_offset [expr {$node_offset + [to_dbu 0.54]}]
