@@ -141,3 +141,7 @@ Scan shift
 ``make scan-shift-top`` shifted every chain through the final netlists of
 top run 11 and slice run 22 in 4,242 s: chains 0 to 2 on clk with 14,700,
 14,700 and 14,711 flip-flops and chain 3 on ring_clk with 791, none failed.
+
+After this run, commit d5ae52c folded the node search's macro test into the
+tree buffers' macro check without changing its results; top run 11 was not
+built again with it.
