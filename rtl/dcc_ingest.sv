@@ -26,6 +26,7 @@ module dcc_ingest #(
   output logic [64*NUM_PLANES-1:0]    next_planes,
   output logic [2:0]                  next_count,
   input  logic                        pend_ready,
+  input  logic                        pend_soon,
 
   output logic [64*NUM_PLANES-1:0]    head_planes,
   output logic                        head_compress,
@@ -44,8 +45,9 @@ module dcc_ingest #(
   localparam int ORDER_DEPTH = 8;
 
   // Size the write-data buffer for the held cycles of the previous tile's
-  // last beats, at most seven, which the merge loop spends after the next
-  // tile's first beat is taken. The registered ready needs two entries more.
+  // last beats, at most seven, which the merge loop can still owe when the
+  // next tile's first beat arrives. The registered ready needs two entries
+  // more.
   localparam int DATA_DEPTH = 9;
   localparam int COUNT_BITS = $clog2(DATA_DEPTH + 1);
   localparam int POINTER_BITS = $clog2(DATA_DEPTH);
@@ -343,13 +345,16 @@ module dcc_ingest #(
   assign arrived_known = arrived_count + 5'(data_arrived);
   assign first_possible = (arrived_known == 5'd0) || (rb_wdata_ready && (arrived_known == 5'd31));
 
-  // Take a tile's first beat only when the tile can stream at full rate: every
-  // beat of the tile before it has left the buffer, its descriptor and plane
-  // setup are ready, and a staging place is free for it. Otherwise the
-  // earlier tile's held cycles, the plane setup or the staging hold would
-  // stall the RB inside the tile.
-  assign tile_open = beat_first && (data_count == '0) && !data_arrived
-                  && desc_ready[desc_head] && pend_ready && staging_free;
+  // Take a tile's first beat only when the tile can stream at full rate: at
+  // most two beats of the tile before it are left for the merge loop,
+  // counting the beat in flight, its descriptor and plane start values are
+  // ready, and a staging place is free for it. The beat arrives two cycles
+  // after the ready rises, when the earlier tile's beats have drained and the
+  // merge loop owes no more than that tile's held cycles. While the earlier
+  // tile still has beats to pass, the start values count as ready once they
+  // are computed, since they load with its last beat.
+  assign tile_open = ((32'(data_count_next) + 32'(rb_wdata_ready)) <= 2)
+                  && next_valid && (beat_first ? pend_ready : pend_soon) && staging_free;
 
   // The ready is a register output, so keep room for the beat in flight and
   // the next one.

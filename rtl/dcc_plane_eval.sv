@@ -11,6 +11,7 @@ module dcc_plane_eval #(
   input  logic [64*NUM_PLANES-1:0]    next_planes,
   input  logic [2:0]                  next_count,
   output logic                        pend_ready,
+  output logic                        pend_soon,
 
   input  logic                        advance,
   input  logic                        beat_pop,
@@ -194,6 +195,10 @@ module dcc_plane_eval #(
   end
 
   assign pend_ready = loaded || no_planes;
+
+  // Tell ingest that the accumulators will load no later than the last beat
+  // of the tile ahead
+  assign pend_soon = partial_valid;
 
   // step the accumulators once per beat
   logic beat_clk;

@@ -88,6 +88,7 @@ module dcc_slice #(
   logic [64*NUM_PLANES-1:0] next_planes;
   logic [2:0]               next_count;
   logic                     pend_ready;
+  logic                     pend_soon;
   logic [64*NUM_PLANES-1:0] head_planes;
   logic                     head_compress;
   logic                     advance;
@@ -118,6 +119,7 @@ module dcc_slice #(
     .next_planes   (next_planes),
     .next_count    (next_count),
     .pend_ready    (pend_ready),
+    .pend_soon     (pend_soon),
     .head_planes   (head_planes),
     .head_compress (head_compress),
     .staging_free  (staging_free),
@@ -145,6 +147,7 @@ module dcc_slice #(
     .next_planes(next_planes),
     .next_count (next_count),
     .pend_ready (pend_ready),
+    .pend_soon  (pend_soon),
     .advance    (advance),
     .beat_pop   (beat_pop),
     .beat_data  (beat_data),
