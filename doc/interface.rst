@@ -220,7 +220,10 @@ L2 request of the RB can start (no request credit), the slice takes up to 14
 reads of compressed or raw tiles, or up to 8 writes of compressible tiles
 without planes (7 when each write sends two planes, the seventh stopping
 after its first plane beat, and 6 for raw tiles). Clears, reads of clear
-tiles and ignored commands need no L2 request and are taken without limit.
+tiles and ignored commands need no L2 request. Ignored commands are always
+taken. Clears and reads of clear tiles are taken without limit while no
+command that needs an L2 request waits ahead of them. Behind such a command
+they wait with it, because commands keep their RB order.
 Section Latency and rate gives the encode time of a tile and the encode rate.
 
 The interface has no other flow control. A command or beat that the RB has not
