@@ -86,25 +86,28 @@ there is room for it, so the RB can send the next command while the current
 tile's data streams.
 
 Write-data buffer. Ingest takes the first beat of a tile only when the tile
-can stream at full rate (``tile_open``): every beat of the previous tile has
-left the buffer, the tile's descriptor is complete, the plane evaluator has
-loaded its start values, and at most one other tile holds an encode staging
-place (``staging_free``, see Index packer). Until then ``rb_wdata_ready``
-stays low before the tile's first beat. The ready is a register output, so
-ingest counts the beats taken at the pins and treats the next beat as a
-possible first beat when the beats taken so far close a tile, or when the beat
-in flight under a high ready would close one. Within a tile the buffer raises
-the ready while it has room for the beat in flight and the next one (entries
-used after this cycle, plus the present ready, at most the depth less one).
+can stream at full rate (``tile_open``): at most two beats of the previous tile
+are left for the merge loop, counting the beat in flight, the tile's
+descriptor is complete, the plane evaluator has computed its start values,
+and at most one other tile holds an encode staging place (``staging_free``,
+see Index packer). Until then ``rb_wdata_ready`` stays low before the tile's
+first beat. The ready is a register output, so ingest counts the beats taken
+at the pins and treats the next beat as a possible first beat when the beats
+taken so far close a tile, or when the beat in flight under a high ready would
+close one. Within a tile the buffer raises the ready while it has room for the
+beat in flight and the next one (entries used after this cycle, plus the
+present ready, at most the depth less one).
 
-The merge loop can still spend up to seven held cycles on the previous tile's
-last beats after the next tile's first beat is taken. The buffer's nine
-entries hold the beats that arrive meanwhile, seven for the held cycles and
-two for the registered ready, so a tile without held beats of its own is never
-stalled at the RB. Back to back, the first beat of a tile is taken two cycles
-after the previous tile's last beat leaves the buffer, or three when the packer
-is still reading the tile two places back, so tiles start every 34 or 35
-cycles plus their held cycles.
+The first beat arrives two cycles after the ready rises, when the previous
+tile's last beats have left the buffer, but the merge loop can still owe up to
+seven held cycles on them. The buffer's nine entries hold the beats that
+arrive meanwhile, seven for the held cycles and two for the registered ready,
+so a tile without held beats of its own is never stalled at the RB. Back to
+back, the merge loop therefore never waits for a first beat, and tiles start
+32 cycles apart plus the held cycles of the earlier tile. A first beat waits
+longer while the packer still reads the tile two places back, so a tile that
+started early can be followed by a longer interval. The encode rate that
+results is given under Encode time.
 
 Plane evaluator
 ~~~~~~~~~~~~~~~
@@ -564,10 +567,26 @@ full, so a tile takes 32 cycles when no beat brings two new keys and at most
 39 otherwise. The staging hold never acts on such a tile, because a staging
 place was free when its first beat was taken.
 
-The price is a gap between tiles. Back to back, a tile's first beat is taken
-two cycles after the previous tile's last beat leaves the write-data buffer,
-or three while the packer still reads the tile two places back, so the encode
-rate is 34 to 35 cycles a tile plus held cycles against the interface's 40.
+Back to back, a tile's first beat arrives as the previous tile's last beat
+leaves the write-data buffer, so tiles start 32 cycles apart plus the earlier
+tile's held cycles, or later while the packer still reads the tile two places
+back. The testbench measures the encode rate (mean interval between first data
+beats) on these streams of compressible tiles, each of the last three of 30
+tiles at one RB:
+
+=============================================== ==================
+stream                                          mean interval
+=============================================== ==================
+sustained workload, worst of the four RBs        34.53 cycles
+eight new keys in beat 0 (seven held cycles)     38.97 cycles
+the same, with two planes in every command       38.97 cycles
+seven new keys in beat 31 (six held cycles)      39.76 cycles
+=============================================== ==================
+
+The last stream is the worst case back to back. Its held cycles come at the
+end of each tile, so the tile reaches the packer late and the tile after the
+next waits for its staging place. Every stream stays within the interface's
+40 cycles, and every tile within its own encode time.
 
 The testbench judges every compressible tile whose RB and L2 were serviced
 throughout, fails a run on each tile over the bound and prints the longest
