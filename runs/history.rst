@@ -267,3 +267,19 @@ the clear-value SRAM, whose place follows the slice's write-data pins and
 now reaches 97.6 um; commit a7d9ba2 steps the nodes in until they are clear of the macros.
 The top also gained an ECO stage of threshold voltage swaps on the routed
 database.
+
+Slice run 23 and top run 12
+---------------------------
+
+The tile gate of commit eb36d34 waited for an empty write-data buffer and
+then for the registered ready, so the held cycles of a tile and the gate's
+two cycles were paid one after the other. Thirty tiles whose beat 0 brings
+eight new entries started 41 cycles apart, over the encode rate of 40.
+Commit 6fd51a4 opens the gate while at most two beats of the earlier tile
+are left for the merge loop, and the testbench's new run ``rate_held``
+(commit 5c1f579) measures 38.97 cycles on that stream and 39.76 on the worst,
+where beat 31 brings seven. Slice run 23 (``slice-23.rst``) lays out that
+RTL. Its detailed route ended clean after ten iterations, where run 22 had
+stopped at its limit with seven violations. The slice's pins are placed
+again in every slice run, so the top was laid out again as top run 12 on
+slice run 23's views.

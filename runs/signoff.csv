@@ -1,21 +1,22 @@
 name,figure,value
-dcc_slice,bench_decode_latency,9
-dcc_slice,bench_tile_cycles,34.67
+dcc_slice,bench_decode_latency,10
+dcc_slice,bench_rate_held_mean,39.76
+dcc_slice,bench_tile_cycles,34.53
 dcc_slice,bench_tile_longest,32
 dcc_slice,bench_tile_longest_no_double,32
-dcc_slice,cell_area_um2,9086.45
+dcc_slice,cell_area_um2,9028.4
 dcc_slice,core_area_um2,21889.9
 dcc_slice,die_area_um2,22546.1
 dcc_slice,excepted_endpoints,196
 dcc_slice,exceptions,8
-dcc_slice,hold_slack_ns,0.002738
+dcc_slice,hold_slack_ns,0.002263
 dcc_slice,max_delays_ns,1
 dcc_slice,period_ns,1
-dcc_slice,power_mw,34.6249
-dcc_slice,setup_slack_ns,0.002525
-dcc_slice,synth_cells,59649
+dcc_slice,power_mw,34.8431
+dcc_slice,setup_slack_ns,0.008457
+dcc_slice,synth_cells,59060
 dcc_slice,timed_endpoints,42388
-dcc_slice,wire_length_um,513478
+dcc_slice,wire_length_um,500610
 phobos_dcc,bench_decode_latency,9
 phobos_dcc,bench_tile_cycles,34.67
 phobos_dcc,bench_tile_longest,32
