@@ -59,7 +59,7 @@ A first sign-off of the groups slack, clocks, electrical, structure, grid,
 routing, placement and macros on commit 5c1f579 (three jobs), and of LVS and
 DRC after it, passed every check but the pending rows of electrical, routing
 and LVS, which no longer held a failure. Commit dd8f2d9 removes them. The
-full sign-off on commit dd8f2d9 with ``--record`` (three jobs, 38 min) gave
+full sign-off on commit dd8f2d9 with ``--record`` (three jobs, 35 min) gave
 SIGNOFF OPEN with 27 groups passed. Only rtl is open, under its row: 2
 outputs, 17 macro inputs and 5,023 of 9,877 registers' next states differ
 from the RTL as the check reads it, as in run 22.

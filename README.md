@@ -32,9 +32,9 @@ SRAM rest on the kit's typical-only Liberty view and are estimates.
 | hold at FF, 8 ps uncertainty | slice: +2.7 ps at FF, +12.2 ps at TT, +11.9 ps at SS, both modes; top: -3.1 ps at FF at 22 of 14,846 endpoints, RB write data into the slice pins, both modes (top run 10: -4.2 ps at 10) | slice `signoff` (run 22), top `signoff` (top run 11) |
 | flat timing, both levels, every mode and corner | setup at SS in func -0.2 ps at one endpoint from `l2_rsp_valid` (top run 10: -45.5 ps at 71); hold at FF -12.1 ps at 66 response data paths into the slices' decoder inputs, both modes; setup at FF and shift met | `make flat-timing` (top run 11, slice run 22) |
 | port budgets and rebudget table | top run 11 with slice run 22 (budgets RB in 740 ps, RB out 780 ps, response in 620 ps): hold at FF -7.6 and -12.1 ps at the response inputs of `u_slice_ne` and `u_slice_se`; `rb_rdata_ready` uses up to 628.7 ps against 550 ps, and four other groups fall outside their budget or minimum; every other group in all four instances within its budget | `make budget-table` (top run 11) |
-| encode rate at most 40 cycles a tile, sustained | 34.67 (worst slice, sustained workload); back to back, tiles start 34 or 35 cycles apart plus held cycles | testbench at commit c25db51, `+test=workload`, `+test=cases` |
-| encode time of one tile at most 40 cycles, 32 where no beat brings two new entries | met in every run: longest 32 cycles where no beat brings two new entries and 38 otherwise, also after a tile with held beats (`+test=carry`), after raw tiles on all four RBs (`+test=raw_mix`) and behind reads at the same RB (`+test=read_write`) | testbench at commit c25db51 |
-| decode latency at most 12 cycles | 9 in the workload, at most 11 in the latency run, also with clear reads beside an eight-entry tile (`+test=clear_latency`) | testbench at commit c25db51, `+test=workload`, `+test=latency` |
+| encode rate at most 40 cycles a tile, sustained | 34.53 (worst RB, sustained workload); back to back, 30 tiles whose beat 0 brings eight new entries 38.97 (one RB, each of four RBs at once, and with two planes), worst case 39.76 where beat 31 brings seven (`+test=rate_held`, also in `+test=cases`; 41.00 on the RTL before commit 6fd51a4) | testbench at commit 5c1f579, `+test=workload`, `+test=cases` |
+| encode time of one tile at most 40 cycles, 32 where no beat brings two new entries | met in every run: longest 32 cycles where no beat brings two new entries and 38 otherwise, also after a tile with held beats (`+test=carry`), after raw tiles on all four RBs (`+test=raw_mix`), behind reads at the same RB (`+test=read_write`) and in the 210 tiles of `+test=rate_held` | testbench at commit 5c1f579 |
+| decode latency at most 12 cycles | 10 in the workload, at most 11 in the latency run, also with clear reads beside an eight-entry tile (`+test=clear_latency`) | testbench at commit 5c1f579, `+test=workload`, `+test=latency` |
 | planned 52,000 cells a slice and 19,000 at the top (first estimates 27,000 and 14,000), at most 104,000 and 38,000 | slice 59,649 synthesized, 64,505 placed after routing, taps and fill aside (run 22); top 19,182 synthesized, 30,469 logic cells placed after routing (top run 11) | `signoff` figures, `make level-figures`, flow reports |
 | slice aspect at most 1.3, starting utilization 54% | aspect 1.28 (169.7 x 132.9 um, 22,554 um2); starting utilization 59.0% against 54% (7,896 um2 of cells and 5,029 um2 of SRAM on 21,890 um2 of core), missed (`start_utilization`) | `make check-targets` (synthesis of commit eb36d34) |
 | top plain channels at most 10 um | 7.985 um; die 347.4 x 335.9 um (116,697 um2) | top run 5 |
@@ -44,7 +44,7 @@ SRAM rest on the kit's typical-only Liberty view and are estimates.
 | static IR drop 2.5% (1.0% slice, 1.5% top) | slice 0.76% (5.34 mV) on the worse rail at 34.6 mW (run 22); top 1.27% (8.88 mV) on VDD and 1.24% (8.68 mV) on VSS on the 2.0-um M9 grid at 161 mW | slice `signoff` (run 22), top `signoff` (top run 11) |
 | full scan, 100 MHz shift | slice chains 3,211, 3,211, 3,214 on clk and 152 on ring_clk (slice run 22); top chains through all four slices 14,700, 14,700, 14,711 on clk and 791 on ring_clk (top run 11); all shift through the final netlists | `make scan-shift` (top run 11, slice run 22) |
 | top global route without overflow (review R8), DRC | 0 overflow with the slice's views; detailed route clean after 12 iterations; DRC and LVS pass | top run 10 |
-| testbench, coverage and mutants | bench, coverage and mutants pass at both levels on commit c25db51, 16 runs each. Six mutants survive, none visible at the ports under the interface's rules: at the slice the tile gate's descriptor term (implied by the plane setup's ready) and the merge loop's staging hold (unreachable behind the tile gate); at the top bit 27 of a slice's raw-tile counter (2^27 tiles), an inverted clock on one entry of the packer's two-entry buffer (loads half a cycle early, never while read), the decoder's `captured` flag stuck at 1 (the top never sends to a slice whose ready is low), and an inverted `in_done` that delays clear-tile reads by up to 7 cycles, for which the interface gives no bound | `signoff run --only lock,design,bench,coverage,mutants` at both levels |
+| testbench, coverage and mutants | bench, coverage and mutants pass at both levels on commit 5c1f579, 16 items each (12 runs). Five mutants survive, none visible at the ports under the interface's rules: at the slice the merge loop's staging hold (`loop_first` stuck at 0, unreachable behind the tile gate); at the top bit 27 of a slice's raw-tile counter (2^27 tiles), an inverted clock on one entry of the packer's two-entry buffer (loads half a cycle early, never while read), the decoder's `captured` flag stuck at 1 (the top never sends to a slice whose ready is low), and an inverted `in_done` that delays clear-tile reads by up to 7 cycles, for which the interface gives no bound | `signoff run --only lock,design,bench,coverage,mutants` at both levels |
 | protocol models | message model 3.8 M states, pipeline model 1.5 M states, no error | `make model` |
 
 ## Sign-off status
