@@ -17,20 +17,21 @@ dcc_slice,setup_slack_ns,0.008457
 dcc_slice,synth_cells,59060
 dcc_slice,timed_endpoints,42388
 dcc_slice,wire_length_um,500610
-phobos_dcc,bench_decode_latency,9
-phobos_dcc,bench_tile_cycles,34.67
+phobos_dcc,bench_decode_latency,10
+phobos_dcc,bench_rate_held_mean,39.76
+phobos_dcc,bench_tile_cycles,34.53
 phobos_dcc,bench_tile_longest,32
 phobos_dcc,bench_tile_longest_no_double,32
-phobos_dcc,cell_area_um2,4542.31
+phobos_dcc,cell_area_um2,4608.58
 phobos_dcc,core_area_um2,116697
 phobos_dcc,die_area_um2,116697
 phobos_dcc,excepted_endpoints,344
 phobos_dcc,exceptions,10
-phobos_dcc,hold_slack_ns,-0.003139
+phobos_dcc,hold_slack_ns,3.9e-05
 phobos_dcc,max_delays_ns,1
 phobos_dcc,period_ns,1
-phobos_dcc,power_mw,160.963
-phobos_dcc,setup_slack_ns,0.032468
+phobos_dcc,power_mw,161.791
+phobos_dcc,setup_slack_ns,-0.041004
 phobos_dcc,synth_cells,19182
 phobos_dcc,timed_endpoints,32480
-phobos_dcc,wire_length_um,865867
+phobos_dcc,wire_length_um,865287
