@@ -138,3 +138,10 @@ Skew across the hierarchy
 
 Each slice's registers spread 57.6 ps at SS and 52.3 ps at FF against the
 40 ps that the slice keeps (top run 11: 51.1 and 41.8 ps).
+
+Scan shift
+----------
+
+``make scan-shift-top`` on both final netlists shifted chains 0 to 2 on clk
+(14,701, 14,699 and 14,711 flip-flops through all four slices) and chain 3
+on ring_clk (791) in 4,492 s. None failed.
