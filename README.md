@@ -18,11 +18,11 @@ the spine's west end, and the centre channel. The routed slice is in
 
 ## Targets and measured results
 
-Slice run 23 (built at commit 6fd51a4, signed off on dd8f2d9) is the routed slice in
-use, built on the ingest that starts a tile while the earlier tile's last
-beats drain. Top run 12 (built at commit 5c1f579, signed off on 45034a3) is the
-routed top, built on slice run 23's views and GDS, with an ECO stage of
-threshold voltage swaps after routing. Rows that cite older runs were not
+Slice run 23 (built at commit 6fd51a4, signed off on dd8f2d9) is the
+routed slice in use, built on the ingest that starts a tile while the
+earlier tile's last beats drain. Top run 12 (built at commit 5c1f579, signed
+off on 45034a3) is the routed top, built on slice run 23's views and GDS,
+with an ECO stage of threshold voltage swaps after routing. Rows that cite older runs were not
 measured again. The encode and decode rows come from the testbench at commit
 5c1f579, whose slice and top RTL both runs carry. Figures on paths through an
 SRAM rest on the kit's typical-only Liberty view and are estimates.
@@ -59,7 +59,7 @@ under its key.
 | pending row | what is open |
 |---|---|
 | `flat_timing` | Flat setup at SS misses by 62.4 ps at 24 endpoints: `rb2_rdata_ready` into the north-east slice and L2 response data inputs into `u_response` (top run 12 with slice run 23). Flat hold is met. |
-| `budget_table` | Top run 12 with slice run 23: `rb_rdata_ready` of three slices uses more than its 550 ps outside the slice (up to 668.3 ps, setup -62.4 ps at SS), and nine more groups fall outside their budget or minimum (see the row in `signoff/pending`). |
+| `budget_table` | Top run 12 with slice run 23: `rb_rdata_ready` of three slices uses more than its 550 ps outside the slice (up to 668.3 ps, setup -62.4 ps at SS), and eight more items fall outside their budget or minimum (see the row in `signoff/pending`). |
 | `rb_read_rate` | A raw tile reads back in about 64 to 80 cycles, where the RB could take it in 32. No rate is specified. |
 | `start_utilization` | The slice's synthesis fills 58.9% of the fixed core against a 54% start (7,856 um2 of cells and 5,029 um2 of SRAM on 21,890 um2); the encode-time repairs added cells after the outline was fixed. |
 | `slice_skew` | Each slice's registers spread 57.6 ps at SS and 52.3 ps at FF against the 40 ps that the slice keeps (top run 12 with slice run 23). |
@@ -69,8 +69,8 @@ under its key.
 
 Scripts of earlier ECOs and trials stay in the tree outside the flow and CI:
 `flow/eco/drc_repair.tcl` and `flow/eco/drc_repair_trial.tcl`, the routing
-repair trial that runs at commit deefcb7 on slice run 22's ECO database, which slice
-run 23's clean route no longer needs.
+repair trial that runs at commit deefcb7 on slice run 22's ECO database,
+which slice run 23's clean route no longer needs.
 
 ## Tools and commands
 
