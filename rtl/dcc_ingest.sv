@@ -340,10 +340,14 @@ module dcc_ingest #(
       arrived_count <= arrived_count + 5'd1;
   end
 
-  // The next beat may be a tile's first when every beat taken so far closes
-  // a tile, or when the beat in flight under a high ready would close one.
+  // The next beat may be a tile's first when the beat in flight under a high
+  // ready would close a tile, or when every beat taken so far closes a tile
+  // and the ready is low. A high ready with every earlier beat taken was
+  // decided by the tile gate, which therefore decides once per tile: the
+  // ready stays open for the tile's first beat, whenever it comes, and for
+  // the beat after it.
   assign arrived_known = arrived_count + 5'(data_arrived);
-  assign first_possible = (arrived_known == 5'd0) || (rb_wdata_ready && (arrived_known == 5'd31));
+  assign first_possible = rb_wdata_ready ? (arrived_known == 5'd31) : (arrived_known == 5'd0);
 
   // Take a tile's first beat only when the tile can stream at full rate: at
   // most two beats of the tile before it are left for the merge loop,

@@ -3148,6 +3148,91 @@ module phobos_dcc_tb;
       wait_idle();
     endtask
 
+    // A tile of one depth up to sample 8*first+1, then new keys: seven in beat first, or four in beat
+    // first and three in the next; the rest of the tile takes the eight keys in turn
+    function automatic tile_c make_late(int first, bit split);
+      logic [23:0] value [8];
+      tile_c image;
+      int start;
+      distinct_values(value);
+      image = new();
+      start = 8 * first + 1;
+      /* verilator unroll_disable */
+      for (int i = 0; i < 256; i++) begin
+        if (i < start)
+          image.depth[i] = value[0];
+        else if (!split && i < start + 7)
+          image.depth[i] = value[i - start + 1];
+        else if (split && i < start + 4)
+          image.depth[i] = value[i - start + 1];
+        else if (split && i >= 8 * (first + 1) && i < 8 * (first + 1) + 3)
+          image.depth[i] = value[i - 8 * (first + 1) + 5];
+        else if (split && i < 8 * (first + 1))
+          image.depth[i] = value[0];
+        else
+          image.depth[i] = value[i % 8];
+      end
+      return image;
+    endfunction
+
+    // Tiles that follow a tile whose new keys come late: on RB0 after idle, the write commands of
+    // tile P (new keys in beat 16 to 31, seven in one beat or four and three in two) and of three
+    // tiles of one depth back to back, write data always valid and credits returned at once. Each
+    // tile of one depth must take 32 cycles.
+    task automatic run_late_keys();
+      span_c spans [$];
+      int count;
+      default_knobs();
+      raise_request_credits(255);
+      l2_credit_delay = 0;
+      count = 0;
+      note("late_keys: on RB0 after idle, tile P with new keys in a late beat, then three tiles of one depth, back to back");
+      /* verilator unroll_disable */
+      for (int split = 0; split < 2; split++) begin
+        /* verilator unroll_disable */
+        for (int first = 16; first < (split ? 31 : 32); first++) begin
+          span_c span;
+          int tile;
+          tile = tile_of(0, 640 + count);
+          rb_write(0, tile, make_late(first, split[0]), random_planes(), 0);
+          span = span_queue[0][$];
+          if (!span.compressed || !span.double_entry)
+            err($sformatf("late_keys: tile P %0d is not a compressible tile with held beats", tile));
+          spans.push_back(span);
+          /* verilator unroll_disable */
+          for (int k = 1; k <= 3; k++) begin
+            rb_write(0, tile_of(0, 640 + count + k), flat_tile(24'(rnd())), random_planes(), 0);
+            span = span_queue[0][$];
+            if (!span.compressed || span.double_entry)
+              err($sformatf("late_keys: tile %0d is not a compressible tile without held beats", span.tile));
+            spans.push_back(span);
+          end
+          wait_idle();
+          /* verilator unroll_disable */
+          for (int k = 0; k < 4; k++) begin
+            span = spans[spans.size() - 4 + k];
+            if (verbose || (span.judged && span.cycles > (span.double_entry ? TILE_LIMIT : TILE_LIMIT_NO_DOUBLE))) begin
+              string where;
+              string which;
+              string judged;
+              where = split ? " and the next" : "";
+              which = k == 0 ? "P" : $sformatf("N%0d", k);
+              judged = span.judged ? "" : ", not judged";
+              note($sformatf("late_keys: new keys in beat %0d%s, tile %s (tile %0d): %0d cycles%s",
+                             first, where, which, span.tile, span.cycles, judged));
+            end
+          end
+          count += 4;
+        end
+      end
+      judge_spans("late_keys", spans, spans.size());
+
+      // Read every tile back
+      foreach (spans[k])
+        rb_read(0, spans[k].tile);
+      wait_idle();
+    endtask
+
     // A tile whose palette of eight keys fills in beat 0 (kind 1), or in beat 31 after one key (kind 2)
     function automatic tile_c make_held(int kind);
       logic [23:0] value [8];
@@ -3539,6 +3624,7 @@ module phobos_dcc_tb;
         bench.run_cases();
         bench.run_carry();
         bench.run_rate_held();
+        bench.run_late_keys();
         bench.run_read_write();
       end
       "latency": begin
@@ -3549,6 +3635,7 @@ module phobos_dcc_tb;
       "random": bench.run_random();
       "carry": bench.run_carry();
       "rate_held": bench.run_rate_held();
+      "late_keys": bench.run_late_keys();
       "raw_mix": bench.run_raw_mix();
       "read_write": bench.run_read_write();
       "clear_latency": begin
