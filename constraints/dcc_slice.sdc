@@ -59,10 +59,16 @@ set rb_inputs [get_ports {rb_cmd_valid rb_cmd_data[*] rb_wdata_valid rb_wdata_da
 set_input_delay {*}$core_outside -max 740 $rb_inputs
 set_input_delay {*}$core_outside -min 10 $rb_inputs
 
-# The read-data ready drives the enables of the output and skid registers
-# directly, so it is given 100 ps less than the other RB ports for its fan-out
-# tree.
-set_input_delay {*}$core_outside -max 550 [get_ports rb_rdata_ready]
+# The read-data ready reaches every slice from the RB pins at the west end of
+# the spine, so the east slices see it late: in the flat timing of top run 12
+# it used 668.3 ps outside the north-east slice and 612.8 ps outside the
+# south-east one. Inside the slice it drives the enables of the output and
+# skid clock gates and two state registers, three loads behind one input
+# buffer. The gates are clocked from the upper tree, about 100 ps before the
+# registers' mean at SS, so the budget is the worst context plus 12 ps, less
+# than the other RB inputs, and leaves about 190 ps for the pin-to-enable path
+# and the gate's setup.
+set_input_delay {*}$core_outside -max 680 [get_ports rb_rdata_ready]
 set_input_delay {*}$core_outside -min 0 [get_ports rb_rdata_ready]
 
 set rb_outputs [get_ports {rb_cmd_ready rb_wdata_ready rb_rdata_valid rb_rdata_data[*]}]

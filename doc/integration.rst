@@ -237,10 +237,11 @@ full derivation.
        balanced. A larger budget leaves no room for the hold delay at FF. The
        minimum is the top's input buffer at FF.
    * - ``rb_rdata_ready``
-     - 550 ps
+     - 680 ps
      - 0
-     - As the RB ports, less 100 ps for its fan-out to about 400 register
-       enables.
+     - 668.3 ps used at ``u_slice_ne`` in top run 12, plus 12 ps. Less than
+       the other RB inputs, since it enables the output and skid clock gates,
+       which are clocked about 100 ps before the registers.
    * - ``rb_`` outputs
      - 780 ps
      - 0
