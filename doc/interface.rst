@@ -480,7 +480,7 @@ tiles wait for the link, for example when all four slices send raw bursts.
 
 Encode rate is measured under the same conditions: the mean interval between
 the first data beats of consecutive tiles at one RB is at most 40 cycles on
-compressible tiles. Back to back, tiles start 32 cycles apart plus the held
-cycles of the earlier tile, or later while the slice still sends the tile two
-places back. The worst case is a stream of tiles whose last beat brings seven
-new palette entries, with a mean interval of 39.76 cycles.
+compressible tiles. Back to back, tiles start at least 32 cycles apart; held
+cycles of a tile delay the first beats of the tiles after it. The worst case
+is a stream of tiles whose last beat brings seven new palette entries, with a
+mean interval of 39.76 cycles.

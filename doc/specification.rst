@@ -92,22 +92,24 @@ descriptor is complete, the plane evaluator has computed its start values,
 and at most one other tile holds an encode staging place (``staging_free``,
 see Index packer). Until then ``rb_wdata_ready`` stays low before the tile's
 first beat. The ready is a register output, so ingest counts the beats taken
-at the pins and treats the next beat as a possible first beat when the beats
-taken so far close a tile, or when the beat in flight under a high ready would
-close one. Within a tile the buffer raises the ready while it has room for the
-beat in flight and the next one (entries used after this cycle, plus the
-present ready, at most the depth less one).
+at the pins and treats the next beat as a possible first beat when the beat in
+flight under a high ready would close a tile, or when the beats taken so far
+close a tile and the ready is low. A high ready with every beat of the
+previous tile taken was set by ``tile_open``, so the gate decides once per
+tile: the ready stays high for the tile's first beat, whenever it comes, and
+for the beat after it. Within a tile the buffer raises the ready while it has
+room for the beat in flight and the next one (entries used after this cycle,
+plus the present ready, at most the depth less one).
 
-The first beat arrives two cycles after the ready rises, when the previous
-tile's last beats have left the buffer, but the merge loop can still owe up to
-seven held cycles on them. The buffer's nine entries hold the beats that
-arrive meanwhile, seven for the held cycles and two for the registered ready,
-so a tile without held beats of its own is never stalled at the RB. Back to
-back, the merge loop therefore never waits for a first beat, and tiles start
-32 cycles apart plus the held cycles of the earlier tile. A first beat waits
-longer while the packer still reads the tile two places back, so a tile that
-started early can be followed by a longer interval. The encode rate that
-results is given under Encode time.
+The first beat arrives two cycles after the ready rises or later. By then the
+merge loop owes the previous tile at most seven cycles: the beats left in the
+buffer and the held cycles that remain on them. The buffer's nine entries hold
+the beats that arrive meanwhile, seven for those cycles and two for the
+registered ready, so a tile without held beats of its own is never stalled at
+the RB. Back to back, tiles start at least 32 cycles apart; a tile's held
+cycles delay the first beats of the tiles after it, and so does a packer that
+still reads the tile two places back. The encode rate that results is given
+under Encode time.
 
 Plane evaluator
 ~~~~~~~~~~~~~~~
@@ -567,12 +569,10 @@ full, so a tile takes 32 cycles when no beat brings two new keys and at most
 39 otherwise. The staging hold never acts on such a tile, because a staging
 place was free when its first beat was taken.
 
-Back to back, a tile's first beat arrives as the previous tile's last beat
-leaves the write-data buffer, so tiles start 32 cycles apart plus the earlier
-tile's held cycles, or later while the packer still reads the tile two places
-back. The testbench measures the encode rate (mean interval between first data
-beats) on these streams of compressible tiles, each of the last three of 30
-tiles at one RB:
+Back to back, tiles start at least 32 cycles apart, and held cycles delay the
+first beats of later tiles (see Tile ingest). The testbench measures the
+encode rate (mean interval between first data beats) on these streams of
+compressible tiles, each of the last three of 30 tiles at one RB:
 
 =============================================== ==================
 stream                                          mean interval
@@ -590,7 +590,10 @@ next waits for its staging place. Every stream stays within the interface's
 
 The testbench judges every compressible tile whose RB and L2 were serviced
 throughout, fails a run on each tile over the bound and prints the longest
-tile as ``FIGURE tile_longest`` and ``FIGURE tile_longest_no_double``.
+tile as ``FIGURE tile_longest`` and ``FIGURE tile_longest_no_double``. Its run
+``late_keys`` sends three tiles of one depth behind a tile whose new keys come
+in beat 16 to 31, seven in one beat or four and three in two beats, and each
+of them takes 32 cycles.
 
 
 Decode latency

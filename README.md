@@ -33,9 +33,9 @@ SRAM rest on the kit's typical-only Liberty view and are estimates.
 | hold at FF, 8 ps uncertainty | slice: +2.3 ps at FF, +7.6 ps at TT, +4.7 ps at SS, both modes; top: +0.04 ps at FF, +7.6 ps at TT, +12.9 ps at SS, both modes (top run 11: -3.1 ps at FF) | slice `signoff` (run 23), top `signoff` (top run 12) |
 | flat timing, both levels, every mode and corner | setup at SS in func -62.4 ps at 24 endpoints, `rb2_rdata_ready` into the north-east slice's output clock gate and L2 response data inputs (-18.7 ps); hold met at SS and FF in both modes (top run 11: -12.1 ps); setup at FF and shift met | `make flat-timing` (top run 12, slice run 23) |
 | port budgets and rebudget table | top run 12 with slice run 23 (budgets RB in 740 ps, RB out 780 ps, response in 620 ps): setup at SS -62.4 and -6.8 ps at `rb_rdata_ready` of `u_slice_ne` and `u_slice_se`, which uses up to 668.3 ps against 550 ps; 13 items in all fall outside their budget or minimum (see the row in `signoff/pending`), the hold misses of top run 11 at the response inputs are gone | `make budget-table` (top run 12) |
-| encode rate at most 40 cycles a tile, sustained | 34.53 (worst RB, sustained workload); back to back, 30 tiles whose beat 0 brings eight new entries 38.97 (one RB, each of four RBs at once, and with two planes), worst case 39.76 where beat 31 brings seven (`+test=rate_held`, also in `+test=cases`; 41.00 on the RTL before commit 6fd51a4) | testbench at commit 5c1f579, `+test=workload`, `+test=cases` |
-| encode time of one tile at most 40 cycles, 32 where no beat brings two new entries | met in every run: longest 32 cycles where no beat brings two new entries and 38 otherwise, also after a tile with held beats (`+test=carry`), after raw tiles on all four RBs (`+test=raw_mix`), behind reads at the same RB (`+test=read_write`) and in the 210 tiles of `+test=rate_held` | testbench at commit 5c1f579 |
-| decode latency at most 12 cycles | 10 in the workload, at most 11 in the latency run, also with clear reads beside an eight-entry tile (`+test=clear_latency`) | testbench at commit 5c1f579, `+test=workload`, `+test=latency` |
+| encode rate at most 40 cycles a tile, sustained | 34.53 (worst RB, sustained workload); back to back, tiles start at least 32 cycles apart, 30 tiles whose beat 0 brings eight new entries 38.97 on average (one RB, each of four RBs at once, and with two planes), worst case 39.76 where beat 31 brings seven (`+test=rate_held`, also in `+test=cases`) | testbench at commit ee67ed6, `+test=workload`, `+test=cases` |
+| encode time of one tile at most 40 cycles, 32 where no beat brings two new entries | met in every run: longest 32 cycles where no beat brings two new entries and 38 otherwise, also after a tile with held beats (`+test=carry`), behind a tile whose new keys come in any of beats 16 to 31 (`+test=late_keys`, also in `+test=cases`, 124 tiles; 3 tiles took 33 cycles on the RTL before commit ee67ed6), after raw tiles on all four RBs (`+test=raw_mix`), behind reads at the same RB (`+test=read_write`) and in the 210 tiles of `+test=rate_held` | testbench at commit ee67ed6 |
+| decode latency at most 12 cycles | 10 in the workload, at most 11 in the latency run, also with clear reads beside an eight-entry tile (`+test=clear_latency`) | testbench at commit ee67ed6, `+test=workload`, `+test=latency` |
 | planned 52,000 cells a slice and 19,000 at the top (first estimates 27,000 and 14,000), at most 104,000 and 38,000 | slice 59,060 synthesized, 63,544 placed after routing, taps and fill aside (run 23); top 19,182 synthesized, 31,229 logic cells placed after routing (top run 12) | `signoff` figures, `make level-figures`, flow reports |
 | slice aspect at most 1.3, starting utilization 54% | aspect 1.28 (169.7 x 132.9 um, 22,554 um2); starting utilization 58.9% against 54% (7,856 um2 of cells and 5,029 um2 of SRAM on 21,890 um2 of core), missed (`start_utilization`) | `make check-targets` (synthesis of commit 6fd51a4) |
 | top plain channels at most 10 um | 7.985 um; die 347.4 x 335.9 um (116,697 um2) | top run 5 |
