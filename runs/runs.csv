@@ -35,4 +35,5 @@ slice-21,detailed route (repaired encode and ring-node RTL; ended at 161 violati
 slice-22,GDS and full sign-off (slice inputs of run 21; SIGNOFF OPEN: 7 detailed-route violations, rtl and electrical open),2.5,0.0,2.5,2.7,grt 0 / drt 7,,14183,de071af
 top_11,GDS and full sign-off (slice views of run 22; ECO stage of threshold voltage swaps; SIGNOFF FAIL on LVS shorts of the merged slice GDS without a pending row),32.5,0.0,32.5,-3.1,grt 0 / drt 0,,,335747c
 slice-23,GDS and full sign-off (ingest of 6fd51a4: tiles start while the earlier tile's last two beats drain; detailed route clean in 10 iterations),8.5,0.0,8.5,2.3,grt 0 / drt 0,,14125,6fd51a4
+slice-24,GDS and full sign-off (tile gate of ee67ed6 decides once per tile; rb_rdata_ready budget 680 ps; detailed route clean in 31 iterations),10.9,0.0,10.9,0.75,grt 0 / drt 0,,14145,6a132f0
 top_12,GDS and full sign-off (slice views of run 23; SIGNOFF OPEN on setup at rb2_rdata_ready and levels; LVS and hold pass),-41.0,-45.2,-41.0,0.04,grt 0 / drt 0,,,45034a3
