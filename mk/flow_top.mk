@@ -173,7 +173,7 @@ TOP_route_RUN = $(TOP_BACK_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_ro
   cp $(TOP_RESULTS)/5_route.sdc $(TOP_RESULTS)/5_route_routed.sdc
 
 flow-top-grt: flow-top-cts
-	$(call top_stage,grt,$(addprefix $(ROOT)/flow/phobos_dcc/,post_global_route.tcl clock_balance.tcl) $(TOP_BACK),cts,\
+	$(call top_stage,grt,$(addprefix $(ROOT)/flow/phobos_dcc/,pre_grt.tcl post_global_route.tcl clock_balance.tcl) $(TOP_BACK),cts,\
   $(TOP_RESULTS)/5_1_grt.odb)
 	@grep -A12 "Final congestion report" $(TOP_LOGS)/5_1_grt.log
 

@@ -39,6 +39,7 @@ export CLOCK_BALANCE_PS = 10
 # 0.32-ns limit, so global route had estimated those long nets' slews at
 # least 39% low.
 export SLEW_MARGIN = 35
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_grt.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/post_global_route.tcl
 export DETAILED_ROUTE_END_ITERATION = 40
 
