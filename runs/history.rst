@@ -283,3 +283,22 @@ RTL. Its detailed route ended clean after ten iterations, where run 22 had
 stopped at its limit with seven violations. The slice's pins are placed
 again in every slice run, so the top was laid out again as top run 12 on
 slice run 23's views.
+
+Slice run 24 and top run 13
+---------------------------
+
+The gate of commit 6fd51a4 could close again in the cycle in which a tile's
+first beat was in flight, when the merge loop held on a late beat of the
+earlier tile, so the next tile stalled for one cycle after its first beat and
+took 33 cycles where 32 apply. Commit ee67ed6 lets the gate decide once per
+tile, and the testbench's new run ``late_keys`` sends tiles of one depth
+behind a tile whose new keys come in any of beats 16 to 31; it fails on the
+earlier RTL and passes on the new one. Top run 12 had also missed setup at
+the read-data ready of the far slice, because slice run 23 left that pin's
+path as it fell under a loose budget; commit 6a132f0 raises the budget to the
+worst context (680 ps), and slice run 24 (``slice-24.rst``) shortened the
+path, so that its SS view asks -37.3 ps of setup at the pin instead of
+79.4 ps. Slice run 24 places its pins again, and top run 13 lays out the top
+on its views. Its first global route kept 77 overflows where the west RB
+write lanes enter the west slices' port bands, and commit 4bfdc1b holds back
+less of M5 to M7 before it routes again.
