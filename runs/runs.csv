@@ -37,3 +37,4 @@ top_11,GDS and full sign-off (slice views of run 22; ECO stage of threshold volt
 slice-23,GDS and full sign-off (ingest of 6fd51a4: tiles start while the earlier tile's last two beats drain; detailed route clean in 10 iterations),8.5,0.0,8.5,2.3,grt 0 / drt 0,,14125,6fd51a4
 slice-24,GDS and full sign-off (tile gate of ee67ed6 decides once per tile; rb_rdata_ready budget 680 ps; detailed route clean in 31 iterations),10.9,0.0,10.9,0.75,grt 0 / drt 0,,14145,6a132f0
 top_12,GDS and full sign-off (slice views of run 23; SIGNOFF OPEN on setup at rb2_rdata_ready and levels; LVS and hold pass),-41.0,-45.2,-41.0,0.04,grt 0 / drt 0,,,45034a3
+top_13,GDS and full sign-off (slice views of run 24; first global route overflowed, M5 to M7 held back less; SIGNOFF OPEN on levels only; setup and hold pass),37.0,0.0,37.0,0.17,grt 0 / drt 0,,,d64f341
