@@ -569,10 +569,10 @@ full, so a tile takes 32 cycles when no beat brings two new keys and at most
 39 otherwise. The staging hold never acts on such a tile, because a staging
 place was free when its first beat was taken.
 
-Back to back, tiles start at least 32 cycles apart, and held cycles delay the
-first beats of later tiles (see Tile ingest). The testbench measures the
-encode rate (mean interval between first data beats) on these streams of
-compressible tiles, each of the last three of 30 tiles at one RB:
+Back to back, the interval between tiles follows from the tile gate (see
+Tile ingest). The testbench measures the encode rate (mean interval between
+first data beats) on these streams of compressible tiles, each of the last
+three of 30 tiles at one RB:
 
 =============================================== ==================
 stream                                          mean interval
@@ -977,9 +977,13 @@ runs from the east end to the west slices' pins, 250 to 325 ps.
        balanced to the slices, plus 25 ps. This leaves 190 ps inside the
        slice.
    * - ``rb_rdata_ready``
-     - 550 ps
-     - As the RB ports, less 100 ps for its fan-out to about 400 output and
-       skid register enables.
+     - 680 ps
+     - First 550 ps, as the RB ports less 100 ps for its fan-out. It reaches
+       every slice from the RB pins at the west end, and in the flat run of
+       top run 12 it used 668.3 ps outside ``u_slice_ne``; the budget is
+       that worst context plus 12 ps. Inside the slice it drives the enables
+       of the output and skid clock gates, which are clocked about 100 ps
+       before the registers, so it stays below the other RB inputs.
    * - ``req_`` outputs, ``req_credit``, ``rsp_ready``
      - 550 ps
      - Wire to the east end (up to 215 ps), two AND-OR stages and the setup of

@@ -122,3 +122,10 @@ Skew across the hierarchy
 
 Each slice's registers spread 44.5 ps at SS and 34.9 ps at FF against the
 40 ps that the slice keeps (top run 12: 57.6 and 52.3 ps).
+
+Scan shift
+----------
+
+``make scan-shift-top`` on the final netlists, with slice run 24's netlist in
+all four places, shifted chains 0 to 2 on clk (14,700, 14,704 and 14,707
+flip-flops) and chain 3 on ring_clk (791) in 5,184 s. None failed.
