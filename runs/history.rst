@@ -296,7 +296,7 @@ behind a tile whose new keys come in any of beats 16 to 31; it fails on the
 earlier RTL and passes on the new one. Top run 12 had also missed setup at
 the read-data ready of the far slice, because slice run 23 left that pin's
 path as it fell under a loose budget; commit 6a132f0 raises the budget to the
-worst context (680 ps), and slice run 24 (``slice-24.rst``) shortened the
+worst context plus 12 ps (680 ps), and slice run 24 (``slice-24.rst``) shortened the
 path, so that its SS view asks -37.3 ps of setup at the pin instead of
 79.4 ps. Slice run 24 places its pins again, and top run 13 lays out the top
 on its views. Its first global route kept 77 overflows where the west RB

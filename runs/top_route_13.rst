@@ -16,6 +16,15 @@ platform holds back 25% of every layer; a trial route of the same tree
 database gave no overflow. The run went on from the tree stage, 1 h 15 min
 from there to GDS (tree 6 min, global route 17 min, detailed route 45 min).
 
+A trial before the run, not kept: the slice's clock-gate trim
+(``trim_clock_gates``) was added to the top's tree stage and run once on top
+run 12's placement, outside the make stages, on four threads. It found no
+gate branch early at the tree stage (the response buffer's entry gates
+were 73 ps early at SS only in top run 12's routed sign-off) and put 48
+delay cells ahead of early leaves; the tree stage read setup
+-26.2 ps and hold +9.4 ps, against -22.8 and +9.8 ps without it. The change
+was taken back, and top run 13's tree stage is top run 12's.
+
 Figures by stage
 ----------------
 
