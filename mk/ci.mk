@@ -54,6 +54,14 @@ checks-selftest:
 	  test $$? -ne 0 && grep -q 'FAIL rb_rdata_ready of u_slice_ne has -4.2 ps of setup slack' $(BUILD)/budget_missed.log \
 	  && grep -q 'FAIL rsp_inputs of u_slice_nw uses 34.3 ps outside the slice, under its 40-ps minimum' $(BUILD)/budget_missed.log \
 	  || { echo "checks: the budget table verdict passed a negative group"; exit 1; }
+	@echo "checks: short-edge spacing, clean and bad layouts"
+	@$(or $(PYTHON_EXE),python3) $(ROOT)/tests/cases/short_edge_layouts.py $(BUILD)/short_edges
+	@$(or $(PYTHON_EXE),python3) $(ROOT)/scripts/check_short_edges.py $(BUILD)/short_edges/short_edges_clean.gds TOP M2 M3 M8 M9
+	@$(or $(PYTHON_EXE),python3) $(ROOT)/scripts/check_short_edges.py $(BUILD)/short_edges/short_edges_bad.gds TOP M2 M3 M8 M9 \
+	  > $(BUILD)/short_edges_bad.log 2>&1; \
+	  test $$? -eq 1 && for rule in M2.S.1 M2.S.2 M2.S.3 M2.S.4-5 M3.S.2 M8.S.2 M9.S.2; do \
+	    grep -q "FAIL $$rule: 1 gaps" $(BUILD)/short_edges_bad.log || exit 1; done \
+	  || { echo "checks: the short-edge check passed a layout with a gap under its minimum"; exit 1; }
 	@echo "checks: self-test passed"
 
 # Sign-off groups that need only the sources, at both levels (make -j2 runs

@@ -67,4 +67,21 @@ level-figures:
 	done; \
 	echo "level-figures: $$passed passed, $$failed failed"; test $$failed -eq 0
 
-.PHONY: flat-timing budget-table clock-skew level-figures
+# Spacing at short edges on the final GDS of each level, which the flow's
+# deck does not mark (scripts/check_short_edges.py says which rules)
+SHORT_EDGES_PYTHON ?= $(or $(PYTHON_EXE),python3)
+SHORT_EDGES_SLICE_GDS ?= $(BUILD)/dcc_slice/views/dcc_slice.gds
+SHORT_EDGES_TOP_GDS ?= $(BUILD)/phobos_dcc/results/6_final.gds
+
+short-edges:
+	@mkdir -p $(LEVELS_BUILD)
+	@passed=0; failed=0; \
+	for level in "dcc_slice $(SHORT_EDGES_SLICE_GDS) M2 M3" "phobos_dcc $(SHORT_EDGES_TOP_GDS) M2 M3 M8 M9"; do \
+	  set -- $$level; name=$$1; gds=$$2; shift 2; \
+	  echo "levels: check_short_edges.py on $$gds"; \
+	  if $(SHORT_EDGES_PYTHON) $(ROOT)/scripts/check_short_edges.py $$gds $$name $$* \
+	    --markers $(LEVELS_BUILD)/short_edges_$$name.txt; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "short-edges: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+.PHONY: flat-timing budget-table clock-skew level-figures short-edges
