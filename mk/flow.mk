@@ -125,7 +125,7 @@ flow-slice-grt: flow-slice-cts
 	@tclsh $(ROOT)/scripts/check_derates.tcl $(ROOT)/constraints/dcc_slice.sdc $(SLICE_RESULTS)/5_1_grt.sdc
 
 flow-slice-route: flow-slice-grt
-	$(call slice_stage,route,$(SLICE_BACK),grt,$(SLICE_RESULTS)/5_route.odb)
+	$(call slice_stage,route,$(SLICE_BACK) $(ROOT)/flow/common/via_keepout.tcl,grt,$(SLICE_RESULTS)/5_route.odb)
 	@echo "flow: dcc_slice derates of 5_route.sdc"
 	@tclsh $(ROOT)/scripts/check_derates.tcl $(ROOT)/constraints/dcc_slice.sdc $(SLICE_RESULTS)/5_route.sdc
 

@@ -178,7 +178,7 @@ flow-top-grt: flow-top-cts
 	@grep -A12 "Final congestion report" $(TOP_LOGS)/5_1_grt.log
 
 flow-top-route: flow-top-grt
-	$(call top_stage,route,$(TOP_BACK),grt,$(TOP_RESULTS)/5_route_routed.odb)
+	$(call top_stage,route,$(TOP_BACK) $(ROOT)/flow/common/via_keepout.tcl,grt,$(TOP_RESULTS)/5_route_routed.odb)
 
 # ECO on the routed database: threshold voltage swaps for setup, hold and
 # slew, chosen on its extraction at both corners in the functional mode.

@@ -58,6 +58,9 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_ste
 
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export DETAILED_ROUTE_END_ITERATION = 40
+# The supply grid's M3 via pads get obstructions that keep routing at the
+# layout rules' gaps from their short edges (via_keepout.tcl).
+export PRE_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/via_keepout.tcl
 
 # Finish
 

@@ -42,6 +42,9 @@ export SLEW_MARGIN = 35
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_grt.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/post_global_route.tcl
 export DETAILED_ROUTE_END_ITERATION = 40
+# The supply grid's M3 via pads get obstructions that keep routing at the
+# layout rules' gaps from their short edges (via_keepout.tcl).
+export PRE_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/via_keepout.tcl
 
 # Finish
 
