@@ -39,9 +39,41 @@ proc rb_ports {index kind} {
   return [dict get $groups $kind]
 }
 
+# Return the supply shapes of a layer as boxes {x1 y1 x2 y2}: wires, and the
+# pads of the vias on that layer.
+proc supply_boxes {layer} {
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia]} {
+          if {[$box getTechLayer] eq $layer} {
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          }
+          continue
+        }
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} { set via [$box getTechVia] }
+        lassign [$box getViaXY] x y
+        foreach shape [$via getBoxes] {
+          if {[$shape getTechLayer] ne $layer} continue
+          lappend boxes [list [expr {$x + [$shape xMin]}] [expr {$y + [$shape yMin]}] \
+            [expr {$x + [$shape xMax]}] [expr {$y + [$shape yMax]}]]
+        }
+      }
+    }
+  }
+  return $boxes
+}
+
 # Return the track coordinates of a layer between from and to along one
-# edge, leaving out tracks under the supply shapes of that layer that reach
-# the edge, with a track of clearance.
+# edge, leaving out tracks under the supply shapes of that layer that come
+# within the pin depth and 0.1 um of the edge, with two tracks of clearance
+# to each side. The 0.1 um keeps a pin's inner end more than the 40-nm
+# end-to-end gap of M4 to M7 from a strap that ends short of the edge, since
+# pdngen ends a strap at its last via; both keep the 72 nm that the
+# technology LEF asks between a wide shape and a wire.
 proc free_tracks {layer_name edge from to} {
   set block [ord::get_db_block]
   set layer [[ord::get_db_tech] findLayer $layer_name]
@@ -50,25 +82,21 @@ proc free_tracks {layer_name edge from to} {
   set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
   set coordinates [expr {$horizontal ? [$grid getGridY] : [$grid getGridX]}]
   set die [$block getDieArea]
-  set depth [to_dbu 0.48]
+  set depth [to_dbu [expr {0.48 + 0.1}]]
 
   set straps {}
-  foreach net_name {VDD VSS} {
-    foreach swire [[$block findNet $net_name] getSWires] {
-      foreach box [$swire getWires] {
-        if {[$box isVia] || [$box getTechLayer] ne $layer} continue
-        switch -- $edge {
-          west  { set reaches [expr {[$box xMin] <= [$die xMin] + $depth}] }
-          east  { set reaches [expr {[$box xMax] >= [$die xMax] - $depth}] }
-          north { set reaches [expr {[$box yMax] >= [$die yMax] - $depth}] }
-        }
-        if {!$reaches} continue
-        if {$horizontal} {
-          lappend straps [list [expr {[$box yMin] - $pitch}] [expr {[$box yMax] + $pitch}]]
-        } else {
-          lappend straps [list [expr {[$box xMin] - $pitch}] [expr {[$box xMax] + $pitch}]]
-        }
-      }
+  foreach box [supply_boxes $layer] {
+    lassign $box x1 y1 x2 y2
+    switch -- $edge {
+      west  { set reaches [expr {$x1 <= [$die xMin] + $depth}] }
+      east  { set reaches [expr {$x2 >= [$die xMax] - $depth}] }
+      north { set reaches [expr {$y2 >= [$die yMax] - $depth}] }
+    }
+    if {!$reaches} continue
+    if {$horizontal} {
+      lappend straps [list [expr {$y1 - 2 * $pitch}] [expr {$y2 + 2 * $pitch}]]
+    } else {
+      lappend straps [list [expr {$x1 - 2 * $pitch}] [expr {$x2 + 2 * $pitch}]]
     }
   }
 
