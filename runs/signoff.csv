@@ -9,14 +9,14 @@ dcc_slice,core_area_um2,21889.9
 dcc_slice,die_area_um2,22546.1
 dcc_slice,excepted_endpoints,196
 dcc_slice,exceptions,8
-dcc_slice,hold_slack_ns,0.000752
+dcc_slice,hold_slack_ns,0.001735
 dcc_slice,max_delays_ns,1
 dcc_slice,period_ns,1
-dcc_slice,power_mw,34.7593
-dcc_slice,setup_slack_ns,0.010862
+dcc_slice,power_mw,34.7634
+dcc_slice,setup_slack_ns,0.015358
 dcc_slice,synth_cells,58948
 dcc_slice,timed_endpoints,42388
-dcc_slice,wire_length_um,515055
+dcc_slice,wire_length_um,515045
 phobos_dcc,bench_decode_latency,10
 phobos_dcc,bench_rate_held_mean,39.76
 phobos_dcc,bench_tile_cycles,34.53
