@@ -48,10 +48,38 @@ proc eco_keeps_variant {master} {
   return 0
 }
 
+# Return the database instance of a name as STA prints it. STA drops the
+# escapes of a bracket in a name that is not a bus bit, such as yosys's
+# register names (u_response/rsp_data[85]$_DFF_P_), which the database keeps.
+proc eco_find_inst {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  return $inst
+}
+
+# Return 1 for a flip-flop master.
+proc eco_is_register {master} {
+  return [expr {[string match *DFF* $master] || [string match SDF* $master]}]
+}
+
+# Return the worst hold slack of the paths into an instance's inputs.
+proc eco_hold_slack_into {name} {
+  set worst 1e30
+  foreach pin [get_pins -quiet $name/* -filter "direction == input"] {
+    foreach path [find_timing_paths -path_delay min -to $pin -group_path_count 1] {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+  }
+  return $worst
+}
+
 # Swap one instance to SLVT if its layout stays the same; return 1 if swapped.
 set ::eco_swapped [dict create]
 proc eco_swap {name} {
-  set inst [[ord::get_db_block] findInst $name]
+  set inst [eco_find_inst $name]
   if {$inst eq "NULL" || [dict exists $::eco_swapped $name]} { return 0 }
   set master [[$inst getMaster] getName]
   if {[eco_keeps_variant $master]} { return 0 }
@@ -168,8 +196,11 @@ proc eco_setup_slack_through {name} {
 
 # Slow the data cells of hold paths under zero slack by one threshold
 # voltage step, keeping each swap only while setup through the cell stays
-# over the margin. A swap keeps the layout, so it needs no routing; delay
-# cells, registers and clock gates are left as they are.
+# over the margin. A swap keeps the layout, so it needs no routing. Delay
+# cells and clock gates are left as they are. A launching register may be
+# slowed too, since a swap of one footprint keeps its scan chain and its
+# place on the tree; it keeps the swap only while the hold of its own inputs
+# gets no worse.
 proc eco_swap_hold_paths {setup_margin passes} {
   set block [ord::get_db_block]
   set total 0
@@ -186,18 +217,21 @@ proc eco_swap_hold_paths {setup_margin passes} {
       }
     }
     foreach name $names {
-      set inst [$block findInst $name]
-      # a name that STA prints unlike the database (slice run 17) is reported
+      set inst [eco_find_inst $name]
       if {$inst eq "NULL"} {
         puts "eco: no instance named $name, left as it is"
         continue
       }
       set master [[$inst getMaster] getName]
-      if {[eco_keeps_variant $master]} continue
+      set register [eco_is_register $master]
+      if {!$register && [eco_keeps_variant $master]} continue
+      if {[string match ICG* $master]} continue
       set twin [eco_slower_twin $master]
       if {$twin eq "" || ![eco_same_footprint $master $twin]} continue
+      if {$register} { set hold_into [eco_hold_slack_into $name] }
       replace_cell $name $twin
-      if {[eco_setup_slack_through $name] < $setup_margin} {
+      if {[eco_setup_slack_through $name] < $setup_margin ||
+          ($register && [eco_hold_slack_into $name] < min(0.0, $hold_into))} {
         replace_cell $name $master
         continue
       }
@@ -218,7 +252,7 @@ proc eco_swap_hold_paths {setup_margin passes} {
 proc eco_write_swaps {file_name} {
   set out [open $file_name w]
   dict for {name master} $::eco_swapped {
-    puts $out "$name $master [[[[ord::get_db_block] findInst $name] getMaster] getName]"
+    puts $out "$name $master [[[eco_find_inst $name] getMaster] getName]"
   }
   close $out
   puts "eco: [dict size $::eco_swapped] threshold voltage swaps listed in [file tail $file_name]"
@@ -233,7 +267,7 @@ proc eco_apply_swaps {file_name} {
   foreach line [split [read $in] "\n"] {
     if {$line eq ""} continue
     lassign $line name from to
-    set inst [$block findInst $name]
+    set inst [eco_find_inst $name]
     if {$inst eq "NULL"} { error "eco: $name in [file tail $file_name] is not in the database" }
     if {[[$inst getMaster] getName] ne $from} { error "eco: $name is [[$inst getMaster] getName], not $from" }
     set faster [eco_slvt_twin $from]
