@@ -123,6 +123,13 @@ README for the commit).
        grid's M4 via pads was fixed in run 6). Top run 8 on slice run 15
        again routes globally with no overflow (M2 54%, M4 56%, M6 35%) and in
        detail after 14 iterations, with routing and LVS clean.
+       Top run 14 on slice run 25 routes globally with no overflow (M4 the
+       fullest at 53.4%) and in detail after 8 iterations; its pins keep off
+       supply straps that end within the pin depth and 0.1 um of the edge,
+       its sign-off's drc finds no violation in the default draw of windows
+       nor with ``--seed 3``, which reads the north pins, and ``make
+       short-edges`` finds no gap under the layout rules' minimum at short
+       edges at either level.
    * - R9
      - The slice's M6-free band is fed only through M5 from the north. With
        8 mW in the band, a stock 0.12-um strap drops 31 mV (4.4% of 0.7 V),

@@ -302,3 +302,24 @@ path, so that its SS view asks -37.3 ps of setup at the pin instead of
 on its views. Its first global route kept 77 overflows where the west RB
 write lanes enter the west slices' port bands, and commit 4bfdc1b holds back
 less of M5 to M7 before it routes again.
+
+Slice run 25 and top run 14
+---------------------------
+
+The top's pin placement of top run 13's flow, run again on the new floorplan,
+put two north pins on M5 37 nm above the end of a supply strap, where the
+layout rules ask 40 nm (M5.S.2), as in the top GDS of commit 6ca5541: the pin
+placement left out only tracks under straps that reached within the pin
+depth, and pdngen had ended that strap at its last via. Sign-off's drc reads
+a sample of the top's windows and had not read that one. Commit 6f04149
+keeps pins off every supply shape of their layer within the pin depth and
+0.1 um of the edge. The flow's deck also marks none of the layout rules that
+depend on edge lengths on M2, M3, M8 and M9; ``make short-edges`` (427a03a)
+measures them over the whole die. On the flow's small example design the
+stock grid's M3 via pads came 21 nm from signal wires where 25 nm apply, and
+commit 426669d keeps routing clear of the pads by obstructions before
+detailed route. Slice run 25 (``slice-25.rst``) and top run 14
+(``top_route_14.rst``) are routed with both changes, and neither has a gap
+under its minimum at short edges. Top run 14 first missed hold by 5.5 ps at
+the response data pins of one slice; commit 6776f68 lets the ECO stage slow
+the launching registers, which it had not found by their names.

@@ -39,3 +39,4 @@ slice-24,GDS and full sign-off (tile gate of ee67ed6 decides once per tile; rb_r
 top_12,GDS and full sign-off (slice views of run 23; SIGNOFF OPEN on setup at rb2_rdata_ready and levels; LVS and hold pass),-41.0,-45.2,-41.0,0.04,grt 0 / drt 0,,,45034a3
 top_13,GDS and full sign-off (slice views of run 24; first global route overflowed, M5 to M7 held back less; SIGNOFF OPEN on levels only; setup and hold pass),37.0,0.0,37.0,0.17,grt 0 / drt 0,,,d64f341
 slice-25,GDS and full sign-off (run 24 with the M3 via pad keep-out before detailed route; detailed route clean in 8 iterations; no gap under the minimum at short edges),15.4,0.0,15.4,1.7,grt 0 / drt 0,0,,426669d
+top_14,GDS and full sign-off (slice views of run 25; pins off supply strap ends; M3 via pad keep-out; ECO hold swaps of launching registers; SIGNOFF OPEN on levels only; drc also with --seed 3),15.8,0.0,15.8,0.01,grt 0 / drt 0,0,,6776f68

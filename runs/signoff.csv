@@ -22,16 +22,16 @@ phobos_dcc,bench_rate_held_mean,39.76
 phobos_dcc,bench_tile_cycles,34.53
 phobos_dcc,bench_tile_longest,32
 phobos_dcc,bench_tile_longest_no_double,32
-phobos_dcc,cell_area_um2,4579.42
+phobos_dcc,cell_area_um2,4541.01
 phobos_dcc,core_area_um2,116697
 phobos_dcc,die_area_um2,116697
 phobos_dcc,excepted_endpoints,344
 phobos_dcc,exceptions,10
-phobos_dcc,hold_slack_ns,0.000165
+phobos_dcc,hold_slack_ns,1.2e-05
 phobos_dcc,max_delays_ns,1
 phobos_dcc,period_ns,1
-phobos_dcc,power_mw,161.357
-phobos_dcc,setup_slack_ns,0.037023
+phobos_dcc,power_mw,161.334
+phobos_dcc,setup_slack_ns,0.015816
 phobos_dcc,synth_cells,19182
 phobos_dcc,timed_endpoints,32480
-phobos_dcc,wire_length_um,854298
+phobos_dcc,wire_length_um,850201
