@@ -4,7 +4,7 @@
 # views and its sign-off verdict. The project's own scripts follow. Every
 # stage runs even when an earlier one fails, and the tally ends the run.
 SIGNOFF_STAGES ?= flow-slice-views signoff-slice flow-top-final signoff-top \
-  check-targets scan-shift flat-timing budget-table clock-skew level-figures bench-iverilog
+  check-targets scan-shift flat-timing budget-table clock-skew level-figures short-edges bench-iverilog
 
 signoff-slice:
 	@echo "signoff: dcc_slice, full run"

@@ -86,7 +86,7 @@ Python 3 with pytest, rumur for `make model` and ImageMagick for the pictures.
 | command | what it does |
 |---|---|
 | `make test` | The CI suite, which `.ci/run` calls: reference model tests, case check, four-state reset run, `signoff run --only lock,design,bench,coverage,mutants` at both levels, slice flow to global placement and top synthesis, floorplan and scan target check with its self-test, and early sign-off at both levels. |
-| `make signoff` | Both levels from a clean checkout to GDS and `signoff` at both, then the target check, scan shift, flat timing, budget table, clock skew, level figures and four-state run, with a tally at the end (hours). |
+| `make signoff` | Both levels from a clean checkout to GDS and `signoff` at both, then the target check, scan shift, flat timing, budget table, clock skew, level figures, short-edge spacing and four-state run, with a tally at the end (hours). |
 | `make views` | Hand-off views and a manifest in `build/views/`: slice GDS, LEF, Liberty and insertion delay for SS, TT and FF, and for both levels the netlist, SPEF and SDC of each mode, with the top GDS checked to hold the slice in all four places. |
 | `make model` | Both Murphi models in rumur, outside CI (about 3 minutes, 300 s limit each). |
 | `make bench`, `make bench-iverilog`, `make model-test`, `make cases` | The 12 testbench runs in Verilator, the four-state Icarus run, the reference model tests, and the case files generated again and compared. |
